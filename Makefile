@@ -15,6 +15,7 @@ include tb/bench.mk
 # PHYSICAL FLOW
 include flow/flow.mk
 include flow/top.mk
+include flow/top_checks.mk
 
 # FUNCTION SIGN-OFF
 signoff-function:

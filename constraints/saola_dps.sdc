@@ -114,6 +114,15 @@ set_output_delay {*}$ring -min 0 $ring_scan_output
 set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
+# The flow leaves scan_en free only so that repair sees the shift paths from
+# flop to flop. scan_en itself is held at 0 in func and timed at the 10 ns
+# shift period in shift, where sign-off checks it. Its setup at the functional
+# period means nothing, and its fanout of every scan flop in the top and the
+# tiles cannot meet it, so the flow leaves that check out.
+if {!$signoff_mode} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # CLOCK CROSSINGS
 # Every path between clk and ring_clk ends in a two-flop synchronizer (reset
 # images, Gray pointers, mirror request and acknowledge) or in data that one of

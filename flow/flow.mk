@@ -89,8 +89,10 @@ tile-abstract: tile-final
 	  do-generate_abstract CORNERS=slow,$(TILE_RESULTS)/dps_tile_slow.lib)
 	$(call tile_stage,abstract_fast,,final,\
 	  do-generate_abstract CORNERS=fast,$(TILE_RESULTS)/dps_tile_fast.lib)
+	$(call tile_stage,abstract_typ,,final,\
+	  do-generate_abstract CORNERS= CORNER=TC,$(TILE_RESULTS)/dps_tile_typ.lib)
 	mkdir -p $(TILE_WORK)/views
-	cp $(addprefix $(TILE_RESULTS)/,dps_tile.lef dps_tile_slow.lib dps_tile_fast.lib) $(TILE_WORK)/views/
+	cp $(addprefix $(TILE_RESULTS)/,dps_tile.lef dps_tile_slow.lib dps_tile_fast.lib dps_tile_typ.lib) $(TILE_WORK)/views/
 
 # Views of the placed tile, one corner a session, so that the top can be
 # placed before the tile is routed. The routed tile's views replace them.

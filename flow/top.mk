@@ -22,15 +22,25 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_SYNTH_INPUTS = flow/top.mk $(TOP_CONFIG) $(sort $(wildcard rtl/*.sv)) $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_TILE_FILES) \
-  $(addprefix flow/scripts/,top_grid.tcl top_floorplan.tcl top_pins.tcl top_macros.tcl top_regions.tcl top_pdn.tcl top_layer_rc.tcl)
+  $(addprefix flow/scripts/,top_grid.tcl top_floorplan.tcl top_pins.tcl tile_scan_swap.tcl tile_scan_twin.tcl top_macros.tcl \
+  top_regions.tcl top_pdn.tcl top_layer_rc.tcl)
 TOP_PLACE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-  $(addprefix flow/scripts/,top_place.tcl top_supply.tcl top_layer_rc.tcl)
+  $(addprefix flow/scripts/,top_place.tcl scan_stitch.tcl tile_scan_twin.tcl top_supply.tcl top_layer_rc.tcl)
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+  $(addprefix flow/scripts/,top_cts_pre.tcl top_cts.tcl top_supply.tcl top_layer_rc.tcl)
+TOP_GRT_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/scripts/top_layer_rc.tcl
+TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_layer_rc.tcl
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/scripts/top_layer_rc.tcl
 
-.PHONY: top-synth top-floorplan top-place top-image top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-clean FORCE
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
 
 # CHECKSUMS
 define top_checksums
@@ -42,6 +52,10 @@ endef
 $(eval $(call top_checksums,synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call top_checksums,floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call top_checksums,place,$(TOP_PLACE_INPUTS)))
+$(eval $(call top_checksums,cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top_checksums,grt,$(TOP_GRT_INPUTS)))
+$(eval $(call top_checksums,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_checksums,final,$(TOP_FINAL_INPUTS)))
 
 # STAGES
 $(TOP_TILE_FILES):
@@ -61,6 +75,26 @@ $(TOP_RESULTS)/2_floorplan.sdc: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.md5
 	$(TOP_ORFS) do-place
 
+$(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.md5
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_cts.odb
+
+# Global route is a stage of its own, so that congestion and timing can be
+# judged before detailed routing starts.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.md5
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.md5
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/final.md5
+	$(TOP_ORFS) do-finish
+
 # PICTURE
 top-image: $(TOP_WORK)/saola_dps.png
 
@@ -72,3 +106,12 @@ top-clean:
 	rm -rf $(TOP_WORK)
 
 FORCE:
+
+# TIMING AT SS
+# TOP_REPORT_STAGE names the database, as 3_place or 5_1_grt.
+TOP_REPORT_STAGE ?= 3_place
+.PHONY: top-timing
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/timing_report.tcl) \
+	  REPORT_DB=$(abspath $(TOP_RESULTS))/$(TOP_REPORT_STAGE).odb REPORT_SDC=$(abspath $(TOP_SDC)) \
+	  RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_timing_ss

@@ -137,13 +137,14 @@ module dps_broadcast
 
   // TILE STAGE
   // One copy a tile, placed at its bus edge. Its valid bits are reset by the
-  // shared stage's reset copy, which travels with them.
+  // shared stage's reset copy, which travels with them. The copies hold equal
+  // values, so they are kept, or synthesis would merge them into one.
   for (genvar k = 0; k < HARMONICS; k++) begin : g_tile
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       tile_rst_n[k] <= reset_first_n;
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (!reset_first_n) begin
         tile_mac_valid[k] <= 1'b0;
         tile_add_valid[k] <= 1'b0;
@@ -161,7 +162,7 @@ module dps_broadcast
       end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       tile_mac_first[k] <= mac_first;
       tile_mac_last[k] <= mac_last;
       tile_mac_matrix[k] <= mac_matrix;

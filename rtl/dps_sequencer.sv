@@ -128,13 +128,26 @@ module dps_sequencer
     end
   end
 
+  // step_done falls in the cycle after rst_n is first sampled low. The rst_n
+  // port reaches the output through a local copy of the reset register, not
+  // through the output register's input, because the port's budget leaves too
+  // little time to cross the die.
+  logic done_pending;
+  logic port_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    port_reset <= !rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      step_done <= 1'b0;
+      done_pending <= 1'b0;
     end else begin
-      step_done <= rst_n & running & (count == DONE_COUNT);
+      done_pending <= running & (count == DONE_COUNT);
     end
   end
+
+  assign step_done = done_pending & !port_reset;
 
   // LOOP COUNTERS
   logic solving;
@@ -232,7 +245,19 @@ module dps_sequencer
   logic [2:0]             upper;
   logic [2:0]             lower;
 
-  assign solve_node = row_node(row, conv);
+  // Row r of the solve is node row_node(r, conv), kept as a registered table.
+  // conv changes only between steps, because a configuration write waits for
+  // step_done and no step starts while one is applied, and the first row is
+  // solved more than NODES cycles after a start, so the table is always current.
+  logic [NODES-1:0][2:0] row_table;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NODES; r++) begin
+      row_table[r] <= row_node(3'(r), conv);
+    end
+  end
+
+  assign solve_node = row_table[row];
   assign upper = (solve_node > column) ? solve_node : column;
   assign lower = (solve_node > column) ? column : solve_node;
 
@@ -331,7 +356,7 @@ module dps_sequencer
   // READ PORT 3 AND NEIGHBOR
   logic [2:0] readout_node;
 
-  assign readout_node = row_node(readout_row[2:0], conv);
+  assign readout_node = row_table[readout_row[2:0]];
 
   // OPERATION REGISTER
   always_ff @(posedge clk) begin

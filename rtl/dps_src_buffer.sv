@@ -45,15 +45,26 @@ module dps_src_buffer
     end
   end
 
-  // The rst_n port itself also clears src_ready, so no word is taken in the
-  // first cycle in which the logic behind the port is in reset.
+  // src_ready falls in the cycle after rst_n is first sampled low, so no word
+  // is taken in the first cycle in which the logic behind the port is in
+  // reset. A local copy of the reset register masks it, because the rst_n
+  // port's budget leaves too little time to cross the die.
+  logic ready_pending;
+  logic port_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    port_reset <= !rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      src_ready <= 1'b0;
+      ready_pending <= 1'b0;
     end else begin
-      src_ready <= rst_n & (count_next != FULL_COUNT);
+      ready_pending <= count_next != FULL_COUNT;
     end
   end
+
+  assign src_ready = ready_pending & !port_reset;
 
   // STORAGE
   logic [WORDS-1:0][127:0] word;

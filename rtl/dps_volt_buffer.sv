@@ -26,10 +26,15 @@ module dps_volt_buffer
   logic       first_load;
 
   // ROW COUNT AND STREAM STATE
+  logic [4:0] index_next;
+  logic       valid_next;
+
   assign transfer = volt_valid & volt_ready;
   assign last_transfer = transfer & (word_index == LAST_WORD);
   assign first_load = write & (rows == LAST_ROW);
   assign empty = rows == 4'd0;
+  assign index_next = last_transfer ? 5'd0 : transfer ? word_index + 5'd1 : word_index;
+  assign valid_next = first_load | (volt_valid & !last_transfer);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -38,26 +43,32 @@ module dps_volt_buffer
     end else begin
       if (last_transfer) begin
         rows <= 4'd0;
-        word_index <= 5'd0;
-      end else begin
-        if (write) begin
-          rows <= rows + 4'd1;
-        end
-        if (transfer) begin
-          word_index <= word_index + 5'd1;
-        end
+      end else if (write) begin
+        rows <= rows + 4'd1;
       end
+      word_index <= index_next;
     end
   end
 
-  // The rst_n port itself also clears volt_valid, as it does src_ready.
+  // volt_valid falls in the cycle after rst_n is first sampled low, as
+  // src_ready does. A local copy of the reset register masks it, because the
+  // rst_n port's budget leaves too little time to cross the die.
+  logic valid_pending;
+  logic port_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    port_reset <= !rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      volt_valid <= 1'b0;
+      valid_pending <= 1'b0;
     end else begin
-      volt_valid <= rst_n & (first_load | (volt_valid & !last_transfer));
+      valid_pending <= valid_next;
     end
   end
+
+  assign volt_valid = valid_pending & !port_reset;
 
   // STORAGE
   logic [WORDS-1:0][127:0] word;
@@ -84,11 +95,29 @@ module dps_volt_buffer
 
   // OUTPUT WORD
   // The first word is loaded with the last row. Node 0 is row 0 or row 1, so
-  // its words are never written in that cycle.
-  logic         data_clock;
-  logic [4:0]   load_index;
+  // its words are never written in that cycle. The next word to load is held
+  // as a one-hot select, word_index + 1 while the stream is valid and word 0
+  // otherwise, so that the wide multiplexer is driven from flops.
+  logic [WORDS-1:0] load_select;
+  logic [127:0]     load_word;
+  logic             data_clock;
 
-  assign load_index = volt_valid ? word_index + 5'd1 : 5'd0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_select <= WORDS'(1);
+    end else if (transfer) begin
+      load_select <= last_transfer ? WORDS'(1) : load_select << 1;
+    end else if (!volt_valid) begin
+      load_select <= first_load ? WORDS'(2) : WORDS'(1);
+    end
+  end
+
+  always_comb begin
+    load_word = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      load_word = load_word | (word[w] & {128{load_select[w]}});
+    end
+  end
 
   dps_clock_gate #(
     .DRIVE(5)
@@ -100,7 +129,7 @@ module dps_volt_buffer
   );
 
   always_ff @(posedge data_clock) begin
-    volt_data <= word[load_index];
+    volt_data <= load_word;
   end
 
 endmodule

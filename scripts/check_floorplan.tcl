@@ -19,7 +19,7 @@ set supply_layer M6
 set pin_layers {M3 M5}
 set chain_count 4
 set chain_clock clk
-set sync_first_stage {(^|[./])meta(\[|_reg|\.|$)}
+set sync_first_stage {(^|[./])meta([\\\[$._]|$)}
 
 set failures 0
 proc verdict { item passed detail } {

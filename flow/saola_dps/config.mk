@@ -46,6 +46,8 @@ export TOP_CHANNEL_WIDTH = 12
 export TOP_LANE_WIDTH = 4
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+# The scan swap is shared with the tile and finds its helpers through TILE_SCRIPTS.
+export TILE_SCRIPTS = $(TOP_SCRIPTS)
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_regions.tcl
 # Rows stop 1 um short of a tile, so a 12 um channel keeps 10 um of rows.
@@ -65,3 +67,16 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_supply.tcl
+# Chains 12 to 14 run through the top's clk flops and chain 15 through its ring_clk flops.
+export SCAN_CHAINS = clk {12 13 14} ring_clk 15
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
+# The flow drops SDC_FILE after synthesis, so the hook reads the SDC under its own name.
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# ROUTING AND REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,9 +1,13 @@
 source $::env(TILE_SCRIPTS)/tile_scan_twin.tcl
 
-# Chains are stitched by location once the cells are placed. The flops are cut
-# into equal strips from west to east, one chain a strip. Each chain runs north
-# through the west half of its strip and back south through the east half, so
-# both of its ends lie near the south edge and its scan pins.
+# Chains are stitched by location once the cells are placed. The flops behind
+# one clock gate stay together as a group, so that a chain crosses between
+# gated and free clock branches once a group and not at every flop: each
+# crossing is a shift path across the branches' skew that needs hold buffers.
+# Groups and free flops are cut into strips of equal flop count from west to
+# east, one chain a strip. Each chain runs north through the west half of its
+# strip and back south through the east half, so both of its ends lie near
+# the south edge and its scan pins.
 set chain_count $::env(TILE_SCAN_CHAINS)
 set band_height 2.7
 set sync_first_stage {(^|[./])meta(\[|_reg|\.|$)}
@@ -54,14 +58,15 @@ proc center { inst dbu } {
     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
-# Serpentine order over bands of rows, south to north or north to south.
-proc band_order { flops dbu band_height northward } {
+# Serpentine order over bands of rows, south to north or north to south, of
+# items given as {x y payload}.
+proc band_order { items band_height northward } {
   set keyed {}
-  foreach flop $flops {
-    lassign [center $flop $dbu] x y
+  foreach item $items {
+    lassign $item x y payload
     set band [expr { int($y / $band_height) }]
     set along [expr { $band % 2 ? -$x : $x }]
-    lappend keyed [list [expr { $northward ? $band : -$band }] $along $flop]
+    lappend keyed [list [expr { $northward ? $band : -$band }] $along $payload]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
@@ -70,38 +75,89 @@ proc band_order { flops dbu band_height northward } {
   return $ordered
 }
 
+# The clock gate that drives a flop's clock pin directly, or "" for a flop on
+# the free branch.
+proc clock_gate_of { flop } {
+  set driver [driver_iterm [[$flop findITerm CLK] getNet]]
+  if { $driver != "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]] } {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# A group as {x y flops}: its centroid and its flops in serpentine order.
+proc make_group { flops dbu band_height northward } {
+  set sx 0.0
+  set sy 0.0
+  set items {}
+  foreach flop $flops {
+    lassign [center $flop $dbu] x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+    lappend items [list $x $y $flop]
+  }
+  set n [llength $flops]
+  return [list [expr { $sx / $n }] [expr { $sy / $n }] \
+    [band_order $items $band_height $northward]]
+}
+
 # SCAN FLOPS AND THEIR CLOCK
-set flops {}
+set gated [dict create]
+set free {}
+set flop_count 0
 foreach inst [$block getInsts] {
   if { [is_scan_master [$inst getMaster]] } {
     set root [clock_root [$inst findITerm CLK]]
     if { $root != "clk" } {
       utl::error FLW 931 "[$inst getName] is clocked from '$root', not clk."
     }
-    lassign [center $inst $dbu] x y
-    lappend flops [list $x $inst]
+    set gate [clock_gate_of $inst]
+    if { $gate == "" } {
+      lappend free $inst
+    } else {
+      dict lappend gated $gate $inst
+    }
+    incr flop_count
   }
 }
-set flops [lsort -real -index 0 $flops]
-set flop_count [llength $flops]
+
+# GROUPS, WEST TO EAST: one a clock gate, one a free flop
+set groups {}
+dict for { gate flops } $gated {
+  lappend groups [make_group $flops $dbu $band_height 1]
+}
+foreach flop $free {
+  lappend groups [make_group [list $flop] $dbu $band_height 1]
+}
+set groups [lsort -real -index 0 $groups]
+utl::info FLW 934 "Scan: $flop_count flops, [dict size $gated] clock gate groups, [llength $free] free flops."
 
 # ORDER
+# Groups fill the chains in turn until each holds its share of the flops.
 set chains {}
+set next 0
+set taken 0
 for { set k 0 } { $k < $chain_count } { incr k } {
-  set first [expr { $k * $flop_count / $chain_count }]
-  set last [expr { ($k + 1) * $flop_count / $chain_count - 1 }]
-  set strip [lrange $flops $first $last]
+  set share [expr { ($k + 1) * $flop_count / $chain_count }]
+  set strip {}
+  while { $next < [llength $groups] && ($k == $chain_count - 1 || $taken < $share) } {
+    set group [lindex $groups $next]
+    lappend strip $group
+    incr taken [llength [lindex $group 2]]
+    incr next
+  }
   set half [expr { [llength $strip] / 2 }]
-  set west {}
-  foreach item [lrange $strip 0 [expr { $half - 1 }]] {
-    lappend west [lindex $item 1]
+  set chain {}
+  foreach part [list [lrange $strip 0 [expr { $half - 1 }]] [lrange $strip $half end]] \
+    northward { 1 0 } {
+    foreach group [band_order $part $band_height $northward] {
+      set flops $group
+      if { !$northward } {
+        set flops [lreverse $flops]
+      }
+      set chain [concat $chain $flops]
+    }
   }
-  set east {}
-  foreach item [lrange $strip $half end] {
-    lappend east [lindex $item 1]
-  }
-  set chain [concat [band_order $west $dbu $band_height 1] [band_order $east $dbu $band_height 0]]
-
   # A chain never ends on a synchronizer's first stage.
   set end [expr { [llength $chain] - 1 }]
   while { $end > 0 && [regexp $sync_first_stage [[lindex $chain end] getName]] } {

@@ -55,7 +55,10 @@ foreach gap [list $channel $band $channel] {
 
 # CORE AND DIE
 # The core's notch corner is where the bands meet columns 2 and 3 and rows 2 and 3.
+# The core's east edge is rounded up to the site grid, as the floorplan would
+# otherwise round it down and leave a mirrored tile in column 3 past the core.
 set core_east [expr {[lindex $column_x 3] + $tile_width + $pin_pitch}]
+set core_east [expr {($core_east + $site_width - 1) / $site_width * $site_width}]
 set core_north [expr {[lindex $row_y 3] + $tile_height}]
 set core_notch_x [lindex $column_x 2]
 set core_notch_y [lindex $row_y 2]

@@ -103,3 +103,7 @@ foreach bterm [$block getBTerms] {
 if {$unplaced > 0} {
   utl::error FLW 902 "$unplaced ports of saola_dps are not placed."
 }
+
+# SCAN FLOPS
+# The swap is the tile's own script. It runs before the power grid and placement.
+source [file join [file dirname [info script]] tile_scan_swap.tcl]

@@ -60,3 +60,7 @@ if {$moved > 0} {
   puts [format "%d tile stage cells moved into their lanes, %.1f um on average" $moved \
     [expr {[ord::dbu_to_microns $distance] / $moved}]]
 }
+
+# SCAN CHAINS
+# Stitched once every cell has its place, lanes included.
+source [file join [file dirname [info script]] scan_stitch.tcl]
