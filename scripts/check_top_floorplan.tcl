@@ -362,7 +362,9 @@ foreach gap [list $channel $band $channel] {
   set y [expr { [lindex $row_y end] + $tile_height + $gap }]
   lappend row_y [expr { $y / $y_step * $y_step }]
 }
-set die_width [expr { [lindex $column_x 3] + $tile_width + $pin_pitch + $margin_x }]
+set core_east [expr { [lindex $column_x 3] + $tile_width + $pin_pitch }]
+set core_east [expr { ($core_east + $site_width - 1) / $site_width * $site_width }]
+set die_width [expr { $core_east + $margin_x }]
 set die_height [expr { [lindex $row_y 3] + $tile_height + $margin_y }]
 set notch_x [expr { [lindex $column_x 2] + $margin_x }]
 set notch_y [expr { [lindex $row_y 2] + $margin_y }]
