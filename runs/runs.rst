@@ -78,3 +78,13 @@ after the clock tree are not known until the stages that give them have run.
      - not run
      - 4,269 (top's own, synthesis)
      - top_place
+   * - placement with scan and RTL fixes
+     - saola_dps
+     - detailed placement and setup repair
+     - -1.1
+     - -2.0
+     - +5.0 (ideal clocks)
+     - not run
+     - not run
+     - 5,812 (standard cells after placement)
+     - top_place_scan

@@ -66,7 +66,7 @@ export PLACE_DENSITY = 0.50
 # routability alone. Timing is repaired after placement.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_supply.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 # Chains 12 to 14 run through the top's clk flops and chain 15 through its ring_clk flops.
 export SCAN_CHAINS = clk {12 13 14} ring_clk 15
 
