@@ -445,7 +445,10 @@ Resets are synchronous and active low. rst_n serves clk and ring_rst_n serves
 ring_clk. Each is registered at its port, and the logic behind it sees the
 registered copy, so the logic leaves reset one cycle after the port rises.
 The tiles get rst_n through two more register stages of the broadcast and a
-register at the tile edge.
+register at the tile edge. src_ready, volt_valid and step_done are masked by
+a copy of the port register kept beside each output, so they fall in the
+cycle after rst_n is first sampled low. The rst_n port's budget leaves no
+time to reach them directly.
 
 .. list-table::
    :header-rows: 1
