@@ -11,6 +11,7 @@ include model/model.mk
 
 # TESTBENCH
 include tb/bench.mk
+include sim/checks.mk
 
 # PHYSICAL FLOW
 include flow/flow.mk
