@@ -4,7 +4,9 @@ saola-dps interface
 These notes give what is seen at the ports of saola_dps and of its tile,
 dps_tile, and what each register does. Cycle numbers refer to the step timing
 in the saola-dps specification (Step timing at the ports). Every output is
-driven from a register.
+driven from a register, except src_ready, volt_valid and step_done, which are
+each the AND of two registers (the output's own and a copy of the rst_n port
+register). All outputs change only at a rising edge of their clock.
 
 Top ports
 ---------

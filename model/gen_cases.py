@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 from dps_model import (BRANCH_BASE, COEF_ALL_TILES, CONTROL, CONVERTER, GROUND, HARMONICS, NODES, STATUS, DpsModel,
-                       a_word, b_word, beat_words, c_entry, coef_address, coefficient_words, k_word,
+                       a_word, b_word, beat_words, c_entry, coef_address, coefficient_words, k_word, signed16,
                        stream_beats, v_entry, z_word)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -448,6 +448,66 @@ def case_race(nodes):
     return case
 
 
+def queued_topology(case, group):
+    model = case.model
+    nodes = case.nodes
+    if group % 2 == 0:
+        moved = (model.converter + case.rng.randint(1, nodes - 1)) % nodes
+        return (CONVERTER, moved)
+    branch = case.rng.randrange(nodes)
+    while True:
+        p = case.rng.randrange(nodes)
+        q = case.rng.choice([node for node in range(nodes) if node != p] + [GROUND])
+        if q << 4 | p != model.branches[branch]:
+            return (BRANCH_BASE + branch, q << 4 | p)
+
+
+def queued_companion(case):
+    nodes = case.nodes
+    tile = case.rng.choice([case.rng.randrange(HARMONICS), COEF_ALL_TILES])
+    branch = case.rng.randrange(nodes)
+    kind = case.rng.randrange(3)
+    if kind == 0:
+        return (coef_address(tile, 2 * a_word(nodes, branch)), case.rng.randint(1600, 4000))
+    if kind == 1:
+        return (coef_address(tile, 2 * b_word(nodes, branch)), case.rng.randint(5000, 11000))
+    return (coef_address(tile, 2 * k_word(case.rng.randint(1, HARMONICS - 1)) + 1), case.rng.randint(-800, 800))
+
+
+def queued_impedance(case):
+    tile = case.rng.choice([case.rng.randrange(HARMONICS), COEF_ALL_TILES])
+    row = case.rng.randrange(case.nodes)
+    half = 2 * z_word(row, case.rng.randint(0, row)) + case.rng.randint(0, 1)
+    old = signed16(case.model.tiles[0 if tile == COEF_ALL_TILES else tile].halves[half])
+    change = case.rng.choice((-1, 1)) * case.rng.randint(1500, 3000)
+    return (coef_address(tile, half), max(-FULL_SCALE, min(FULL_SCALE, old + change)) & 0xFFFF)
+
+
+def case_queued(nodes):
+    case = Case("queued", nodes, 13)
+    network = random_network(case.rng, nodes)
+    case.cfg(network.writes())
+    case.step(random_sources(case.rng, nodes))
+
+    # Each group is sent while the step before it runs, so it waits in the crossing until step_done.
+    # Its last write changes Z, which the next step's voltages show at once.
+    for group in range(6):
+        writes = []
+        if group % 3 != 2:
+            writes.append(queued_topology(case, group))
+        if group % 2 == 1:
+            writes.append(queued_companion(case))
+        writes.append(queued_impedance(case))
+        sources = random_sources(case.rng, nodes)
+        require(case.trial(writes[:-1], [sources]) != case.trial(writes, [sources]),
+                f"queued group {group} ends with a write that the step does not show")
+        case.cfg(writes)
+        case.step(sources)
+    case.step(random_sources(case.rng, nodes))
+    require(not case.model.sat, "queued saturates")
+    return case
+
+
 def reset_case(name, nodes, seed, ring_too):
     case = Case(name, nodes, seed)
     network = random_network(case.rng, nodes)
@@ -535,7 +595,7 @@ def case_replay(nodes):
 
 
 CASES = [case_workload, case_feeder, case_star, case_saturation, case_coupling, case_config,
-         case_hold, case_race, case_reset_core, case_reset_ring, case_reset_both, case_replay]
+         case_hold, case_race, case_queued, case_reset_core, case_reset_ring, case_reset_both, case_replay]
 
 
 def package_nodes():

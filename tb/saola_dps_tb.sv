@@ -241,6 +241,35 @@ module saola_dps_tb;
     port_ring_in_strobe = ring_in_strobe;
   end
 
+  // OUTPUT TIMING
+  // Every output comes from a register, so it may change only at a rising edge of its clock, never at the
+  // falling edge, where the inputs change. The monitors sample at that edge too, so this is the check that
+  // would see a path from an input.
+  real core_edge_time = 0.0;
+  real ring_edge_time = 0.0;
+
+  always @(posedge clk) begin : core_edge
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin : ring_edge
+    ring_edge_time = $realtime;
+  end
+
+  always @(src_ready or volt_valid or step_done or volt_data) begin : core_output_timing
+    if ($realtime > 0.0 && $realtime != core_edge_time) begin
+      fail($sformatf("a clk output changed away from a rising edge: src_ready %b volt_valid %b step_done %b",
+                     src_ready, volt_valid, step_done));
+    end
+  end
+
+  always @(ring_out_strobe or ring_out_data) begin : ring_output_timing
+    if ($realtime > 0.0 && $realtime != ring_edge_time) begin
+      fail($sformatf("the ring output changed away from a rising edge of ring_clk: %b %04h", ring_out_strobe,
+                     ring_out_data));
+    end
+  end
+
   // WATCHDOG
   initial begin : watchdog
     wait (setup_done);
@@ -325,6 +354,11 @@ module saola_dps_tb;
   bit     measure_exact = 1'b0;
   bit     merged_expected = 1'b0;
 
+  // writes that surely wait in the crossing at step_done hold off the next start until all are applied
+  bit     queue_armed = 1'b0;
+  int     queue_writes = 0;
+  longint queue_release = -1;  // first cycle in which the start condition can hold again
+
   // words of the step being streamed out
   bit     block_match_a = 1'b1;
   bit     block_match_b = 1'b1;
@@ -369,6 +403,10 @@ module saola_dps_tb;
     return cfg_outstanding == 0 && resets_active == 0 && $realtime >= cfg_quiet_time;
   endfunction
 
+  function automatic bit queue_applied();
+    return queue_release >= 0 && cycle >= queue_release && cfg_outstanding == 0 && resets_active == 0;
+  endfunction
+
   function automatic void commit_start(longint start, real start_time);
     longint requested;
     int consumed;
@@ -388,6 +426,7 @@ module saola_dps_tb;
       fail($sformatf("step started in cycle %0d with no step queued by the bench", start));
     end
     sequencer_busy = 1'b1;
+    queue_release = -1;
     step_end = start + step_length - 1;
     step_begin_time = start_time;
     source_free_cycle = start + nodes + 1;
@@ -512,10 +551,11 @@ module saola_dps_tb;
         end
         request_seen = visible > 0;
         certain_false = !request_seen || !sequencer_idle() || source_count != step_words || volt_left != 0
-                        || (hold_pending == 0 && hold_value) || ring_reset_clears();
+                        || (hold_pending == 0 && hold_value) || ring_reset_clears()
+                        || (queue_release >= 0 && cycle < queue_release);
         if (certain_false) begin
           status = START_MUST_NOT;
-        end else if (hold_pending == 0 && configuration_quiet()) begin
+        end else if (hold_pending == 0 && (configuration_quiet() || queue_applied())) begin
           status = START_MUST;
         end else begin
           status = START_MAY;
@@ -573,7 +613,12 @@ module saola_dps_tb;
         done_count++;
         last_done_cycle = cycle;
         sequencer_busy = 1'b0;
-        if (last_accept_time >= step_begin_time - 20.0 * clk_period_ns) begin
+
+        // one write popped a cycle from the next one on, each applied a cycle after its pop
+        if (queue_armed) begin
+          queue_release = cycle + queue_writes + 2;
+          queue_armed = 1'b0;
+        end else if (last_accept_time >= step_begin_time - 20.0 * clk_period_ns) begin
           if (cfg_quiet_time < $realtime + 40.0 * clk_period_ns) begin
             cfg_quiet_time = $realtime + 40.0 * clk_period_ns;
           end
@@ -589,6 +634,8 @@ module saola_dps_tb;
         request_cycles.delete();
         first_must = -1;
         last_may = cycle;
+        queue_armed = 1'b0;
+        queue_release = -1;
         if (hold_pending == 0) begin
           hold_value = 1'b0;
         end
@@ -998,6 +1045,24 @@ module saola_dps_tb;
         ring_packet(header | HEADER_TAKEN, ADDR_CONVERTER, other, 1'b0, header_back, header_out, data_back, data_out);
         if (!header_back || header_out !== (header | HEADER_TAKEN)) begin
           fail($sformatf("taken header %04h came back as %04h", header | HEADER_TAKEN, header_out));
+        end
+
+        // a read answered here, then reads for another node and already taken, back to back
+        filler = 16'(random32());
+        ring_packet(random_header(1'b1), ADDR_CONVERTER, filler, 1'b1, header_back, header_out, data_back, data_out);
+        if (!header_back || !header_out[14] || !data_back || data_out !== converter_shadow) begin
+          fail($sformatf("read of CONVERTER came back with header %04h and data %04h, expected %04h", header_out,
+                         data_out, converter_shadow));
+        end
+        header = random_header(1'b1) | 16'h0005;
+        ring_packet(header, ADDR_CONVERTER, filler, 1'b1, header_back, header_out, data_back, data_out);
+        if (!header_back || header_out !== (header - 16'h0001) || !data_back || data_out !== filler) begin
+          fail($sformatf("read for another node came back as %04h %04h, expected %04h %04h", header_out, data_out,
+                         header - 16'h0001, filler));
+        end
+        ring_packet(header | HEADER_TAKEN, ADDR_CONVERTER, filler, 1'b1, header_back, header_out, data_back, data_out);
+        if (!header_back || header_out !== (header | HEADER_TAKEN) || !data_back || data_out !== filler) begin
+          fail($sformatf("taken read came back as %04h %04h", header_out, data_out));
         end
         @(posedge ring_clk);
         ring_in_strobe <= 1'b1;
@@ -1957,6 +2022,259 @@ module saola_dps_tb;
     end
   endtask
 
+  // QUEUED WRITES
+  // A group of writes, with a W1C of START_MERGED put among them, is sent while a step runs, and the next
+  // step is requested at once. The group waits in the crossing until step_done and is then popped one write a
+  // cycle, each applied in the cycle after its pop, so the next step must start exactly in the cycle after the
+  // last one is applied. Its voltages show the whole group. A second step_start is merged near the cycle in
+  // which the W1C is applied, and where the two meet the set wins. Reads mixed into the writes see the old
+  // values while the group waits.
+  localparam real QUEUE_STEP_NS = 320.0;  // a step long enough for eight packets on the ring
+
+  int          queue_transitions = 0;
+  bit          queue_merged = 1'b0;  // START_MERGED expected after the last group
+  logic [15:0] queue_register = '0;  // topology register of the last group, 0 for none
+  int          queued_pointer = -1;  // step issued during the one before it
+
+  function automatic logic [15:0] register_shadow(logic [15:0] address);
+    if (address == ADDR_CONVERTER) begin
+      return converter_shadow;
+    end
+    return {8'h00, branch_shadow[address - ADDR_BRANCH]};
+  endfunction
+
+  function automatic bit topology_register(logic [15:0] address);
+    return address == ADDR_CONVERTER || (address >= ADDR_BRANCH && address < ADDR_BRANCH + 16'(nodes));
+  endfunction
+
+  // STATUS read during a step, once the mirror can only hold a copy taken inside it
+  task automatic check_status_in_step(int ticket, bit merged, string what);
+    logic [15:0] value;
+    host_wait(ticket);
+    value = host_values[ticket % 256];
+    if (value[2:0] !== {merged, 2'b00} || (sequencer_busy && value[3] !== 1'b1)) begin
+      fail($sformatf("%s: STATUS reads %04h during a step, expected START_MERGED %b and BUSY", what, value, merged));
+    end
+  endtask
+
+  task automatic check_register_read(int ticket, logic [15:0] address, logic [15:0] expected, string what);
+    host_wait(ticket);
+    if (host_values[ticket % 256] !== expected) begin
+      fail($sformatf("%s: read of %04h gives %04h, expected %04h", what, address, host_values[ticket % 256], expected));
+    end
+  endtask
+
+  task automatic queue_transition(int cfg_pointer, int count, int step_pointer);
+    int          offsets [6] = '{0, -1, 1, 0, -2, 0};
+    logic [15:0] address;
+    logic [15:0] data;
+    logic [15:0] register;
+    logic [15:0] old_value;
+    logic [15:0] check_value;
+    int          status_ticket;
+    int          check_ticket;
+    int          old_ticket;
+    int          held_ticket;
+    int          last_write;
+    int          position;
+    int          writes;
+    int          starts;
+    longint      done_cycle;
+    longint      apply_cycle;
+    longint      merge_cycle;
+    longint      release_cycle;
+
+    while (!sequencer_busy) begin
+      @(posedge clk);
+    end
+    starts = start_count;
+    if (queue_transitions == 0) begin
+      clk_period_ns = QUEUE_STEP_NS / real'(step_length);
+    end
+    done_cycle = step_end;
+    writes = count + 1;
+    position = random_range(0, count);
+    apply_cycle = done_cycle + 2 + position;
+    release_cycle = done_cycle + writes + 2;
+    merge_cycle = apply_cycle + offsets[queue_transitions % 6];
+    if (merge_cycle > release_cycle) begin
+      merge_cycle = release_cycle;
+    end
+    queue_case_step(step_pointer + 1, MODE_EXACT);
+    $display("queued group %0d: %0d writes, W1C at %0d, start_merged %0d cycles from it", queue_transitions, writes,
+             position, merge_cycle - apply_cycle);
+
+    fork
+      begin
+        pulse_step_start();
+        while (cycle < merge_cycle - 1) begin
+          @(posedge clk);
+        end
+        if (cycle != merge_cycle - 1) begin
+          fail($sformatf("queued group: the second step_start missed cycle %0d", merge_cycle - 1));
+        end
+        step_start <= 1'b1;
+        @(posedge clk);
+        step_start <= 1'b0;
+      end
+
+      begin
+        while ($realtime < step_begin_time + 7.0 * RING_PERIOD_NS) begin
+          @(posedge ring_clk);
+        end
+        status_ticket = host_post(HOST_READ, ADDR_STATUS, '0);
+        check_ticket = -1;
+        check_value = '0;
+        if (queue_register != 16'h0000) begin
+          check_value = register_shadow(queue_register);
+          check_ticket = host_post(HOST_READ, queue_register, '0);
+        end
+
+        register = case_memory[cfg_pointer][31:16];
+        if (!topology_register(register)) begin
+          register = '0;
+        end
+        old_value = register != 16'h0000 ? register_shadow(register) : '0;
+        last_write = -1;
+        for (int index = 0; index < writes; index++) begin
+          if (index == position) begin
+            address = ADDR_STATUS;
+            data = STATUS_START_MERGED;
+          end else begin
+            address = case_memory[cfg_pointer + index - int'(index > position)][31:16];
+            data = case_memory[cfg_pointer + index - int'(index > position)][15:0];
+          end
+          note_intent(address, data);
+          last_write = host_post(HOST_WRITE, address, data);
+        end
+        old_ticket = register != 16'h0000 ? host_post(HOST_READ, register, '0) : -1;
+        held_ticket = queue_merged ? host_post(HOST_READ, ADDR_STATUS, '0) : -1;
+
+        check_status_in_step(status_ticket, queue_merged, "queued group, START_MERGED of the group before");
+        if (check_ticket >= 0) begin
+          check_register_read(check_ticket, queue_register, check_value, "queued group, register of the group before");
+        end
+
+        // The last write's pointer moves a ring_clk cycle after the packet ends and takes at most three clk edges
+        // to reach the clk side.
+        host_wait(last_write);
+        @(posedge ring_clk);
+        wait_clk_cycles(4);
+        if (!sequencer_busy || cycle + 2 > done_cycle) begin
+          fail("queued group reached the clk side too late in the step to check its start");
+        end
+        queue_writes = writes;
+        queue_armed = 1'b1;
+
+        if (old_ticket >= 0) begin
+          host_wait(old_ticket);
+          if (cycle > done_cycle + 2) begin
+            fail("queued group: the read behind the writes came too late in the step");
+          end
+          check_register_read(old_ticket, register, old_value, "read behind queued writes");
+        end
+        if (held_ticket >= 0) begin
+          host_wait(held_ticket);
+          if (cycle > done_cycle + 2) begin
+            fail("queued group: the STATUS read behind the writes came too late in the step");
+          end
+          check_status_in_step(held_ticket, 1'b1, "read behind a queued W1C of START_MERGED");
+        end
+      end
+    join
+
+    while (start_count == starts) begin
+      @(posedge clk);
+    end
+    merged_expected = 1'b0;
+    queue_merged = merge_cycle >= apply_cycle;
+    queue_register = register;
+    queue_transitions++;
+    queued_pointer = step_pointer;
+    case_steps++;
+  endtask
+
+  // after the last queued group has started its step
+  task automatic queue_finish();
+    int status_ticket;
+    while ($realtime < step_begin_time + 7.0 * RING_PERIOD_NS) begin
+      @(posedge ring_clk);
+    end
+    status_ticket = host_post(HOST_READ, ADDR_STATUS, '0);
+    check_status_in_step(status_ticket, queue_merged, "last queued group");
+    if (queue_register != 16'h0000) begin
+      read_check(queue_register, register_shadow(queue_register), "last queued group");
+    end
+    barrier();
+    clk_period_ns = period_ns;
+    ring_write(ADDR_STATUS, STATUS_START_MERGED);
+    settle();
+    queue_transitions = 0;
+    queue_merged = 1'b0;
+    queue_register = '0;
+    mirror_freshness();
+  endtask
+
+  // MIRROR AGE
+  // Writes and reads of one BRANCH register alternate back to back between steps. A write is applied about
+  // 10 ns after its data word and a read returns the mirror at most 6 ring_clk cycles old, so each read
+  // returns the write just before it or the one before that, whole, and never an older value than a
+  // read before it.
+  task automatic mirror_freshness();
+    localparam int PAIRS = 8;
+    logic [15:0] address;
+    logic [7:0]  values [0:PAIRS];
+    int          read_tickets [PAIRS];
+    logic [15:0] value;
+    int          newest;
+    int          seen;
+
+    address = ADDR_BRANCH + 16'(random_range(0, nodes - 1));
+    values[0] = branch_shadow[address - ADDR_BRANCH];
+    for (int index = 1; index < PAIRS; index++) begin
+      bit fresh;
+      do begin
+        values[index] = 8'(random32());
+        fresh = values[index][3:0] != values[index - 1][3:0] && values[index][7:4] != values[index - 1][7:4];
+        if (index == PAIRS - 1) begin
+          fresh = fresh && values[index][3:0] != values[0][3:0] && values[index][7:4] != values[0][7:4];
+        end
+        for (int other = 0; other < index; other++) begin
+          fresh = fresh && values[index] != values[other];
+        end
+      end while (!fresh);
+    end
+    values[PAIRS] = values[0];
+
+    for (int index = 0; index < PAIRS; index++) begin
+      note_intent(address, {8'h00, values[index + 1]});
+      void'(host_post(HOST_WRITE, address, {8'h00, values[index + 1]}));
+      read_tickets[index] = host_post(HOST_READ, address, '0);
+    end
+    newest = 0;
+    for (int index = 0; index < PAIRS; index++) begin
+      host_wait(read_tickets[index]);
+      value = host_values[read_tickets[index] % 256];
+      if (value == {8'h00, values[index + 1]}) begin
+        seen = index + 1;
+      end else if (value == {8'h00, values[index]}) begin
+        seen = index;
+      end else begin
+        seen = -1;
+      end
+      if (seen < 0) begin
+        fail($sformatf("read %0d of %04h between writes gives %04h, expected %04h or %04h", index, address, value,
+                       values[index], values[index + 1]));
+      end else if (seen < newest) begin
+        fail($sformatf("read %0d of %04h gives %04h, older than an earlier read", index, address, value));
+      end else begin
+        newest = seen;
+      end
+    end
+    quiet_for_reads();
+    read_check(address, {8'h00, values[PAIRS]}, "mirror after the last write");
+  endtask
+
   int race_offset = 0;
 
   task automatic run_case(string name);
@@ -1990,6 +2308,8 @@ module saola_dps_tb;
         OP_STEP, OP_STEP2: begin
           if (pointer == pre_issued_pointer) begin
             pre_issued_pointer = -1;
+          end else if (pointer == queued_pointer) begin
+            queued_pointer = -1;
           end else begin
             if (test_name == "config" && case_steps == 0) begin
               step_hook = HOOK_BUSY_READ;
@@ -1998,6 +2318,16 @@ module saola_dps_tb;
               step_hook = HOOK_OVERFLOW;
             end
             issue_step(pointer + 1, opcode == OP_STEP2 ? MODE_EITHER : MODE_EXACT);
+          end
+          if (name == "queued") begin
+            if (int'(case_memory[next_pointer][31:24]) == OP_CFG
+                && int'(case_memory[next_pointer + record_size(next_pointer)][31:24]) == OP_STEP) begin
+              queue_transition(next_pointer + 1, int'(case_memory[next_pointer][23:0]),
+                               next_pointer + record_size(next_pointer));
+              next_pointer = next_pointer + record_size(next_pointer);
+            end else if (queue_transitions > 0) begin
+              queue_finish();
+            end
           end
         end
         OP_RST_CORE: begin
@@ -2092,6 +2422,7 @@ module saola_dps_tb;
         for (int offset = -4; offset <= 10; offset++) begin
           cases.push_back("race");
         end
+        cases.push_back("queued");
       end
       "overflow": cases.push_back("workload");
       "reset_core", "reset_ring", "reset_both", "saturation", "coupling", "replay": cases.push_back(test_name);
