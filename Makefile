@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 3
 
-.PHONY: all test ci cases model-test signoff-function signoff-mutants signoff-early tile-checks
+.PHONY: all test ci cases model-test signoff-function signoff-coverage signoff-mutants signoff-early tile-checks
 
 all: test
 
@@ -23,6 +23,10 @@ signoff-function:
 	signoff run signoff/dps_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fn_dps_tile
 	signoff run signoff/saola_dps.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fn_saola_dps
 
+signoff-coverage:
+	signoff run signoff/saola_dps.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage_saola_dps
+	signoff run signoff/dps_tile.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage_dps_tile
+
 signoff-mutants:
 	signoff run signoff/saola_dps.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_saola_dps
 
@@ -37,7 +41,11 @@ signoff-early: tile-place top-synth
 # OWN CHECKS OF THE PLACED TILE
 tile-checks: tile-count tile-count-bad tile-place-check tile-floorplan-check tile-floorplan-check-bad
 
+# OWN CHECKS OF THE PLACED TOP
+.PHONY: top-checks
+top-checks: top-floorplan-check top-floorplan-check-bad
+
 # CI
 test: model-test signoff-function
 
-ci: model-test signoff-function signoff-mutants tile-checks tile-abstract-place signoff-early
+ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks tile-abstract-place signoff-early top-checks
