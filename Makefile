@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 3
 
-.PHONY: all test ci cases model-test signoff-function signoff-coverage signoff-mutants signoff-early tile-checks
+.PHONY: all test ci signoff signoff-levels signoff-own cases model-test signoff-function signoff-coverage signoff-mutants signoff-early tile-checks
 
 all: test
 
@@ -50,3 +50,28 @@ top-checks: top-floorplan-check top-floorplan-check-bad
 test: model-test signoff-function
 
 ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks tile-abstract-place signoff-early top-checks
+
+# WHOLE SIGN-OFF
+# Outside CI. Every level is built to GDS, then the sign-off command runs on the
+# tile and on the top, and then the project's own checks. Each part runs even
+# when one before it fails, and the target fails if any did.
+SIGNOFF_FULL_JOBS ?= 8
+SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/base
+SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/base
+SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
+  tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \
+  xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
+
+signoff-levels: tile-abstract
+	$(MAKE) top-final
+
+signoff: signoff-levels
+	@failed=""; \
+	signoff run signoff/dps_tile.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/dps_tile || failed="$$failed dps_tile"; \
+	signoff run signoff/saola_dps.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps || failed="$$failed saola_dps"; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check TOP_CHECK_ODB=$(SIGNOFF_TOP_RESULTS)/6_final.odb \
+	    SCAN_TILE_ODB=$(abspath $(SIGNOFF_TILE_RESULTS))/6_final.odb SCAN_TOP_ODB=$(abspath $(SIGNOFF_TOP_RESULTS))/6_final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
