@@ -16,10 +16,12 @@ are in runs/.
 
 ## Status
 
-The RTL of both levels is complete at N = 8, the testbench passes, and the
-tile is placed at 943 ps on its floorplan. The top is placed on its L with the
-tile's abstract, but misses setup at SS by 173 ps (runs/top_place.rst). Nothing is signed off: no level has been
-routed, and no whole `signoff run` has been made. The RTL is not frozen.
+The RTL of both levels is complete at N = 8 and the testbench passes with
+coverage and mutants in CI. Both levels are placed at 943 ps on their
+floorplans within 5% of the period at SS: the tile with WNS 0 (runs/tile_place.rst)
+and the top, with scan and its chains, at -1.1 ps (runs/top_place_scan.rst).
+Clock trees, routing and the whole sign-off run are in progress (see Open).
+Nothing is signed off, and the RTL is not frozen.
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,14 +30,15 @@ routed, and no whole `signoff run` has been made. The RTL is not frozen.
 | Tile cells | about 27,000 | 25,257 synthesized, 24,367 placed | runs/trial_synthesis.rst, runs/tile_place.rst |
 | Top cells | about 14,000 (corrected to about 27,000) | 26,787 synthesized, tiles aside | top flow synthesis, commit 20e1267 RTL |
 | Tile setup at SS, placed, 5% OCV, 28 ps | no worse than about -47 ps | WNS 0, worst slack +23.2 ps | runs/tile_place.rst, commit 20e1267 |
-| Tile hold, placed | met after repair | -8.3 ps before repair (scan_in to SI) | runs/tile_place.rst |
+| Top setup at SS, placed, with scan | no worse than about -47 ps | WNS -1.1 ps, TNS -2.0 ps | runs/top_place_scan.rst, commit c97671e |
 | Tile utilization | 58% | 58.48% at floorplan | runs/tile_place.rst |
-| SLVT share, tile | at most 35% | 21.6% placed | runs/tile_place.rst |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um, bands 19.872 and 19.980 um | runs/top_place_scan.rst (make top-floorplan-check) |
+| SLVT share | at most 35% at each level | tile 21.6% placed, top 0% | runs/tile_place.rst, top libraries hold no SLVT |
 | Register file share of tile cell area | at most 40% | 30.2% placed | runs/tile_place.rst |
+| Line and branch coverage | 90% | top 645/645 lines, 203/204 branches; tile 179/179, 50/51 | signoff --only coverage, commit b6d41ff |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff --only mutants, commit b6d41ff |
 | Setup and hold at SS and FF, routed | met | not run | |
-| Static IR drop | 3% (tile 1%, top 2%) | not run | |
-| Top setup at SS, placed | no worse than about -47 ps | WNS -173.5 ps, TNS -4,016 ps | runs/top_place.rst |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um, bands about 20 um | runs/top_place.rst (flow's own report) |
+| Static IR drop | tile 1%, top 2% | not run | |
 
 Every figure above comes from runs on this machine with the commits named; the
 runs/ records give the tools' own lines.
@@ -46,32 +49,41 @@ Closed:
 
 - Specification, interface notes and review table, with the cases of the
   second review of the plan (SR1 to SR5) fixed in the specification.
-- Bit-exact reference model with 32 tests, and twelve bench cases generated
+- Bit-exact reference model with 32 tests, and thirteen bench cases generated
   from it (`make cases`).
 - RTL of both levels at N = 8, with scan ports, clock gates and synchronizers
   behind wrappers.
-- Top-level testbench of twelve runs. `signoff run --only lock,design,bench`
-  passes at both levels, and `--only mutants` passes at the top. The first
-  mutant run left one survivor in the sequencer's start condition; after the
-  bench was improved the run passed with none (CI run on a clean clone of
-  commit 6412e02, 516 s).
-- Constraints of both levels for func and shift, with port budgets; the
-  early sign-off of each level's SDC passes.
-- Tile flow through placement, with scan swap and stitching, pins, power grid
-  and own checks.
+- Top-level testbench of twelve runs, including writes held in the crossing
+  after step_done. `signoff run --only lock,design,bench,coverage` passes at
+  both levels and `--only mutants` at the top, in CI.
+- Constraints of both levels for func and shift, with port budgets; the early
+  sign-off of each level passes in CI.
+- Flow of both levels through placement, with scan swap and chains stitched by
+  location and grouped by clock gate, pins, power grids, and own floorplan and
+  scan checks of each level that are seen to fail on a bad input.
+- Own checks for what sign-off does not measure: four-state reset simulation
+  (`make xreset`), scan shift through every chain (`make scan-shift-tile`,
+  `scan-shift-top`), cell shares, clock insertion and skew, flat timing
+  (`make reports`). Each has a `-bad` target that must fail.
 
 ![saola_dps after placement](doc/images/saola_dps_place.png)
 
 Open:
 
-- The top's placed timing (WNS -173.5 ps at SS): the raw rst_n port reaches
-  step_done and volt_valid logic, and scan_en needs a repeater tree. The
-  per-tile broadcast stages are merged by synthesis and need keep attributes.
-- The top's scan swap and stitching, and a committed floorplan check of the
-  top.
-- Clock trees, routing, GDS and the whole sign-off run of each level.
-- The bench does not yet hold a step start while writes wait in the crossing
-  after step_done (the clk_empty half of the start condition).
+- Clock trees, routing and GDS of both levels, the whole `signoff run` of each
+  level in both modes, and the RTL freeze. `make signoff` builds and runs
+  all of it; its flat timing and clock reports have not yet run on final
+  databases.
+- The top's tree with the placed tile's abstract went wrong: that view lumps
+  every tile flop on the clk pin (773 fF), and the stock tree reached 1.5 to
+  3.6 ns of insertion. The routed tile's views are needed first.
+- scan_en reaches every scan flop of the top through a chain of repeaters of
+  about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
+- One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
+  met. The add unit's forward on operand b is never exercised by the
+  sequencer's program (one uncovered branch).
+- CI takes about 27 minutes on this machine (aim 20), most of it the tile and
+  top placement beside the mutant run.
 - The locked limits give the tile a planned size of 54,000 cells and the top
   28,000, twice the requirements' 27,000 and 14,000. The lock is kept as it is
   and the item is listed in signoff/pending.
@@ -88,11 +100,13 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | Command | What it does |
 | --- | --- |
 | `make test` | model tests, then `signoff run --only lock,design,bench` at both levels |
-| `make ci` | what CI runs: the above, mutants, the tile flow through placement with its own checks, the tile's placed views and `signoff run --early` at both levels |
+| `make ci` | what CI runs: the above, coverage, mutants, the tile flow through placement with its own checks, the tile's placed views, `signoff run --early` at both levels, the top through placement with its floorplan and scan check |
+| `make signoff` | every level to GDS, `signoff run` on the tile and the top, then the project's own checks; outside CI |
+| `make reports`, `make xreset`, `make scan-shift-tile`, `make scan-shift-top` | the project's own checks, each with a `-bad` target that must fail |
 | `make bench` | the twelve bench runs in our own Verilator build |
 | `make bench-sync` | the reset and crossing runs with synchronizers that resolve one cycle late at random |
 | `make cases` | regenerates tests/cases from the model |
-| `make tile-place`, `make top-place` | the flow of each level through placement |
+| `make tile-place`, `make top-place`, `make tile-final`, `make top-final` | the flow of each level through placement or to GDS |
 
 The test command is `make test`; CI runs `.ci/run`, which calls `make ci`.
 Build output goes to build/, which may be a link to a cache folder.
