@@ -33,8 +33,9 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_SOURCES = $(shell $(TILE_ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 TILE_HOOK    = $(addprefix $(TILE_FLOW_DIR)/scripts/tile_,$(addsuffix .tcl,$(1)))
 TILE_FLOORPLAN_FILES = $(call TILE_HOOK,die pins scan_twin scan_swap pdn rc)
-TILE_PLACE_FILES     = $(call TILE_HOOK,scan_twin scan_stitch supply rc)
+TILE_PLACE_FILES     = $(TILE_FLOW_DIR)/scripts/scan_stitch.tcl $(call TILE_HOOK,scan_twin supply rc)
 TILE_CTS_FILES       = $(call TILE_HOOK,cts rc)
+TILE_ROUTE_FILES     = $(call TILE_HOOK,grt rc)
 
 # A stage runs again only when the content of what it reads has changed: its
 # own files, the settings above and the key of the stage before it. File dates
@@ -75,7 +76,7 @@ tile-cts: tile-place
 	  do-cts,$(TILE_RESULTS)/4_cts.odb)
 
 tile-route: tile-cts
-	$(call tile_stage,route,,cts,\
+	$(call tile_stage,route,$(TILE_ROUTE_FILES),cts,\
 	  do-route,$(TILE_RESULTS)/5_route.odb)
 
 tile-final: tile-route

@@ -61,10 +61,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
 
 # PLACEMENT
-export PLACE_DENSITY = 0.64
-export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_scan_stitch.tcl
+# Every cell keeps one free site on each side. Without it, the clock tree,
+# hold and repair buffers (1,346 added after placement) were legalized into
+# the flop clusters of the coefficient store and register file, some 6 um bins
+# reached 100% of their area, and detailed routing stalled there with 20,702
+# violations after its first pass.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY = 0.72
+export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/tile_supply.tcl
-export TILE_SCAN_CHAINS = 4
+export SCAN_CHAINS = clk {0 1 2 3}
 
 # CLOCK TREE
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -74,6 +81,7 @@ export POST_CTS_TCL           = $(TILE_SCRIPTS)/tile_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING AND REPORTS
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_grt.tcl
 export SKIP_REPORT_METRICS = 1
 
 # ABSTRACT
