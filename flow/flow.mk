@@ -5,6 +5,9 @@ TILE_CONFIG  ?= $(TILE_FLOW_DIR)/dps_tile/config.mk
 TILE_WORK    ?= $(TILE_PROJECT)/build/flow/dps_tile
 TILE_VARIANT ?= base
 TILE_CORES   ?= 4
+# Routing is most of the run, so it gets more threads. Each count is fixed, so
+# every run of a stage repeats exactly.
+TILE_ROUTE_CORES ?= 8
 TILE_SDC     ?= $(TILE_PROJECT)/constraints/dps_tile.sdc
 TILE_RTL     ?= $(TILE_PROJECT)/rtl
 
@@ -77,7 +80,7 @@ tile-cts: tile-place
 
 tile-route: tile-cts
 	$(call tile_stage,route,$(TILE_ROUTE_FILES),cts,\
-	  do-route,$(TILE_RESULTS)/5_route.odb)
+	  do-route NUM_CORES=$(TILE_ROUTE_CORES),$(TILE_RESULTS)/5_route.odb)
 
 tile-final: tile-route
 	$(call tile_stage,final,,route,\
