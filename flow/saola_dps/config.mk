@@ -18,7 +18,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/dps_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/dps_tile_fast.lib
 # SLVT stays out of the top's libraries, so its share of cells here is zero.
 export ASAP7_USE_VT = LVT RVT
-export HOLD_SLACK_MARGIN = 20
+# With a margin of 20 ps the repair after the tree met 11,729 endpoints and
+# ran out of buffers (RSZ-0060); 813 miss hold with no margin at all, most of
+# them where the free branch launches into the stream buffers' gated branches.
+export HOLD_SLACK_MARGIN = 5
 export NUM_CORES = 4
 
 # SYNTHESIS

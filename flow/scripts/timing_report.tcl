@@ -3,12 +3,16 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(REPORT_DB)
-read_sdc $::env(REPORT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Port budgets count from the propagated clock once the tree is built, so the
+# SDC must know that before it is read.
 set ::clock_tree_built [regexp {^[4-6]_} [file tail $::env(REPORT_DB)]]
+read_sdc $::env(REPORT_SDC)
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
 }
-source $::env(LAYER_PARASITICS_FILE)
 if { [regexp {^5_1_grt} [file tail $::env(REPORT_DB)]] } {
   estimate_parasitics -global_routing
 } else {
