@@ -1,0 +1,67 @@
+Top clock tree, first attempts
+==============================
+
+The top's tree was built by the stock clock_tree_synthesis (sink clustering,
+BUFx12, BUFx8 and BUFx4, clock wires estimated as M5) and repaired after the
+tree with the project's SDC read as built (top_cts.tcl). No trunk of the
+project's own was used yet.
+
+With the placed tile's views
+----------------------------
+
+The placed tile's abstract has no tree, so its clk pin carries every tile
+flop's clock pin (773 fF). The stock tree drove the twelve tile pins with a
+slew of 870 to 2,350 ps and then delayed the register tree to match::
+
+    1477.44 network latency g_tile[6].u_tile/clk  (min)
+    3633.76 network latency u_src_buffer/g_word[12].value[72]$_DFF_P_/CLK  (max)
+
+The repair after it met 1,913 setup misses of up to -1,553 ps and was
+stopped. A top tree needs the views of a tile with its own tree.
+
+With the views of the tile after its tree
+-----------------------------------------
+
+The tile's views were then written from its 4_cts.odb (clk pin 13.3 fF,
+insertion 181 to 251 ps at SS), as the tile's routing was not done. Measured
+in a separate session at SS and FF before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clk insertion at the registers, SS
+     - 314 to 768 ps (skew 454 ps)
+   * - ring_clk insertion, SS
+     - 102 to 214 ps
+   * - setup WNS at SS
+     - -224 ps (u_volt_buffer/u_data_gate enable)
+   * - hold endpoints below 0 / below 20 ps at FF
+     - 813 / 11,729
+
+The tree balances the registers against the tiles' insertion delay with
+chains of up to 14 BUFx12 delay buffers, and leaves far leaves (the port
+registers port_reset near their ports) on long wires. With the flow's hold
+margin of 20 ps the repair ran out of buffers::
+
+    [INFO RSZ-0046] Found 11729 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7595 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Most misses with no margin are launched by the free branch (the broadcast's
+return registers) into the voltage buffer's gated word registers (482), at
+volt_data outputs (108) and inside the broadcast (86). The hold margin is now
+5 ps. The repair then placed 1,520 hold buffers and ended at -121 ps setup
+and -1.5 ps hold (its own multi-corner report). Read at SS alone by
+`make top-timing TOP_REPORT_STAGE=4_cts`, the worst setup paths are::
+
+    u_volt_buffer/u_data_gate/gen_x5.gate/ENA (clock gating)   -213.5 ps
+    u_volt_buffer/rows[1]                                       -198.4 ps
+    u_sequencer/port_reset (from rst_n, 520 ps budget)          -109.5 ps
+
+TNS at SS is -4,272 ps. These are the skew of the stock tree: the stream
+buffers' clock gates sit early in the tree and their enables lose the
+difference, and the port registers are clocked late. The next step is a
+trunk of the project's own along the bands, as the specification plans it,
+with the gated branches balanced against the free ones.
