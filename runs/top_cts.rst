@@ -65,3 +65,22 @@ buffers' clock gates sit early in the tree and their enables lose the
 difference, and the port registers are clocked late. The next step is a
 trunk of the project's own along the bands, as the specification plans it,
 with the gated branches balanced against the free ones.
+
+Global route after that tree
+----------------------------
+
+Global routing of the repaired database did not converge. Its overflow grew
+from 16,203 to 17,706 gcells between the 10th and 15th rounds of the
+congestion loop, and the run was stopped at round 18. The overflow lies in
+the horizontal band east of the vertical band (x 200 to 320 um, y 120 to
+200 um), and its nets are the voltage buffer's (u_volt_buffer, 54,578
+entries in the 15th report) and the broadcast's return stage (27,617).
+
+The voltage buffer keeps 24 words of 128 flops in a band 20 um wide, and
+every bit of volt_data is an AND-OR of 24 words, so each output bit gathers
+wires from the whole arm. The next change is in the RTL: the words shift
+toward volt_data on each transfer, each word loading either its row or its
+neighbour, so that the only wires are between neighbouring words. A write
+never meets a transfer, because a step's rows are written only into an
+empty buffer. The source buffer's 8:1 read of 384 bits, in the vertical band,
+was not in the overflow.
