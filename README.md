@@ -18,9 +18,11 @@ are in runs/.
 
 The RTL of both levels is complete at N = 8 and the testbench passes with
 coverage and mutants in CI. Both levels are placed at 943 ps on their
-floorplans within 5% of the period at SS: the tile with WNS 0 (runs/tile_place.rst)
+floorplans within 5% of the period at SS: the tile with WNS 0 (worst slack
++17.5 ps, `make tile-timing` at commit 9fef749)
 and the top, with scan and its chains, at -1.1 ps (runs/top_place_scan.rst).
-Clock trees, routing and the whole sign-off run are in progress (see Open).
+The tile has its clock tree (slack +1.7 ps setup, +10.2 ps hold) and is
+being routed; the top's tree and route are not yet usable (see Open).
 Nothing is signed off, and the RTL is not frozen.
 
 | Target | Goal | Measured | Run |
@@ -29,7 +31,8 @@ Nothing is signed off, and the RTL is not frozen.
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
 | Tile cells | about 27,000 | 25,257 synthesized, 24,367 placed | runs/trial_synthesis.rst, runs/tile_place.rst |
 | Top cells | about 14,000 (corrected to about 27,000) | 26,787 synthesized, tiles aside | top flow synthesis, commit 20e1267 RTL |
-| Tile setup at SS, placed, 5% OCV, 28 ps | no worse than about -47 ps | WNS 0, worst slack +23.2 ps | runs/tile_place.rst, commit 20e1267 |
+| Tile setup at SS, placed, 5% OCV, 28 ps | no worse than about -47 ps | WNS 0, worst slack +17.5 ps | make tile-timing, commit 9fef749 |
+| Tile after the clock tree and repair | met | +1.7 ps setup, +10.2 ps hold, 367 hold buffers | runs/tile_route.rst, commit 9fef749 |
 | Top setup at SS, placed, with scan | no worse than about -47 ps | WNS -1.1 ps, TNS -2.0 ps | runs/top_place_scan.rst, commit c97671e |
 | Tile utilization | 58% | 58.48% at floorplan | runs/tile_place.rst |
 | Channels between tiles | at most 12 um | 11.664 and 11.880 um, bands 19.872 and 19.980 um | runs/top_place_scan.rst (make top-floorplan-check) |
@@ -70,13 +73,20 @@ Closed:
 
 Open:
 
-- Clock trees, routing and GDS of both levels, the whole `signoff run` of each
-  level in both modes, and the RTL freeze. `make signoff` builds and runs
-  all of it; its flat timing and clock reports have not yet run on final
-  databases.
-- The top's tree with the placed tile's abstract went wrong: that view lumps
-  every tile flop on the clk pin (773 fF), and the stock tree reached 1.5 to
-  3.6 ns of insertion. The routed tile's views are needed first.
+- Routing and GDS of both levels, the whole `signoff run` of each level in
+  both modes, and the RTL freeze. `make signoff` builds and runs all of it;
+  its flat timing and clock reports have not yet run on final databases.
+- The tile's first route stalled (20,702 violations after the first detailed
+  pass) where the clock tree's buffers had packed the flop clusters to 102%
+  of a 6 um bin. Cells now keep one free site each side (densest bin 91%);
+  the second route was still running when these figures were written
+  (runs/tile_route.rst).
+- The top's stock clock tree has 454 ps of skew at SS and leaves -121 ps of
+  setup after repair (1,520 hold buffers), and its global route does not
+  converge in the voltage buffer's band arm (17,706 overflowing gcells).
+  The planned next steps are a clock trunk of the project's own along the bands
+  and a voltage buffer whose words shift toward volt_data instead of a 24:1
+  select (runs/top_cts.rst).
 - scan_en reaches every scan flop of the top through a chain of repeaters of
   about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
 - One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
