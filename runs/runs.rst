@@ -88,3 +88,33 @@ after the clock tree are not known until the stages that give them have run.
      - not run
      - 5,812 (standard cells after placement)
      - top_place_scan
+   * - clock tree, chains grouped by clock gate
+     - dps_tile
+     - detailed routing, stopped in its second pass
+     - +14.7 after the tree, -13.9 after global route
+     - -
+     - +9.9 (369 hold buffers)
+     - 0
+     - 20,702 after the first pass
+     - -
+     - tile_route
+   * - one free site around every cell
+     - dps_tile
+     - detailed routing, running
+     - +1.7 after the tree, -25.1 after global route
+     - -
+     - +10.2 (367 hold buffers)
+     - 0
+     - -
+     - -
+     - tile_route
+   * - stock tree, tile views after its tree
+     - saola_dps
+     - global route, stopped
+     - -121 after repair (-213.5 at SS alone)
+     - -4,272 at SS
+     - -1.5 (1,520 hold buffers)
+     - 17,706 gcells at round 15
+     - not run
+     - -
+     - top_cts
