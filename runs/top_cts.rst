@@ -82,5 +82,8 @@ wires from the whole arm. The next change is in the RTL: the words shift
 toward volt_data on each transfer, each word loading either its row or its
 neighbour, so that the only wires are between neighbouring words. A write
 never meets a transfer, because a step's rows are written only into an
-empty buffer. The source buffer's 8:1 read of 384 bits, in the vertical band,
+empty buffer. Note that each word's clock gate would then be enabled by
+volt_ready as well, whose 330 ps budget already leaves the output word's gate
+enable 213 ps short after this tree; the word registers may need to stay
+ungated on the shift path. The source buffer's 8:1 read of 384 bits, in the vertical band,
 was not in the overflow.
