@@ -351,15 +351,17 @@ set margin_x $x_step
 set margin_y $y_step
 
 set channel_width [setting $config TOP_CHANNEL_WIDTH]
-set band_width [setting $config TOP_BAND_WIDTH]
+set band_width(x) [setting $config TOP_BAND_WIDTH]
+set band_width(y) [setting $config TOP_HORIZONTAL_BAND_WIDTH]
 set channel [ord::microns_to_dbu $channel_width]
-set band [ord::microns_to_dbu $band_width]
+set band(x) [ord::microns_to_dbu $band_width(x)]
+set band(y) [ord::microns_to_dbu $band_width(y)]
 set column_x [list $margin_x]
 set row_y [list $margin_y]
-foreach gap [list $channel $band $channel] {
-  set x [expr { [lindex $column_x end] + $tile_width + $gap - $pin_pitch }]
+foreach gap_x [list $channel $band(x) $channel] gap_y [list $channel $band(y) $channel] {
+  set x [expr { [lindex $column_x end] + $tile_width + $gap_x - $pin_pitch }]
   lappend column_x [expr { $x / $x_step * $x_step }]
-  set y [expr { [lindex $row_y end] + $tile_height + $gap }]
+  set y [expr { [lindex $row_y end] + $tile_height + $gap_y }]
   lappend row_y [expr { $y / $y_step * $y_step }]
 }
 set core_east [expr { [lindex $column_x 3] + $tile_width + $pin_pitch }]
@@ -603,8 +605,8 @@ foreach { item axis index plain } {
       "[join $measured {, }] um, at most $channel_width"
   } else {
     set slack [expr { $axis eq "x" ? $x_slack : $y_step }]
-    verdict $item [expr { $widest <= $band && $narrowest >= $band - $slack }] \
-      "[join $measured {, }] um, setting $band_width, at least [um [expr { $band - $slack }]]"
+    verdict $item [expr { $widest <= $band($axis) && $narrowest >= $band($axis) - $slack }] \
+      "[join $measured {, }] um, setting $band_width($axis), at least [um [expr { $band($axis) - $slack }]]"
   }
 }
 

@@ -18,8 +18,8 @@ def inside(x, y, width, height, notch_x, notch_y, margin):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pitch", type=float, default=40.0)
-    parser.add_argument("--die", type=float, nargs=2, default=[379.350, 379.620])
-    parser.add_argument("--notch", type=float, nargs=2, default=[200.016, 200.340])
+    parser.add_argument("--die", type=float, nargs=2, default=[379.350, 391.500])
+    parser.add_argument("--notch", type=float, nargs=2, default=[200.016, 212.220])
     args = parser.parse_args()
     width, height = args.die
     notch_x, notch_y = args.notch

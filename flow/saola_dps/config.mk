@@ -41,6 +41,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # 1,500 / 0.45 / 180 = 18.5 um, so both bands are 20 um wide. The rest of the bands (about
 # 15,000 um2 in all) carries the broadcast buses, repeaters and the clock trunk.
 export TOP_BAND_WIDTH = 20
+# The horizontal band is wider. Its east arm holds the voltage buffer (24 words
+# of 128 bits, each output bit a select of 24) and the broadcast's return
+# stage, and at 20 um its global route did not converge (17,706 overflowing
+# gcells after 15 rounds). 32 um gives 60% more tracks and area there.
+export TOP_HORIZONTAL_BAND_WIDTH = 32
 # Channel width. At the cut beside the vertical band a plain channel carries the buses of two
 # tiles (about 280 wires). 12 um give 250 tracks on M4 and 187 on M6, 437 in all.
 export TOP_CHANNEL_WIDTH = 12

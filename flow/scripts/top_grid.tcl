@@ -43,13 +43,14 @@ set margin_y $y_step
 # pitch to the east to put its pins on the top's tracks, so that pitch is kept in hand
 # across, and the core reaches one pitch past the last column.
 set channel [ord::microns_to_dbu $::env(TOP_CHANNEL_WIDTH)]
-set band [ord::microns_to_dbu $::env(TOP_BAND_WIDTH)]
+set vertical [ord::microns_to_dbu $::env(TOP_BAND_WIDTH)]
+set horizontal [ord::microns_to_dbu $::env(TOP_HORIZONTAL_BAND_WIDTH)]
 set column_x [list $margin_x]
 set row_y [list $margin_y]
-foreach gap [list $channel $band $channel] {
-  set x [expr {[lindex $column_x end] + $tile_width + $gap - $pin_pitch}]
+foreach gap_x [list $channel $vertical $channel] gap_y [list $channel $horizontal $channel] {
+  set x [expr {[lindex $column_x end] + $tile_width + $gap_x - $pin_pitch}]
   lappend column_x [expr {$x / $x_step * $x_step}]
-  set y [expr {[lindex $row_y end] + $tile_height + $gap}]
+  set y [expr {[lindex $row_y end] + $tile_height + $gap_y}]
   lappend row_y [expr {$y / $y_step * $y_step}]
 }
 
