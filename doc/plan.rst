@@ -777,5 +777,15 @@ flips east to west following the ring.
 The ring runs from harmonic 0 to 11 through (0,0) (1,0) (2,0) (3,0) (3,1)
 (2,1) (1,1) (1,2) (1,3) (0,3) (0,2) (0,1) and back to (0,0).
 
-The tile size, band widths and die outline are derived from the trial
-synthesis and are recorded with the placed runs.
+The tile is 83.808 x 83.700 um, sized for 58% utilization at N = 8. The
+vertical band is 20 um wide: each arm carries the source buffer (3N x 128
+flops and their read multiplexers, about 1,500 um^2) along about 180 um,
+which is 45% of the arm's area. The horizontal band is 32 um wide. Its east
+arm holds the voltage buffer and the broadcast's return stage, which at 20 um
+did not route (the global router's overflow grew past 17,000 gcells), and
+32 um gives 60% more tracks there. Plain channels are 12 um, rounded down to
+the placement grid (11.664 um between columns, 11.880 um between rows), and
+the core keeps one grid step from the die on every side. The die is then the
+L of 379.350 x 391.500 um with the notch from (200.016, 212.220) um, 116,365
+um^2 in all. The top's floorplan check holds the placed design to these
+figures.
