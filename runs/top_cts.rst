@@ -87,3 +87,43 @@ volt_ready as well, whose 330 ps budget already leaves the output word's gate
 enable 213 ps short after this tree; the word registers may need to stay
 ungated on the shift path. The source buffer's 8:1 read of 384 bits, in the vertical band,
 was not in the overflow.
+
+With a 32 um horizontal band
+----------------------------
+
+The horizontal band was widened to 32 um (commit 3987e61) and the top was run
+again through the tree and global route, with the tile's views after its tree.
+`make top-timing` read at SS alone, the flow's own reports at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 20 um band
+     - 32 um band
+   * - placed WNS / TNS at SS, ideal clocks
+     - -1.1 / -2.0 ps
+     - 0 / 0 ps
+   * - after the tree and repair, setup / hold (flow's report)
+     - -121 / -1.5 ps
+     - -10.5 / +5.0 ps
+   * - hold buffers
+     - 1,520
+     - 2,385
+   * - after the tree, SS alone, setup WNS / TNS
+     - -213.5 / -4,272 ps
+     - -1.7 / -1.7 ps
+   * - global route overflow
+     - 17,706 gcells at round 15, not converging
+     - 11,793 at round 5, 216 at round 10, 0 at the end
+
+Global routing ended with 21% usage overall, 25.6% on M2 and 6.4% on M7. The
+repair that follows it, with global-route parasitics, started from a setup
+WNS of -291 ps and TNS of -46.9 ns on the broadcast's long wires between the
+bands and the tiles::
+
+    u_broadcast/source_first[172]$_DFF_P_/D    -291.4 ps
+    u_broadcast/volt_first[143]$_DFF_P_/D      -280.3 ps
+
+These paths cross up to about 250 um from the shared stage to a tile's own
+stage. Detailed routing of the top was not started.
