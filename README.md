@@ -19,11 +19,12 @@ are in runs/.
 The RTL of both levels is complete at N = 8 and the testbench passes with
 coverage and mutants in CI. Both levels are placed at 943 ps on their
 floorplans within 5% of the period at SS: the tile with WNS 0 (worst slack
-+17.5 ps, `make tile-timing` at commit 9fef749)
-and the top, with scan and its chains, at -1.1 ps (runs/top_place_scan.rst).
-The tile has its clock tree (slack +1.7 ps setup, +10.2 ps hold) and is
-being routed; the top's tree and route are not yet usable (see Open).
-Nothing is signed off, and the RTL is not frozen.
++17.5 ps, `make tile-timing` at commit 9fef749) and the top, with scan and its
+chains and the tile's views, with WNS 0 (commit 3987e61). Both have a clock
+tree. The top's global route ends with no overflow. Neither level is
+routed: the tile's detailed route was still in its second pass when these
+figures were written, and the top's was not started. Nothing is signed off,
+and the RTL is not frozen.
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
@@ -33,11 +34,14 @@ Nothing is signed off, and the RTL is not frozen.
 | Top cells | about 14,000 (corrected to about 27,000) | 26,787 synthesized, tiles aside | top flow synthesis, commit 20e1267 RTL |
 | Tile setup at SS, placed, 5% OCV, 28 ps | no worse than about -47 ps | WNS 0, worst slack +17.5 ps | make tile-timing, commit 9fef749 |
 | Tile after the clock tree and repair | met | +1.7 ps setup, +10.2 ps hold, 367 hold buffers | runs/tile_route.rst, commit 9fef749 |
-| Top setup at SS, placed, with scan | no worse than about -47 ps | WNS -1.1 ps, TNS -2.0 ps | runs/top_place_scan.rst, commit c97671e |
-| Tile utilization | 58% | 58.48% at floorplan | runs/tile_place.rst |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um, bands 19.872 and 19.980 um | runs/top_place_scan.rst (make top-floorplan-check) |
-| SLVT share | at most 35% at each level | tile 21.6% placed, top 0% | runs/tile_place.rst, top libraries hold no SLVT |
-| Register file share of tile cell area | at most 40% | 30.2% placed | runs/tile_place.rst |
+| Top setup at SS, placed, with scan | no worse than about -47 ps | WNS 0, TNS 0 | make top-timing, commit 3987e61 (runs/top_cts.rst); -1.1 ps with a 20 um band (runs/top_place_scan.rst) |
+| Top after the stock clock tree and repair | met | -10.5 ps setup, +5.0 ps hold, 2,385 hold buffers | runs/top_cts.rst, commit 3987e61 |
+| Top global route | no overflow | 0 overflow, 21% usage | runs/top_cts.rst, commit 3987e61 |
+| Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check, commit 3987e61 |
+| Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check, commit 3987e61 |
+| SLVT share | at most 35% at each level | tile 28.4% synthesized, 21.6% placed; top 0% | make tile-count; runs/tile_place.rst; the top's libraries hold no SLVT |
+| Register file share of tile cell area | at most 40% | 31.7% synthesized, 30.2% placed | make tile-count; runs/tile_place.rst |
 | Line and branch coverage | 90% | top 645/645 lines, 203/204 branches; tile 179/179, 50/51 | signoff --only coverage, commit b6d41ff |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff --only mutants, commit b6d41ff |
 | Setup and hold at SS and FF, routed | met | not run | |
@@ -78,15 +82,16 @@ Open:
   its flat timing and clock reports have not yet run on final databases.
 - The tile's first route stalled (20,702 violations after the first detailed
   pass) where the clock tree's buffers had packed the flop clusters to 102%
-  of a 6 um bin. Cells now keep one free site each side (densest bin 91%);
-  the second route was still running when these figures were written
-  (runs/tile_route.rst).
-- The top's stock clock tree has 454 ps of skew at SS and leaves -121 ps of
-  setup after repair (1,520 hold buffers), and its global route does not
-  converge in the voltage buffer's band arm (17,706 overflowing gcells).
-  The planned next steps are a clock trunk of the project's own along the bands
-  and a voltage buffer whose words shift toward volt_data instead of a 24:1
-  select (runs/top_cts.rst).
+  of a 6 um bin. Cells now keep one free site each side (densest bin 91%).
+  The second route still took 56 minutes on 8 threads for its first pass
+  (14,389 violations), so the tile's detailed routing remains the longest
+  step and its cause is not yet understood (runs/tile_route.rst).
+- The top's stock tree leaves -10.5 ps of setup after repair, and the repair
+  at global route starts from -291 ps on the broadcast's long wires between
+  the bands and the tiles. The specification's trunk along the bands is not
+  built yet (runs/top_cts.rst).
+- The top was timed only with the tile's views written after its tree, not
+  with its routed views.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
   about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
 - One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
