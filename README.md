@@ -8,7 +8,7 @@ network, updates branch history and cross-harmonic coupling, and streams the
 node voltages back. The top is L-shaped, with the tiles on a 4 x 4 grid whose
 northeast quarter is left to the boundary-exchange block.
 
-![dps_tile after placement](doc/images/dps_tile_place.png)
+![dps_tile after placement, commit 9fef749](doc/images/dps_tile_place.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the review table is doc/design_review.rst. Run records
@@ -73,7 +73,7 @@ Closed:
   `scan-shift-top`), cell shares, clock insertion and skew, flat timing
   (`make reports`). Each has a `-bad` target that must fail.
 
-![saola_dps after placement](doc/images/saola_dps_place.png)
+![saola_dps after placement, commit 3987e61](doc/images/saola_dps_place.png)
 
 Open:
 
