@@ -71,3 +71,37 @@ PLACE_DENSITY 0.72), and the layer adjustments stay.
 
 The padding did not speed up the first detailed pass (50% after 20 minutes
 in both attempts), so routing moved to 8 threads for the rest of the run.
+
+Tree figures
+------------
+
+`make -f scripts/reports.mk clock-report` on the second attempt's 4_cts.odb
+(commit 9fef749), with placement parasitics since no SPEF exists yet, one
+corner a session, the same in func and shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion min / mean / max
+     - Skew, all / port-path registers
+     - Gated minus free mean
+     - Worst clock-pin slew
+   * - slow
+     - 222.5 / 249.9 / 262.3 ps
+     - 39.8 / 8.9 ps
+     - -3.8 ps
+     - 35.9 ps
+   * - typical
+     - 161.1 / 181.3 / 190.3 ps
+     - 29.2 / 7.9 ps
+     - -2.6 ps
+     - 30.0 ps
+   * - fast
+     - 126.9 / 142.9 / 150.3 ps
+     - 23.4 / 7.4 ps
+     - -1.9 ps
+     - 27.6 ps
+
+Every clock pin is under the 60 ps of DR5 at the typical corner. These are
+estimates until the routed tile's SPEF replaces them.

@@ -127,3 +127,32 @@ bands and the tiles::
 
 These paths cross up to about 250 um from the shared stage to a tile's own
 stage. Detailed routing of the top was not started.
+
+The same clock report on the top's 4_cts.odb of this run (placement
+parasitics, the tile's views after its tree) shows what the stock tree
+leaves for the trunk to fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion min / mean / max
+     - Skew, all / port-path registers
+     - Worst clock-pin slew
+   * - slow
+     - 609.9 / 671.3 / 808.6 ps
+     - 198.7 / 196.6 ps
+     - 381.4 ps at g_tile[0].u_tile/clk
+   * - typical
+     - 473.9 / 527.0 / 657.2 ps
+     - 183.3 / 175.7 ps
+     - 379.4 ps
+   * - fast
+     - 395.7 / 444.6 / 570.5 ps
+     - 174.8 / 164.3 ps
+     - 380.8 ps
+
+ring_clk is balanced within 10 ps. Nine clock pins (tile clock pins among
+them) exceed the 60 ps that sign-off allows at the typical corner, and the
+port-path registers spread far beyond its 30 ps of the mean, so the stock
+tree cannot be signed off at the top.
