@@ -88,8 +88,11 @@ Open:
   step and its cause is not yet understood (runs/tile_route.rst).
 - The top's stock tree leaves -10.5 ps of setup after repair, and the repair
   at global route starts from -291 ps on the broadcast's long wires between
-  the bands and the tiles. The specification's trunk along the bands is not
-  built yet (runs/top_cts.rst).
+  the bands and the tiles. Its clk skew is 199 ps at SS (197 ps among the
+  port-path registers) and the tiles' clock pins see 380 ps of slew. The
+  specification's trunk along the bands is not built yet (runs/top_cts.rst).
+  The tile's own tree is within 40 ps of skew and 36 ps of clock-pin slew
+  (runs/tile_route.rst).
 - The top was timed only with the tile's views written after its tree, not
   with its routed views.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
