@@ -156,3 +156,18 @@ ring_clk is balanced within 10 ps. Nine clock pins (tile clock pins among
 them) exceed the 60 ps that sign-off allows at the typical corner, and the
 port-path registers spread far beyond its 30 ps of the mean, so the stock
 tree cannot be signed off at the top.
+
+The setup repair at global route ended short::
+
+    [INFO RSZ-0094] Found 63 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+and stayed at -278.9 ps on u_broadcast/tile_src_value[177]/SI, a scan shift
+path. The flow leaves scan_en free, so shift paths are timed at the
+functional period. Chains 12 to 14 are cut into strips of the die from west
+to east, and a strip of the L joins tile-stage registers in lanes far apart,
+so some QN to SI hops are long wires. In sign-off these paths are timed only
+in shift at 10 ns. The stitch should keep a chain's neighbours within one
+band or lane, or the flow should time the shift paths at the shift period.
+The hold repair that follows found 1,295 endpoints; the run was stopped there
+at the end of the session.
