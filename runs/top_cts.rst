@@ -162,8 +162,9 @@ The setup repair at global route ended short::
     [INFO RSZ-0094] Found 63 endpoints with setup violations.
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
-and stayed at -278.9 ps on u_broadcast/tile_src_value[177]/SI, a scan shift
-path. The flow leaves scan_en free, so shift paths are timed at the
+It started from -275.2 ps at u_volt_buffer/volt_data[55] (TNS -1,807 ps
+over 63 endpoints) and ended at -278.9 ps on u_broadcast/tile_src_value[177]/SI,
+a scan shift path. The flow leaves scan_en free, so shift paths are timed at the
 functional period. Chains 12 to 14 are cut into strips of the die from west
 to east, and a strip of the L joins tile-stage registers in lanes far apart,
 so some QN to SI hops are long wires. In sign-off these paths are timed only
