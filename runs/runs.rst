@@ -118,3 +118,13 @@ after the clock tree are not known until the stages that give them have run.
      - not run
      - -
      - top_cts
+   * - horizontal band 32 um, stock tree
+     - saola_dps
+     - global route and its repair, stopped in hold repair
+     - -10.5 after the tree, -71.8 after the repair at global route
+     - -81.1 at global route
+     - +5.0 after the tree (2,385 hold buffers), -325 at global route
+     - 0
+     - not run
+     - -
+     - top_cts

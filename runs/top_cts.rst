@@ -118,15 +118,25 @@ again through the tree and global route, with the tile's views after its tree.
      - 11,793 at round 5, 216 at round 10, 0 at the end
 
 Global routing ended with 21% usage overall, 25.6% on M2 and 6.4% on M7. The
-repair that follows it, with global-route parasitics, started from a setup
-WNS of -291 ps and TNS of -46.9 ns on the broadcast's long wires between the
-bands and the tiles::
+setup repair that follows it, with global-route parasitics, started from
+-275.2 ps at u_volt_buffer/volt_data[55] (TNS -1,807 ps over 63 endpoints)
+and ended at -71.8 ps (20 endpoints), worst at a source buffer word's clock
+gate enable::
 
-    u_broadcast/source_first[172]$_DFF_P_/D    -291.4 ps
-    u_broadcast/volt_first[143]$_DFF_P_/D      -280.3 ps
+    [INFO RSZ-0094] Found 63 endpoints with setup violations.
+    final | ... |  -71.849 |  -81.1 | ... | 20 | u_src_buffer/g_word[11].u_gate/gen_x5.gate
+    [WARNING RSZ-0062] Unable to repair all setup violations.
 
-These paths cross up to about 250 um from the shared stage to a tile's own
-stage. Detailed routing of the top was not started.
+The hold repair after it met 1,295 endpoints, with a hold WNS of -325 ps and
+TNS of -47.1 ns, on the broadcast's registers::
+
+    [INFO RSZ-0046] Found 1295 endpoints with hold violations.
+    0 | ... | -325.079 | -47133.684 | u_broadcast/source_first[162]$_DFF_P_/SI
+    30 | ... | -278.927 | -46658.027 | u_broadcast/tile_src_value[177]$_DFF_P_/SI
+
+Hold misses of this size come from the tree's skew (199 ps at SS) between
+the broadcast's shared stage and the tile-stage registers far out in the
+lanes. Detailed routing of the top was not started.
 
 The same clock report on the top's 4_cts.odb of this run (placement
 parasitics, the tile's views after its tree) shows what the stock tree
@@ -157,18 +167,9 @@ them) exceed the 60 ps that sign-off allows at the typical corner, and the
 port-path registers spread far beyond its 30 ps of the mean, so the stock
 tree cannot be signed off at the top.
 
-The setup repair at global route ended short::
-
-    [INFO RSZ-0094] Found 63 endpoints with setup violations.
-    [WARNING RSZ-0062] Unable to repair all setup violations.
-
-It started from -275.2 ps at u_volt_buffer/volt_data[55] (TNS -1,807 ps
-over 63 endpoints) and ended at -278.9 ps on u_broadcast/tile_src_value[177]/SI,
-a scan shift path. The flow leaves scan_en free, so shift paths are timed at the
-functional period. Chains 12 to 14 are cut into strips of the die from west
-to east, and a strip of the L joins tile-stage registers in lanes far apart,
-so some QN to SI hops are long wires. In sign-off these paths are timed only
-in shift at 10 ns. The stitch should keep a chain's neighbours within one
-band or lane, or the flow should time the shift paths at the shift period.
-The hold repair that follows found 1,295 endpoints; the run was stopped there
-at the end of the session.
+Among the hold misses are scan shift paths (QN to SI). Chains 12 to 14 are
+cut into strips of the die from west to east, and a strip of the L joins
+tile-stage registers in lanes far apart, so some hops are long wires and
+cross much of the tree's skew. The stitch should keep a chain's neighbours
+within one band or lane. The hold repair was still running (about 150 rounds,
+TNS down to -38.7 ns) when it was stopped at the end of the session.

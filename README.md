@@ -86,9 +86,10 @@ Open:
   The second route still took 56 minutes on 8 threads for its first pass
   (14,389 violations), so the tile's detailed routing remains the longest
   step and its cause is not yet understood (runs/tile_route.rst).
-- The top's stock tree leaves -10.5 ps of setup after repair, and the repair
-  at global route starts from -291 ps on the broadcast's long wires between
-  the bands and the tiles. Its clk skew is 199 ps at SS (197 ps among the
+- The top's stock tree leaves -10.5 ps of setup after repair. At global
+  route the setup repair ends at -71.8 ps (20 endpoints), and hold misses by
+  up to -325 ps on 1,295 endpoints of the broadcast, scan shift hops among
+  them. Its clk skew is 199 ps at SS (197 ps among the
   port-path registers) and the tiles' clock pins see 380 ps of slew. The
   specification's trunk along the bands is not built yet (runs/top_cts.rst).
   The tile's own tree is within 40 ps of skew and 36 ps of clock-pin slew
