@@ -107,6 +107,16 @@ tile-abstract-place: tile-place
 	mkdir -p $(TILE_WORK)/views
 	cp $(addprefix $(TILE_RESULTS)/,dps_tile.lef dps_tile_slow.lib dps_tile_fast.lib dps_tile_typ.lib) $(TILE_WORK)/views/
 
+# Views of the tile after its tree, for a top run ahead of the tile's routing.
+# Its clock latency reads some tens of ps above the routed tile's.
+.PHONY: tile-abstract-cts
+tile-abstract-cts: tile-cts
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS= CORNER=TC
+	mkdir -p $(TILE_WORK)/views
+	cp $(addprefix $(TILE_RESULTS)/,dps_tile.lef dps_tile_slow.lib dps_tile_fast.lib dps_tile_typ.lib) $(TILE_WORK)/views/
+
 # REPORTS AND CHECKS
 .PHONY: tile-count tile-timing tile-place-check tile-floorplan-check
 

@@ -65,6 +65,9 @@ export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 
 # LAYERS
 export MAX_ROUTING_LAYER = M7
+# The tree is estimated on M5 (top_cts_pre.tcl), so it is routed on M5 to M7
+# rather than from the platform's M4.
+export MIN_CLK_ROUTING_LAYER = M5
 export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_layer_rc.tcl
 
 # PLACEMENT
@@ -80,6 +83,10 @@ export SCAN_CHAINS = clk {12 13 14} ring_clk 15
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Each tile clock pin gets a leaf buffer of its own. Clustered, the tile pins
+# shared buffers up to 100 um away and saw 380 ps of slew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -macro_clustering_size 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
