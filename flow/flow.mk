@@ -7,7 +7,7 @@ TILE_VARIANT ?= base
 TILE_CORES   ?= 4
 # Routing is most of the run, so it gets more threads. Each count is fixed, so
 # every run of a stage repeats exactly.
-TILE_ROUTE_CORES ?= 8
+TILE_ROUTE_CORES ?= 10
 TILE_SDC     ?= $(TILE_PROJECT)/constraints/dps_tile.sdc
 TILE_RTL     ?= $(TILE_PROJECT)/rtl
 

@@ -30,7 +30,8 @@ TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place
   $(addprefix flow/scripts/,top_cts_pre.tcl top_cts.tcl top_layer_rc.tcl)
 TOP_GRT_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/scripts/top_layer_rc.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_layer_rc.tcl
-TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/scripts/top_layer_rc.tcl
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/scripts/top_layer_rc.tcl \
+  $(TOP_TILE_VIEWS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-clean FORCE
 
@@ -62,6 +63,10 @@ $(TOP_TILE_FILES):
 	@echo "No dps_tile abstract in $(TOP_TILE_VIEWS): make tile-abstract (or tile-abstract-place) first."
 	@exit 1
 
+$(TOP_TILE_VIEWS)/6_final.gds:
+	@echo "No dps_tile GDS in $(TOP_TILE_VIEWS): make tile-final first."
+	@exit 1
+
 $(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.md5
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -87,13 +92,26 @@ $(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.md5
 	$(TOP_ORFS) do-5_1_grt
 
+# Detailed routing gets more threads than the other stages. Each count is
+# fixed, so a run repeats exactly.
+TOP_ROUTE_CORES ?= 5
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.md5
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/final.md5
 	$(TOP_ORFS) do-finish
+
+# HAND-OFF VIEWS
+# One corner a session: with several loaded, the fast view gets the slow
+# clock-to-output.
+.PHONY: top-abstract
+top-abstract: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-generate_abstract CORNERS=slow
+	$(TOP_ORFS) do-generate_abstract CORNERS=fast
+	$(TOP_ORFS) do-generate_abstract CORNERS= CORNER=TC
 
 # PICTURE
 top-image: $(TOP_WORK)/saola_dps.png

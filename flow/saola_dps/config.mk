@@ -9,7 +9,12 @@ export DESIGN_NICKNAME = saola_dps
 # The tile is a black box here, seen only through its abstract (one LEF, one Liberty file a corner).
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/dps_tile/results/asap7/dps_tile/base
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/dps_tile.lef
+ifeq ($(CORNER),TC)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/dps_tile_typ.lib
+else
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/dps_tile_slow.lib
+endif
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
 # CORNERS
 export CORNER = WC
@@ -83,10 +88,6 @@ export SCAN_CHAINS = clk {12 13 14} ring_clk 15
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Each tile clock pin gets a leaf buffer of its own. Clustered, the tile pins
-# shared buffers up to 100 um away and saw 380 ps of slew.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -macro_clustering_size 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
