@@ -64,6 +64,7 @@ SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timin
 
 signoff-levels: tile-abstract
 	$(MAKE) top-final
+	$(MAKE) top-abstract
 
 signoff: signoff-levels
 	@failed=""; \

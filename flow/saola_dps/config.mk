@@ -70,9 +70,6 @@ export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 
 # LAYERS
 export MAX_ROUTING_LAYER = M7
-# The tree is estimated on M5 (top_cts_pre.tcl), so it is routed on M5 to M7
-# rather than from the platform's M4.
-export MIN_CLK_ROUTING_LAYER = M5
 export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_layer_rc.tcl
 
 # PLACEMENT
@@ -88,6 +85,11 @@ export SCAN_CHAINS = clk {12 13 14} ring_clk 15
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Trunk and branches of the top's own (top_clock_trunk.tcl, sourced by the
+# PRE_CTS hook). At 90 um between buffers the tile leaves' inputs saw 165 ps of
+# slew at TT.
+export TOP_CLOCK_BUFFER_STEP = 60
+export TOP_CLOCK_TAP_SPAN = 48
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl

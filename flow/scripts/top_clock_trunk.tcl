@@ -1,13 +1,19 @@
 namespace eval clock_trunk {
   variable block [ord::get_db_block]
   variable count 0
-  variable step [ord::microns_to_dbu 60]
+  variable step [ord::microns_to_dbu $::env(TOP_CLOCK_BUFFER_STEP)] ;# longest wire a trunk or branch buffer drives
 }
 
 # CELLS
 set buffers $::env(CTS_BUF_LIST)
 set clock_trunk::buffer [[ord::get_db] findMaster [lindex $buffers 0]]
-set clock_trunk::pad [[ord::get_db] findMaster [lindex $buffers end]]
+# Pads are BUFx6f, and a pad that must add a little more becomes the slower BUFx4. At the
+# slow corner a pad gives about 18 ps, and the swap adds about 10.
+set clock_trunk::pad [[ord::get_db] findMaster [regsub {^BUFx[0-9]+} [lindex $buffers 0] BUFx6f]]
+set clock_trunk::slow_pad [[ord::get_db] findMaster [regsub {^BUFx[0-9]+} [lindex $buffers 0] BUFx4]]
+if {$clock_trunk::pad eq "NULL" || $clock_trunk::slow_pad eq "NULL"} {
+  utl::error FLW 945 "No BUFx6f or BUFx4 of the clock buffers' threshold voltage."
+}
 
 proc clock_trunk::new_buffer {master name x y input} {
   variable block
@@ -66,6 +72,15 @@ proc clock_trunk::driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_trunk::input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
     }
   }
   return NULL
@@ -139,7 +154,7 @@ foreach tile $tiles {
 set columns [clock_trunk::spans $columns]
 set rows [clock_trunk::spans $rows]
 if {[llength $columns] != 4 || [llength $rows] != 4} {
-  utl::error FLW 931 "The tiles form [llength $columns] columns and [llength $rows] rows, not four of each."
+  utl::error FLW 941 "The tiles form [llength $columns] columns and [llength $rows] rows, not four of each."
 }
 set band_x [expr {([lindex $columns 1 1] + [lindex $columns 2 0]) / 2}]
 set band_y [expr {([lindex $rows 1 1] + [lindex $rows 2 0]) / 2}]
@@ -149,30 +164,56 @@ set gaps [list [list [lindex $rows 0 1] [lindex $rows 1 0]] [list [lindex $rows 
 set core [$block getCoreArea]
 
 # ARMS AND TAPS
-# Each arm is a straight run from the crossing, or from where a channel meets the vertical
-# band, to the edge of the core. An arm is cut into a power of two of pieces no longer
-# than tap_span, and a tap sits at the middle of each piece.
-set tap_span [ord::microns_to_dbu 48]
-set arms {}
-foreach end [list [list $band_x [$core yMax]] [list $band_x [$core yMin]] [list [$core xMin] $band_y] \
-    [list [$core xMax] $band_y]] {
-  lappend arms [list $hub $end {}]
-}
-foreach gap [list [lindex $gaps 0] [lindex $gaps 2]] {
-  set start [list $band_x [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]]
-  foreach end_x [list [$core xMin] [$core xMax]] {
-    lappend arms [list $start [list $end_x [lindex $start 1]] $start]
+# Each arm is a straight run to the edge of the core, from the crossing along a band, from
+# where a bus channel meets the vertical band, or from where a channel between columns meets
+# the horizontal band. An arm is cut into a power of two of pieces no longer than tap_span,
+# and a tap sits at the middle of each piece that has rows (none in the notch).
+proc clock_trunk::in_rows {point} {
+  variable block
+  lassign $point x y
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
   }
+  return 0
 }
+
+set starts [list $hub]
+foreach gap [list [lindex $gaps 0] [lindex $gaps 2]] {
+  lappend starts [list $band_x [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]]
+}
+foreach pair {{0 1} {2 3}} {
+  lassign $pair west east
+  lappend starts [list [expr {([lindex $columns $west 1] + [lindex $columns $east 0]) / 2}] $band_y]
+}
+set tap_span [ord::microns_to_dbu $::env(TOP_CLOCK_TAP_SPAN)]
+set arms {}
 set taps {}
-foreach arm $arms {
-  lassign $arm start end
-  set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-  set pieces [expr {2 ** int(ceil(log(max(1.0, double($length) / $tap_span)) / log(2.0) - 1e-9))}]
-  for {set piece 0} {$piece < $pieces} {incr piece} {
-    set share [expr {($piece + 0.5) / $pieces}]
-    lappend taps [list [expr {round([lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $share)}] \
-      [expr {round([lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $share)}]]
+foreach start $starts {
+  lassign $start start_x start_y
+  set ends {}
+  if {$start_x == $band_x} {
+    lappend ends [list [$core xMin] $start_y] [list [$core xMax] $start_y]
+  }
+  if {$start_y == $band_y} {
+    lappend ends [list $start_x [$core yMin]] [list $start_x [$core yMax]]
+  }
+  foreach end $ends {
+    set length [expr {abs([lindex $end 0] - $start_x) + abs([lindex $end 1] - $start_y)}]
+    set depth [expr {int(ceil(log(max(1.0, double($length) / $tap_span)) / log(2.0) - 1e-9))}]
+    set arm_taps {}
+    for {set piece 0} {$piece < 2 ** $depth} {incr piece} {
+      set share [expr {($piece + 0.5) / 2 ** $depth}]
+      set tap [list [expr {round($start_x + ([lindex $end 0] - $start_x) * $share)}] \
+        [expr {round($start_y + ([lindex $end 1] - $start_y) * $share)}]]
+      if {[clock_trunk::in_rows $tap]} {
+        lappend arm_taps $tap
+      }
+    }
+    lappend arms [list $start $end $depth $arm_taps]
+    lappend taps {*}$arm_taps
   }
 }
 
@@ -235,37 +276,32 @@ set trunk_net [clock_trunk::path trunk $trunk_net [list [list $port_x $entry_y] 
 set roots [dict create]
 foreach kind {tile register gate} {
   set net [clock_trunk::new_buffer $clock_trunk::buffer ${kind}_root {*}$hub $trunk_net]
-  dict set roots $kind [clock_trunk::driver $net]
+  dict set roots $kind [clock_trunk::input [clock_trunk::driver $net]]
   dict set root_nets $kind $net
 }
 
 # REGISTER AND GATE BRANCHES
-# A channel's arms are fed from the crossing down or up the vertical band.
+# Arms that start away from the crossing are fed from it along the band.
 set leaves {}
+set tap_nets {}
 foreach kind {register gate} {
   set sinks [expr {$kind eq "register" ? $register_sinks : $gate_sinks}]
-  set used [dict keys $sinks]
-  set feeders [dict create]
+  set feeders [dict create $hub [dict get $root_nets $kind]]
   foreach arm $arms {
-    lassign $arm start end feeder
-    set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-    set depth [expr {int(ceil(log(max(1.0, double($length) / $tap_span)) / log(2.0) - 1e-9))}]
-    set net [dict get $root_nets $kind]
-    if {$feeder ne ""} {
-      if {![dict exists $feeders $feeder]} {
-        set reached 0
-        foreach tap $used {
-          if {[lindex $tap 1] == [lindex $feeder 1]} {
-            set reached 1
-          }
-        }
-        if {!$reached} {
-          continue
-        }
-        dict set feeders $feeder [clock_trunk::path $kind $net [list $hub $feeder]]
+    lassign $arm start end depth arm_taps
+    set used {}
+    foreach tap $arm_taps {
+      if {[dict exists $sinks $tap]} {
+        lappend used $tap
       }
-      set net [dict get $feeders $feeder]
     }
+    if {[llength $used] == 0} {
+      continue
+    }
+    if {![dict exists $feeders $start]} {
+      dict set feeders $start [clock_trunk::path $kind [dict get $root_nets $kind] [list $hub $start]]
+    }
+    set net [dict get $feeders $start]
     foreach {middle tap_net} [clock_trunk::arm_tree $kind $net $start $start $end $depth $used] {
       set tap [clock_trunk::nearest $middle $used]
       set pins {}
@@ -273,9 +309,16 @@ foreach kind {register gate} {
         lassign $sink iterm loads
         $iterm disconnect
         $iterm connect $tap_net
-        lappend pins {*}$loads
+        if {$kind eq "gate"} {
+          lappend leaves [list gate $iterm $loads]
+        } else {
+          lappend pins {*}$loads
+        }
       }
-      lappend leaves [list $kind [clock_trunk::driver $tap_net] $tap_net $pins]
+      if {$kind eq "register"} {
+        lappend leaves [list register [clock_trunk::input [clock_trunk::driver $tap_net]] $pins]
+      }
+      lappend tap_nets $tap_net
     }
   }
 }
@@ -294,7 +337,7 @@ foreach tile $tiles {
     }
   }
   if {$facing eq ""} {
-    utl::error FLW 932 "[[$iterm getInst] getName] has its clock pin on no band or channel."
+    utl::error FLW 942 "[[$iterm getInst] getName] has its clock pin on no band or channel."
   }
   lassign $facing low high
   set leaf_y [expr {abs($pin_y - $low) < abs($pin_y - $high) ? $low + $edge_gap : $high - $edge_gap}]
@@ -307,39 +350,8 @@ foreach tile $tiles {
   set net [clock_trunk::path tile [dict get $root_nets tile] $points]
   $iterm disconnect
   $iterm connect $net
-  lappend leaves [list tile [clock_trunk::driver $net] $net [list $pin]]
+  lappend leaves [list tile [clock_trunk::input [clock_trunk::driver $net]] [list $pin]]
 }
-
-# TREES BELOW THE TAPS
-# The tree builder works only below the taps and behind the clock gates. Left out of the
-# list, a gated net would get no buffers at all.
-set gated_nets {}
-foreach gate $gates {
-  set inst [[lindex $gate 0] getInst]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend gated_nets [[$iterm getNet] getName]
-    }
-  }
-}
-set tap_nets {}
-foreach leaf $leaves {
-  if {[lindex $leaf 0] ne "tile"} {
-    lappend tap_nets [[lindex $leaf 2] getName]
-  }
-}
-# The arguments are the flow's own, from CTS_ARGS or else from the CTS_* settings.
-set cts_args {-sink_clustering_enable -repair_clock_nets}
-append_env_var cts_args CTS_BUF_DISTANCE -distance_between_buffers 1
-append_env_var cts_args CTS_CLUSTER_SIZE -sink_clustering_size 1
-append_env_var cts_args CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter 1
-append_env_var cts_args CTS_BUF_LIST -buf_list 1
-append_env_var cts_args CTS_LIB_NAME -library 1
-if {[env_var_exists_and_non_empty CTS_ARGS]} {
-  set cts_args $::env(CTS_ARGS)
-}
-set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis {*}$cts_args -clk_nets [join [concat $tap_nets $gated_nets]]
 
 # TILE INSERTION
 # The tile's flops see the clock later than its pin by the tree inside the tile, which its
@@ -368,34 +380,80 @@ foreach file $::env(SLOW_LIB_FILES) {
   }
 }
 if {$tile_insertion eq ""} {
-  utl::error FLW 933 "No slow view of [$tile_master getName] gives its clock tree path."
+  utl::error FLW 943 "No slow view of [$tile_master getName] gives its clock tree path."
 }
-puts [format "tile insertion at the slow corner %.1f ps" $tile_insertion]
+# Arrivals are read late, so the insertion takes the late derate that STA puts on the tile's
+# own clock arcs. Without it the tile's flops came out 13 ps after the top's registers.
+set sdc [open $::env(RESULTS_DIR)/3_place.sdc]
+if {[regexp {set_timing_derate\s+-late\s+([0-9.]+)} [read $sdc] -> late_derate]} {
+  set tile_insertion [expr {$tile_insertion * $late_derate}]
+}
+close $sdc
+puts [format "tile insertion at the slow corner, late %.1f ps" $tile_insertion]
 
-# BALANCE
-# Each tap's registers, and each tile's flops through the tile insertion, should see the
-# clock at the same time. Arrivals are the late ones at the slow corner, with parasitics
-# estimated from placement. Buffers are added ahead of early taps and tile leaves, and ahead
-# of the root of a kind that is early as a whole, so only delay is ever added.
-proc clock_trunk::delay {inst count} {
-  variable pad
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set input $iterm
+# NETS FOR THE TREE BUILDER
+# The tree builder works only below the taps and behind the clock gates, and builds the
+# other clocks (ring_clk) whole. A gated net left out of the list would get no buffers.
+proc clock_trunk::gated_nets {net} {
+  set nets {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        lappend nets [[[sta::sta_to_db_pin $output] getNet] getName]
+      }
     }
   }
-  set net [$input getNet]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set names {}
+  return $nets
+}
+
+set clock_trunk::tree_nets {}
+foreach net $tap_nets {
+  lappend clock_trunk::tree_nets [$net getName] {*}[clock_trunk::gated_nets $net]
+}
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "clk"} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    lappend clock_trunk::tree_nets [$net getName] {*}[clock_trunk::gated_nets $net]
+  }
+}
+set clock_trunk::leaves $leaves
+set clock_trunk::roots $roots
+set clock_trunk::tile_insertion $tile_insertion
+global_connect
+
+# BALANCE
+# Each tap's registers, each clock gate's registers, and each tile's flops through the tile
+# insertion should see the clock at the same time. Arrivals are the late ones at the slow
+# corner, with parasitics estimated from placement. Buffers are added ahead of early taps,
+# gates and tile leaves, and ahead of the root of a kind that is early as a whole, so delay
+# is only ever added. Each round is read on a legal placement, because legalizing a stack of
+# pads moved a leaf by up to 14 ps.
+proc clock_trunk::delay {iterm count} {
+  variable pad
+  variable pads
+  lassign [location $iterm] x y
+  set net [$iterm getNet]
   for {set index 0} {$index < $count} {incr index} {
     set net [new_buffer $pad pad $x $y $net]
-    lappend names [[driver $net] getName]
+    dict lappend pads $iterm [driver $net]
   }
-  $input disconnect
-  $input connect $net
-  return $names
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc clock_trunk::remove_pad {iterm} {
+  variable pads
+  set inst [lindex [dict get $pads $iterm] end]
+  set output [$iterm getNet]
+  set net [[input $inst] getNet]
+  $iterm disconnect
+  $iterm connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  dict set pads $iterm [lrange [dict get $pads $iterm] 0 end-1]
 }
 
 proc clock_trunk::arrival {pins} {
@@ -411,94 +469,176 @@ proc clock_trunk::arrival {pins} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-set_propagated_clock [get_clocks clk]
-set pads {}
-set pad_delay 20.0
-for {set round 1} {$round <= 4} {incr round} {
+proc clock_trunk::legalize {} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+}
+
+proc clock_trunk::measure {} {
+  variable leaves
+  variable tile_insertion
+  legalize
   estimate_parasitics -placement
-  if {[llength $pads] > 0} {
-    set total 0.0
-    foreach name $pads {
-      set total [expr {$total + [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    }
-    set pad_delay [expr {$total / [llength $pads]}]
-  }
-  set latest [dict create]
   set arrivals {}
   foreach leaf $leaves {
-    lassign $leaf kind inst net pins
-    set arrival [clock_trunk::arrival $pins]
+    lassign $leaf kind iterm pins
+    set arrival [arrival $pins]
     if {$arrival eq ""} {
-      utl::error FLW 934 "No arrival at the sinks of [$inst getName]."
+      utl::error FLW 944 "No arrival at the sinks behind [[$iterm getInst] getName]."
     }
-    if {$kind eq "tile"} {
-      set arrival [expr {$arrival + $tile_insertion}]
-    }
-    lappend arrivals $arrival
-    if {![dict exists $latest $kind] || $arrival > [dict get $latest $kind]} {
-      dict set latest $kind $arrival
-    }
+    lappend arrivals [expr {$kind eq "tile" ? $arrival + $tile_insertion : $arrival}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set summary {}
-  foreach kind {tile register gate} {
-    set values {}
-    foreach leaf $leaves arrival $arrivals {
-      if {[lindex $leaf 0] eq $kind} {
-        lappend values $arrival
+  return $arrivals
+}
+
+proc clock_trunk::summary {stage arrivals} {
+  variable leaves
+  set values [dict create]
+  foreach leaf $leaves arrival $arrivals {
+    dict lappend values [lindex $leaf 0] $arrival
+  }
+  set parts {}
+  dict for {kind list} $values {
+    lappend parts [format "%s %.1f to %.1f ps (%d)" $kind [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] \
+      [llength $list]]
+  }
+  puts "clock trunk $stage: [join $parts {, }]"
+}
+
+proc clock_trunk::balance {} {
+  variable leaves
+  variable roots
+  variable pads [dict create]
+  variable pad
+  variable slow_pad
+
+  # Whole pads, never more than a leaf lacks
+  set pad_delay 30.0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [measure]
+    summary "round $round" $arrivals
+    set delays {}
+    foreach added [dict values $pads] {
+      foreach inst $added {
+        set name [$inst getName]
+        lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
       }
     }
-    if {[llength $values] > 0} {
-      lappend summary [format "%s %.1f to %.1f ps (%d)" $kind [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-        [llength $values]]
+    if {[llength $delays] > 0} {
+      set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     }
-  }
-  puts [format "clock trunk round %d: %s, pad delay %.1f ps" $round [join $summary {, }] $pad_delay]
-  if {$round == 4} {
-    break
+    set latest [dict create]
+    foreach leaf $leaves arrival $arrivals {
+      set kind [lindex $leaf 0]
+      if {![dict exists $latest $kind] || $arrival > [dict get $latest $kind]} {
+        dict set latest $kind $arrival
+      }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    set added 0
+    foreach leaf $leaves arrival $arrivals {
+      lassign $leaf kind iterm
+      set count [expr {int(([dict get $latest $kind] - $arrival) / $pad_delay)}]
+      if {$count > 0} {
+        delay $iterm $count
+        incr added $count
+      }
+    }
+    dict for {kind arrival} $latest {
+      set count [expr {int(($target - $arrival) / $pad_delay)}]
+      if {$count > 0} {
+        delay [dict get $roots $kind] $count
+        incr added $count
+      }
+    }
+    if {$added == 0} {
+      break
+    }
   }
 
-  set added 0
-  foreach leaf $leaves arrival $arrivals {
-    lassign $leaf kind inst
-    set count [expr {int(([dict get $latest $kind] - $arrival) / $pad_delay + 0.5)}]
-    if {$count > 0} {
-      lappend pads {*}[clock_trunk::delay $inst $count]
-      incr added $count
+  # Slow pads for the remainder
+  set swap_step 8.0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [measure]
+    summary "trim $round" $arrivals
+    if {$round == 4} {
+      puts [format "clock trunk pads: %d, %.1f ps each, %.1f ps more as %s" [llength [join [dict values $pads]]] \
+        $pad_delay $swap_step [$slow_pad getName]]
+      break
     }
-  }
-  dict for {kind arrival} $latest {
-    set count [expr {int(($target - $arrival) / $pad_delay + 0.5)}]
-    if {$count > 0} {
-      lappend pads {*}[clock_trunk::delay [dict get $roots $kind] $count]
-      incr added $count
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-}
-unset_propagated_clock [get_clocks clk]
-global_connect
-
-# OTHER CLOCKS
-# The flow's own tree step builds the other clocks (ring_clk) with their gated nets.
-set other_nets {}
-foreach clock [all_clocks] {
-  if {[get_name $clock] eq "clk"} {
-    continue
-  }
-  foreach source [get_property $clock sources] {
-    set db_net [[$block findBTerm [get_full_name $source]] getNet]
-    lappend other_nets [$db_net getName]
-    set net [get_nets [$db_net getName]]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-        if {[sta::is_clock $output]} {
-          lappend other_nets [[[sta::sta_to_db_pin $output] getNet] getName]
+    if {[info exists before]} {
+      set changes {}
+      foreach leaf $leaves old $before new $arrivals {
+        set swaps [dict get $swapped [lindex $leaf 1]]
+        if {$swaps != 0} {
+          lappend changes [expr {($new - $old) / $swaps}]
         }
       }
+      if {[llength $changes] > 0} {
+        set swap_step [expr {max(2.0, [tcl::mathop::+ {*}$changes] / [llength $changes])}]
+      }
     }
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}$arrivals]
+    }
+    set swapped [dict create]
+    foreach leaf $leaves arrival $arrivals {
+      set iterm [lindex $leaf 1]
+      set lack [expr {$target - $arrival}]
+      set fresh 0
+      set fast 0
+      set slow 0
+      if {[dict exists $pads $iterm]} {
+        foreach inst [dict get $pads $iterm] {
+          if {[$inst getMaster] eq $pad} {
+            incr fast
+          } else {
+            incr slow
+          }
+        }
+      }
+      if {$lack > ($fast + 0.5) * $swap_step && $lack > $pad_delay / 2} {
+        delay $iterm 1
+        set lack [expr {$lack - $pad_delay}]
+        set fresh 1
+      } elseif {$lack < -($slow + 0.5) * $swap_step && $fast + $slow > 0} {
+        remove_pad $iterm
+        set lack [expr {$lack + $pad_delay}]
+        set fresh 1
+      }
+      set want [expr {round($lack / $swap_step)}]
+      set done 0
+      if {[dict exists $pads $iterm]} {
+        foreach inst [dict get $pads $iterm] {
+          if {$want > $done && [$inst getMaster] eq $pad} {
+            $inst swapMaster $slow_pad
+            incr done
+          } elseif {$want < $done && [$inst getMaster] eq $slow_pad} {
+            $inst swapMaster $pad
+            incr done -1
+          }
+        }
+      }
+      # A leaf that got a new pad tells nothing about the swap.
+      dict set swapped $iterm [expr {$fresh ? 0 : $done}]
+    }
+    set before $arrivals
   }
 }
-set ::env(CTS_ARGS) [concat $cts_args -clk_nets [list [join $other_nets]]]
+
+# TREE STEP
+# A second tree run in one session stops in its characterization (CTS-0065), so the trees
+# below the taps cannot be built here and the flow's own run of the tree builder is wrapped
+# instead, once. It builds the listed nets with the flow's arguments, and the taps are
+# balanced right after, before the flow legalizes and repairs.
+rename ::clock_tree_synthesis ::clock_trunk::tree_builder
+proc ::clock_tree_synthesis {args} {
+  rename ::clock_tree_synthesis {}
+  rename ::clock_trunk::tree_builder ::clock_tree_synthesis
+  clock_tree_synthesis {*}$args -clk_nets [join $::clock_trunk::tree_nets]
+  set_propagated_clock [get_clocks clk]
+  clock_trunk::balance
+  unset_propagated_clock [get_clocks clk]
+  global_connect
+}
