@@ -105,3 +105,88 @@ corner a session, the same in func and shift:
 
 Every clock pin is under the 60 ps of DR5 at the typical corner. These are
 estimates until the routed tile's SPEF replaces them.
+
+Third routing attempt
+---------------------
+
+The M5 straps were moved from 5.4 um to 10.8 um apart (M6 the same), since
+each strap drops a via stack (V2 to V4) onto every M2 rail of its net, and
+those stacks stand in the way of M3 and M4 along the strap. Placement and the
+tree came out as before (+1.65 ps setup, +10.18 ps hold, 367 hold buffers).
+Detailed routing then ran on 10 threads (commit 2b1d575, `make tile-route`
+with the work folder build/flow/dps_tile_r3)::
+
+    [INFO DRT-0199]   Number of violations = 13402.
+    [INFO DRT-0267] cpu time = 06:38:26, elapsed time = 00:42:59
+    [INFO DRT-0199]   Number of violations = 3476.
+    [INFO DRT-0267] cpu time = 10:24:13, elapsed time = 01:07:36
+    [INFO DRT-0199]   Number of violations = 2856.
+    [INFO DRT-0267] cpu time = 09:56:52, elapsed time = 01:05:16
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Straps 5.4 um (second attempt)
+     - Straps 10.8 um (third attempt)
+   * - global route usage M2 / M3 / M4 (derated)
+     - 64.2% / 59.9% / 47.0%
+     - 63.1% / 57.4% / 45.7%
+   * - violations at 30% of the first pass
+     - 3,366
+     - 2,973
+   * - violations after the first pass
+     - 14,389
+     - 13,402
+   * - time of the first pass
+     - 56 min on 8 threads
+     - 43 min on 10 threads
+
+The wider strap pitch took 7% off the first pass's violations and none of its
+time. The third pass left 2,856 violations, mostly M2 and M4 end-of-line
+keep-out (411 and 404), M3 spacing (343) and shorts on M2 to M4 (about 100
+each), and each pass took about ten CPU hours. With no sign of convergence
+inside the session the run was stopped at the start of its fourth pass. The
+tile is not routed, so it has no GDS and no whole sign-off run.
+
+A run beside it with stronger global-route adjustments (M2 0.6, M3 0.5, M4
+0.25, M5 and M6 0.15) needed 11 minutes of global routing (against 4) and was
+no faster in the first pass (3,020 violations at 30%), so it was stopped.
+
+Each pass spends most of its time in a few tenths of its workers: in the
+first pass, the worker batches from 30% to 40%, 50% to 70% and 80% to 90%
+took five to ten times as long as the others. The cause is not yet known. We
+cut a 20 x 40 um window of the register file and coefficient store out of
+the tile after its tree (2,935 cells, every net outside it dropped) to try
+causes one at a time in minutes rather than hours; see below.
+
+Cause: one routing rule a clock gate
+------------------------------------
+
+The window was routed for three passes on 4 threads in four forms, side by
+side. Times are for the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - First pass
+     - Violations after it
+   * - as built
+     - over 13 min (stopped at 90%)
+     - 939 at 90%
+   * - M5 and M6 straps and their stacks removed
+     - 14.5 min
+     - 1,321
+   * - clock nets allowed from M2
+     - 5.8 min to 60%
+     - 908 at 60%
+   * - clock nets at the default rule
+     - 2.7 min
+     - 1,061, then 240 after the second pass
+
+The tree builder puts a double-spacing rule on the root net of every clock
+gate's subtree, one rule a net (CTS_NDR_1 to CTS_NDR_185 and more), 375 nets
+in the tile. Those nets run through the densest flop clusters, and the router
+spent most of its time on them. The global-route hook (tile_grt.tcl) now sets
+every net back to the default rule before routing.
