@@ -85,6 +85,8 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(call tile_stage,final,,route,\
 	  do-finish,$(TILE_RESULTS)/6_final.odb)
+	$(call tile_stage,gds,,final,\
+	  do-gds,$(TILE_RESULTS)/6_final.gds)
 
 # One corner a session: with both loaded, the fast view gets the slow
 # clock-to-output and hides hold misses at the top.

@@ -102,7 +102,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.md5
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/final.md5
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-finish do-gds
 
 # HAND-OFF VIEWS
 # One corner a session: with several loaded, the fast view gets the slow

@@ -245,6 +245,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -256,9 +257,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+    $decoder begin $wire
+    while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      set layer [$decoder getLayer]
+      if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
         lappend high [$net getName]
+        break
       }
     }
   }

@@ -755,15 +755,19 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+    $decoder begin $wire
+    while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      set layer [$decoder getLayer]
+      if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
         lappend high [$net getName]
+        break
       }
     }
   }
