@@ -100,7 +100,7 @@ after the clock tree are not known until the stages that give them have run.
      - tile_route
    * - one free site around every cell
      - dps_tile
-     - detailed routing, running
+     - detailed routing, stopped in its second pass
      - +1.7 after the tree, -25.1 after global route
      - -
      - +10.2 (367 hold buffers)
@@ -128,3 +128,43 @@ after the clock tree are not known until the stages that give them have run.
      - not run
      - -
      - top_cts
+   * - straps 10.8 um apart
+     - dps_tile
+     - detailed routing, stopped in its fourth pass
+     - +1.7 after the tree
+     - -
+     - +10.2 (367 hold buffers)
+     - 0
+     - 2,856 after the third pass
+     - -
+     - tile_route
+   * - clock nets at the default rule
+     - dps_tile
+     - GDS, sign-off run
+     - +1.1 (sign-off, worst of both modes and corners)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 4,055.6
+     - tile_route
+   * - clock routed on M5 to M7 only, stock tree
+     - saola_dps
+     - global route, stopped at round 51
+     - -0.12 after the tree
+     - -
+     - +4.85 (2,648 hold buffers)
+     - about 830 gcells at round 15
+     - not run
+     - -
+     - top_trunk
+   * - the project's own clock trunk
+     - saola_dps
+     - global route, failed after its repair
+     - +2.03 after the tree
+     - -
+     - +4.20 (81 hold buffers)
+     - 0, then congestion after 1,348 repair buffers
+     - not run
+     - -
+     - top_trunk

@@ -151,3 +151,28 @@ in the horizontal band and only M6 left for horizontal clock wires, about 830
 gcells still overflowed after 15 rounds, and the loop restarted after 30. The
 clock is therefore routed from the platform's M4, whose resistance per um is
 within 5% of M5's in the platform's figures, so the balance's estimate holds.
+
+Global route with the trunk
+---------------------------
+
+The top was then run through global route with the trunk (commit 952a4b3,
+`make top-grt`, the tile's views after its tree). The router reached no
+overflow after 27 rounds (23 minutes), with 22.1% usage. The repair that
+follows it with global-route parasitics then met 493 slew and 91 capacitance
+misses and added 1,348 buffers in 492 nets, and the incremental route that
+came after could not place them::
+
+    [INFO RSZ-0034] Found 493 slew violations.
+    [INFO RSZ-0038] Inserted 1348 buffers in 492 nets.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage wrote no database. A separate global route of the same 4_cts.odb
+with the clock nets at the default rule (as the tile now routes them) took
+12 minutes and ended with no overflow at 20.8% usage; its parasitics showed
+1,593 pins over the 320 ps slew limit, 904 in the voltage buffer and 610 in
+the broadcast, the worst at the D inputs of the voltage buffer's words
+(2,346 ps). Placement's own repair saw none of them, so the row data nets
+that run along the horizontal band's east arm to all 24 words are estimated
+far shorter at placement than they are routed. These nets need buffering
+along the arm before the tree, and the voltage buffer's shift structure
+(runs/top_cts.rst) would remove them. The top was not routed in this session.

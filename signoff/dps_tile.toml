@@ -53,3 +53,12 @@ input_pct = [0, 20]
 output_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
+
+# POWER
+# The bench's coefficient load runs clk at 4.5 ns unless told otherwise, and
+# power is read from the steps after the load.
+[power]
+mode = "func"
+workload = "test=workload +load_period_ns=0.943"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -9,7 +9,6 @@ module saola_dps_tb;
   localparam int RESET_RING_CYCLES = 8;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real SLOW_CLK_PERIOD_NS = 10.0;
-  localparam real LOAD_CLK_PERIOD_NS = 4.5;
   localparam int  LOAD_WRITES = 64;
   localparam int MAX_ERRORS = 20;
   localparam int CASE_WORDS = 65536;
@@ -109,6 +108,8 @@ module saola_dps_tb;
   int unsigned seed = 1;
   real         period_ns = 0.943;
   real         clk_period_ns = 0.943;  // stretched for bulk loads and the overflow run
+  real         load_end_ns = 0.0;      // end of the last full coefficient load
+  real         load_period_ns = 4.5;   // clk during a full coefficient load
   real         watchdog_us = 1000.0;
   bit          setup_done = 1'b0;
   int          error_count = 0;
@@ -184,6 +185,7 @@ module saola_dps_tb;
       end
     end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("load_period_ns=%f", load_period_ns));
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns <= 0.0) begin
         period_ns = 0.943;
@@ -1893,9 +1895,10 @@ module saola_dps_tb;
     end
 
     // A full coefficient load runs with a slower clk, because the ring sets its pace and the idle clk
-    // cycles only cost simulation time. Everything else runs at the requested period.
+    // cycles only cost simulation time. Everything else runs at the requested period. The power run
+    // keeps the signed-off period throughout (+load_period_ns).
     if (count > LOAD_WRITES) begin
-      clk_period_ns = LOAD_CLK_PERIOD_NS;
+      clk_period_ns = load_period_ns;
     end
 
     // A repeated case sends its register writes and then only the coefficient halves that its record
@@ -1936,6 +1939,9 @@ module saola_dps_tb;
     settle();
     clk_period_ns = period_ns;
     wait_clk_cycles(2);
+    if (count > LOAD_WRITES) begin
+      load_end_ns = $realtime;
+    end
   endtask
 
   task automatic do_read(int pointer, int count);
@@ -2450,6 +2456,9 @@ module saola_dps_tb;
     if (test_name == "workload") begin
       $display("FIGURE step_cycles %0d", step_cycles_max);
       $display("FIGURE nodes %0d", nodes);
+      // Power is read from the steps after the last full load, which run at the requested period.
+      $display("FIGURE steady_start_ns %0d", $rtoi(load_end_ns));
+      $display("FIGURE steady_end_ns %0d", $rtoi($realtime));
     end
     $display("%0d steps started, %0d done, %0d writes accepted, %0d refused", start_count, done_count,
              accepted_count, refused_count);

@@ -8,7 +8,7 @@ network, updates branch history and cross-harmonic coupling, and streams the
 node voltages back. The top is L-shaped, with the tiles on a 4 x 4 grid whose
 northeast quarter is left to the boundary-exchange block.
 
-![dps_tile after placement, commit 9fef749](doc/images/dps_tile_place.png)
+![dps_tile routed, commit 6afac53](doc/images/dps_tile_final.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the review table is doc/design_review.rst. Run records
@@ -17,14 +17,15 @@ are in runs/.
 ## Status
 
 The RTL of both levels is complete at N = 8 and the testbench passes with
-coverage and mutants in CI. Both levels are placed at 943 ps on their
-floorplans within 5% of the period at SS: the tile with WNS 0 (worst slack
-+17.5 ps, `make tile-timing` at commit 9fef749) and the top, with scan and its
-chains and the tile's views, with WNS 0 (commit 3987e61). Both have a clock
-tree. The top's global route ends with no overflow. Neither level is
-routed: the tile's detailed route was still in its second pass when these
-figures were written, and the top's was not started. Nothing is signed off,
-and the RTL is not frozen.
+coverage and mutants in CI. The tile is routed to GDS with no DRC violation
+and has had a whole `signoff run` in both modes at every corner: setup and
+hold are met (+1.1 ps and +6.4 ps), and it fails on 12 pins up to 13 ps over
+the 320 ps slew limit, on its four scan_out ports, which have no port buffer,
+and on its power figures, whose workload window was then corrected (see
+runs/tile_route.rst). The top has its own clock trunk (skew 37 ps at SS), but
+its global route fails after the repair that follows it, so the top is not
+routed and has no sign-off run. Nothing is signed off, and the RTL is not
+frozen.
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
@@ -36,15 +37,20 @@ and the RTL is not frozen.
 | Tile after the clock tree and repair | met | +1.7 ps setup, +10.2 ps hold, 367 hold buffers | runs/tile_route.rst, commit 9fef749 |
 | Top setup at SS, placed, with scan | no worse than about -47 ps | WNS 0, TNS 0 | make top-timing, commit 3987e61 (runs/top_cts.rst); -1.1 ps with a 20 um band (runs/top_place_scan.rst) |
 | Top after the stock clock tree and repair | met | -10.5 ps setup, +5.0 ps hold, 2,385 hold buffers | runs/top_cts.rst, commit 3987e61 |
+| Top after its own clock trunk and repair | met | +2.0 ps setup, +4.2 ps hold, 81 hold buffers; clk skew 37.2 ps at SS, 31.9 ps among port-path registers (placement parasitics) | runs/top_trunk.rst, commit 952a4b3 |
+| Top global route with the trunk | no overflow | 0 before its repair; congestion after the repair's 1,348 buffers, stage failed | runs/top_trunk.rst, commit 952a4b3 |
 | Top global route | no overflow | 0 overflow, 21% usage | runs/top_cts.rst, commit 3987e61 |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
 | Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check, commit 3987e61 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check, commit 3987e61 |
-| SLVT share | at most 35% at each level | tile 28.4% synthesized, 21.6% placed; top 0% | make tile-count; runs/tile_place.rst; the top's libraries hold no SLVT |
-| Register file share of tile cell area | at most 40% | 31.7% synthesized, 30.2% placed | make tile-count; runs/tile_place.rst |
+| SLVT share | at most 35% at each level | tile 28.4% synthesized, 21.6% placed, 20.7% routed; top 0% | make tile-count; runs/tile_place.rst; count_cells.tcl on the routed tile, commit 6e41e61; the top's libraries hold no SLVT |
+| Register file share of tile cell area | at most 40% | 31.7% synthesized, 30.2% placed, 28.3% routed | make tile-count; runs/tile_place.rst; count_cells.tcl on the routed tile, commit 6e41e61 |
 | Line and branch coverage | 90% | top 645/645 lines, 203/204 branches; tile 179/179, 50/51 | signoff --only coverage, commit b6d41ff |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff --only mutants, commit b6d41ff |
-| Setup and hold at SS and FF, routed | met | not run | |
+| Setup and hold at SS and FF, routed | met | tile +1.1 ps setup, +6.4 ps hold (worst of func and shift at SS, TT and FF); top not routed | signoff run of the tile, commit 6e41e61 |
+| Tile DRC and LVS | clean | 0 router violations, sign-off drc and lvs pass | signoff run of the tile, commit 6e41e61 |
+| Tile slew | at most 320 ps | 12 pins over, worst 332.8 ps at FF (regfile) | signoff run of the tile, commit 6e41e61 |
+| Tile clock tree, routed | clock pins at most 60 ps at TT | skew 47.3 ps at SS (12.3 ps among port-path registers), worst clock pin 48.1 ps at TT | make clock-report-tile on 6_final, commit 6e41e61 |
 | Static IR drop | tile 1%, top 2% | not run | |
 
 Every figure above comes from runs on this machine with the commits named; the
@@ -71,37 +77,45 @@ Closed:
 - Own checks for what sign-off does not measure: four-state reset simulation
   (`make xreset`), scan shift through every chain (`make scan-shift-tile`,
   `scan-shift-top`), cell shares, clock insertion and skew, flat timing
-  (`make reports`). Each has a `-bad` target that must fail.
+  (`make reports`). Each has a `-bad` target that must fail. On the routed
+  tile the scan shift (four chains of 1,053 to 1,101 flops), the floorplan
+  check, the cell shares and the clock report pass (commit 6e41e61), and the
+  four-state reset simulation passes on the RTL.
+- The tile routed to GDS with no DRC violation, and its whole sign-off run.
+- The top's own clock trunk along the bands and channels.
 
 ![saola_dps after placement, commit 3987e61](doc/images/saola_dps_place.png)
 
 Open:
 
-- Routing and GDS of both levels, the whole `signoff run` of each level in
-  both modes, and the RTL freeze. `make signoff` builds and runs all of it;
-  its flat timing and clock reports have not yet run on final databases.
-- The tile's first route stalled (20,702 violations after the first detailed
-  pass) where the clock tree's buffers had packed the flop clusters to 102%
-  of a 6 um bin. Cells now keep one free site each side (densest bin 91%).
-  The second route still took 56 minutes on 8 threads for its first pass
-  (14,389 violations), so the tile's detailed routing remains the longest
-  step and its cause is not yet understood (runs/tile_route.rst).
-- The top's stock tree leaves -10.5 ps of setup after repair. At global
-  route the setup repair ends at -71.8 ps (20 endpoints), and hold misses by
-  up to -325 ps on 1,295 endpoints of the broadcast, scan shift hops among
-  them. Its clk skew is 199 ps at SS (197 ps among the
-  port-path registers) and the tiles' clock pins see 380 ps of slew. The
-  specification's trunk along the bands is not built yet (runs/top_cts.rst).
-  The tile's own tree is within 40 ps of skew and 36 ps of clock-pin slew
-  (runs/tile_route.rst).
-- The top was timed only with the tile's views written after its tree, not
-  with its routed views.
+- The tile's sign-off run fails on slew (12 pins of the register file up to
+  332.8 ps at FF against 320 ps), on its four scan_out ports, which the chain's
+  last flop drives with no port buffer, and on power and IR drop, which
+  could not be read because the workload's window included its 4.5 ns
+  coefficient load. The window now starts after the load (FIGURE
+  steady_start_ns); the rerun's result is in runs/tile_route.rst. The record
+  check needs a run with --record. The slew and port misses are the next
+  ECO of the tile.
+- The tile routes in 22 minutes on 10 threads now that its clock nets keep
+  the default routing rule; with the tree builder's 375 double-spacing rules
+  each pass took about ten CPU hours (runs/tile_route.rst).
+- The top is not routed. With its own trunk, global routing ends with no
+  overflow, but the repair after it meets 493 slew misses, adds 1,348
+  buffers and leaves the band congested. The nets are the voltage buffer's
+  row data along the horizontal band's east arm and the broadcast's, which
+  placement estimates far shorter than they route (runs/top_trunk.rst). Their
+  fix (buffering along the arm, or the voltage buffer's shift structure) may
+  change the RTL, so the RTL is not yet frozen.
+- The top's clock nets should also keep the default rule, as the tile's do.
+- `make signoff` now builds both levels to GDS and writes the top's views,
+  but has not run end to end: the top stops at global route. Flat timing and
+  the top's own checks have not run on final databases.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
   about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
 - One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
   met. The add unit's forward on operand b is never exercised by the
   sequencer's program (one uncovered branch).
-- CI takes about 27 minutes on this machine (aim 20), most of it the tile and
+- CI takes about 24 minutes on this machine (aim 20), most of it the tile and
   top placement beside the mutant run.
 - The locked limits give the tile a planned size of 54,000 cells and the top
   28,000, twice the requirements' 27,000 and 14,000. The lock is kept as it is
