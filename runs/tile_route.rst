@@ -190,3 +190,82 @@ gate's subtree, one rule a net (CTS_NDR_1 to CTS_NDR_185 and more), 375 nets
 in the tile. Those nets run through the densest flop clusters, and the router
 spent most of its time on them. The global-route hook (tile_grt.tcl) now sets
 every net back to the default rule before routing.
+
+Fourth routing attempt: routed
+------------------------------
+
+With the clock nets at the default rule (commit 6afac53, same placement and
+tree as the third attempt), `make tile-route` on 10 threads routed the tile
+with no violation in 22 minutes of detailed routing::
+
+    [INFO FLW-0950] Default routing rule on 375 clock nets.
+    [INFO DRT-0199]   Number of violations = 9252.
+    [INFO DRT-0267] cpu time = 00:54:57, elapsed time = 00:07:00
+    [INFO DRT-0199]   Number of violations = 1589.
+    [INFO DRT-0267] cpu time = 01:06:16, elapsed time = 00:07:12
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 217520 um.
+
+`make tile-final` then wrote the final database, netlist, SPEF and GDS, and
+`make tile-abstract` the LEF and the Liberty views at SS, FF and TT, one
+corner a session. The flow's finish target writes no GDS, so the GDS is now
+a stage of its own.
+
+Sign-off of the routed tile
+---------------------------
+
+`signoff run signoff/dps_tile.toml` on that database (commit 6e41e61),
+both modes, every corner::
+
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  electrical   6 of 13 items passed
+          fail slew/func/FF: 12 pins over; worst regfile/_14553_/C 0.3328 ns (at most 0.32)
+          fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], ...
+    FAIL  power        2 of 3 items passed
+          fail period/clk: the workload test=workload runs clk at 4.5 ns, and the mode func signs it off at 0.943 ns
+    figures: setup_slack_ns=0.001148 hold_slack_ns=0.006401 cell_area_um2=4055.6 wire_length_um=2.1752e+05
+
+23 checks passed. IR drop could not be judged without the workload's power,
+and the record check wants a run with --record. The bench slows clk to 4.5
+ns for the coefficient load, which the power check reads as the run's
+period; a window on the steps after the load (from_ns and to_ns) did not
+change that, so the power run now passes +load_period_ns=0.943 and keeps
+clk at 943 ps throughout.
+
+The project's own checks on the routed tile (commit 6e41e61):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, four chains
+     - pass, 1,082 / 1,074 / 1,101 / 1,053 flops, each pattern seen at scan_out
+   * - floorplan and routing layers
+     - pass, no net above M6, supply pins on M6
+   * - cell shares
+     - pass, 25,838 cells, SLVT 20.7%, register file 28.3% of cell area
+   * - clock report, SS / TT / FF
+     - pass, skew 47.3 / 38.7 / 34.2 ps, port-path registers 12.3 / 10.4 / 10.5 ps, worst clock pin 55.1 / 48.1 / 45.4 ps
+   * - four-state reset (RTL)
+     - pass, 31 items
+
+The floorplan check first stopped on the routed database, because it read
+wire shapes through a call that a routed wire does not have. Both levels'
+checks now read a net's layers through the wire decoder. Flat timing was not
+run, since the top is not routed.
+
+The rerun with --record (commit 3092aea) passes power and IR drop and ends
+open on the one listed item::
+
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD 0.86543 % (at most 1), drop/VSS 0.92929 % (at most 1), at clkbuf_3_6__f_clk_regs
+    SIGNOFF OPEN dps_tile (not signed off): 25 passed; open: electrical
+
+The workload draws 8.79 mW. The drop is within the tile's 1% share but
+close to it, with the M5 and M6 straps 10.8 um apart; the top's 2% share
+adds to it. runs/signoff.csv holds the recorded figures.

@@ -18,11 +18,11 @@ are in runs/.
 
 The RTL of both levels is complete at N = 8 and the testbench passes with
 coverage and mutants in CI. The tile is routed to GDS with no DRC violation
-and has had a whole `signoff run` in both modes at every corner: setup and
-hold are met (+1.1 ps and +6.4 ps), and it fails on 12 pins up to 13 ps over
-the 320 ps slew limit, on its four scan_out ports, which have no port buffer,
-and on its power figures, whose workload window was then corrected (see
-runs/tile_route.rst). The top has its own clock trunk (skew 37 ps at SS), but
+and its whole `signoff run` in both modes at every corner ends SIGNOFF OPEN:
+25 checks pass, setup and hold are met (+1.1 ps and +6.4 ps) and the static
+drop is 0.93%, and the one open item is electrical (12 pins up to 13 ps over
+the 320 ps slew limit, and four scan_out ports with no port buffer), listed
+in signoff/pending (runs/tile_route.rst). The top has its own clock trunk (skew 37 ps at SS), but
 its global route fails after the repair that follows it, so the top is not
 routed and has no sign-off run. Nothing is signed off, and the RTL is not
 frozen.
@@ -47,11 +47,11 @@ frozen.
 | Register file share of tile cell area | at most 40% | 31.7% synthesized, 30.2% placed, 28.3% routed | make tile-count; runs/tile_place.rst; count_cells.tcl on the routed tile, commit 6e41e61 |
 | Line and branch coverage | 90% | top 645/645 lines, 203/204 branches; tile 179/179, 50/51 | signoff --only coverage, commit b6d41ff |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff --only mutants, commit b6d41ff |
-| Setup and hold at SS and FF, routed | met | tile +1.1 ps setup, +6.4 ps hold (worst of func and shift at SS, TT and FF); top not routed | signoff run of the tile, commit 6e41e61 |
+| Setup and hold at SS and FF, routed | met | tile +1.1 ps setup, +6.4 ps hold (worst of func and shift at SS, TT and FF); top not routed | signoff run of the tile, commits 6e41e61 and 3092aea |
 | Tile DRC and LVS | clean | 0 router violations, sign-off drc and lvs pass | signoff run of the tile, commit 6e41e61 |
 | Tile slew | at most 320 ps | 12 pins over, worst 332.8 ps at FF (regfile) | signoff run of the tile, commit 6e41e61 |
 | Tile clock tree, routed | clock pins at most 60 ps at TT | skew 47.3 ps at SS (12.3 ps among port-path registers), worst clock pin 48.1 ps at TT | make clock-report-tile on 6_final, commit 6e41e61 |
-| Static IR drop | tile 1%, top 2% | not run | |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS at 8.79 mW; top not run | signoff run of the tile with --record, commit 3092aea |
 
 Every figure above comes from runs on this machine with the commits named; the
 runs/ records give the tools' own lines.
@@ -81,21 +81,18 @@ Closed:
   tile the scan shift (four chains of 1,053 to 1,101 flops), the floorplan
   check, the cell shares and the clock report pass (commit 6e41e61), and the
   four-state reset simulation passes on the RTL.
-- The tile routed to GDS with no DRC violation, and its whole sign-off run.
+- The tile routed to GDS with no DRC violation, and its whole sign-off run
+  (SIGNOFF OPEN on the listed electrical item), with its hand-off views.
 - The top's own clock trunk along the bands and channels.
 
 ![saola_dps after placement, commit 3987e61](doc/images/saola_dps_place.png)
 
 Open:
 
-- The tile's sign-off run fails on slew (12 pins of the register file up to
-  332.8 ps at FF against 320 ps), on its four scan_out ports, which the chain's
-  last flop drives with no port buffer, and on power and IR drop, which
-  could not be read because the workload's window included its 4.5 ns
-  coefficient load. The window now starts after the load (FIGURE
-  steady_start_ns); the rerun's result is in runs/tile_route.rst. The record
-  check needs a run with --record. The slew and port misses are the next
-  ECO of the tile.
+- The tile's sign-off run is open on slew (12 pins of the register file up
+  to 332.8 ps at FF against 320 ps) and on its four scan_out ports, which the
+  chain's last flop drives with no port buffer. Both are the next ECO of the
+  routed tile. Its drop (0.93%) is close to the tile's 1% share.
 - The tile routes in 22 minutes on 10 threads now that its clock nets keep
   the default routing rule; with the tree builder's 375 double-spacing rules
   each pass took about ten CPU hours (runs/tile_route.rst).
