@@ -22,8 +22,8 @@ and its whole `signoff run` in both modes at every corner ends SIGNOFF OPEN:
 25 checks pass, setup and hold are met (+1.1 ps and +6.4 ps) and the static
 drop is 0.93%, and the one open item is electrical (12 pins up to 13 ps over
 the 320 ps slew limit, and four scan_out ports with no port buffer), listed
-in signoff/pending (runs/tile_route.rst). The top has its own clock trunk (skew 37 ps at SS), but
-its global route fails after the repair that follows it, so the top is not
+in signoff/pending (runs/tile_route.rst). The top has its own clock trunk
+(skew 37 ps at SS), but its global route fails after the repair that follows it, so the top is not
 routed and has no sign-off run. Nothing is signed off, and the RTL is not
 frozen.
 
@@ -31,7 +31,7 @@ frozen.
 | --- | --- | --- | --- |
 | Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c |
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
-| Tile cells | about 27,000 | 25,257 synthesized, 24,367 placed | runs/trial_synthesis.rst, runs/tile_place.rst |
+| Tile cells | about 27,000 | 25,257 synthesized, 24,367 placed, 25,838 routed | runs/trial_synthesis.rst, runs/tile_place.rst, runs/tile_route.rst |
 | Top cells | about 14,000 (corrected to about 27,000) | 26,787 synthesized, tiles aside | top flow synthesis, commit 20e1267 RTL |
 | Tile setup at SS, placed, 5% OCV, 28 ps | no worse than about -47 ps | WNS 0, worst slack +17.5 ps | make tile-timing, commit 9fef749 |
 | Tile after the clock tree and repair | met | +1.7 ps setup, +10.2 ps hold, 367 hold buffers | runs/tile_route.rst, commit 9fef749 |
@@ -39,7 +39,7 @@ frozen.
 | Top after the stock clock tree and repair | met | -10.5 ps setup, +5.0 ps hold, 2,385 hold buffers | runs/top_cts.rst, commit 3987e61 |
 | Top after its own clock trunk and repair | met | +2.0 ps setup, +4.2 ps hold, 81 hold buffers; clk skew 37.2 ps at SS, 31.9 ps among port-path registers (placement parasitics) | runs/top_trunk.rst, commit 952a4b3 |
 | Top global route with the trunk | no overflow | 0 before its repair; congestion after the repair's 1,348 buffers, stage failed | runs/top_trunk.rst, commit 952a4b3 |
-| Top global route | no overflow | 0 overflow, 21% usage | runs/top_cts.rst, commit 3987e61 |
+| Top global route, stock tree | no overflow | 0 overflow, 21% usage | runs/top_cts.rst, commit 3987e61 |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
 | Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check, commit 3987e61 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check, commit 3987e61 |
