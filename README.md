@@ -112,7 +112,7 @@ Open:
 - One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
   met. The add unit's forward on operand b is never exercised by the
   sequencer's program (one uncovered branch).
-- CI takes about 24 minutes on this machine (aim 20), most of it the tile and
+- CI takes 24 to 27 minutes on this machine (aim 20), most of it the tile and
   top placement beside the mutant run.
 - The locked limits give the tile a planned size of 54,000 cells and the top
   28,000, twice the requirements' 27,000 and 14,000. The lock is kept as it is
