@@ -1,9 +1,8 @@
 saola-dps design review
 =======================
 
-The architecture was reviewed before design work by reviewers who had no part
-in it. They worked concrete cases through it and reported only faults that
-they could show. A second reading of the plan against the requirements
+The architecture was reviewed before design work by working concrete cases
+through it, and only faults that a case could show were reported. A second reading of the plan against the requirements
 followed and gave findings SR1 to SR5. Every finding below was fixed in the
 specification before the RTL was written, except where the table says
 otherwise. The last column names the test or run that covers it. A test named
@@ -148,3 +147,39 @@ specification, and the testbench's run list in the README).
      - rst_n clears every register file entry, with every entry gate enabled
        during reset. Coefficients survive, topology and CONTROL reset.
      - bench run reset_core, bit-exact from the zero state
+
+RTL changes after layout
+------------------------
+
+Each change below has its reason from a layout run. Each keeps the
+architecture's units, ports, latencies and step count, so the review above
+was not repeated; the bench's full run list passed after each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR1
+     - The voltage buffer read its output word as an AND-OR of all 24 words,
+       so each of the 128 bits of volt_data gathered wires from the whole of
+       the horizontal band's east arm. Global routing of the top did not
+       converge with a 20 um band (runs/top_cts.rst); with 32 um it converged
+       only by detours, and global-route parasitics then showed 1,593 pins
+       over the 320 ps slew limit, the worst 2,346 ps at the words' inputs
+       (runs/top_trunk.rst).
+     - high
+     - The words shift toward the output, each loading its row or its
+       neighbour, so each word's wires run only to its neighbours. A
+       two-word queue (volt_data and a spare word) takes word 1 on each
+       shift, and the words shift only while the spare word is empty, so
+       volt_ready reaches the two output registers and no word gate. The
+       stream's timing at the port is unchanged (volt_valid from cycle
+       s + N^2 + 15).
+     - bench runs workload and stalls (volt_ready held low at random); with
+       the spare word loaded from word 2 instead of word 1, the stalls run
+       fails

@@ -617,7 +617,8 @@ Top (saola_dps)
      - 3N words of 128 bits, filled from the stream, read a node (384 bits) a
        cycle
    * - dps_volt_buffer
-     - N nodes of 384 bits, written a node a cycle, sent as 3N words
+     - N nodes of 384 bits, written a node a cycle, sent as 3N words; the
+       words shift toward a two-word output queue (design review, LR1)
    * - dps_ring_node
      - ring_clk: one-word pass-through, packet decode, write acceptance,
        overflow bit, status mirror

@@ -28,7 +28,7 @@ TOP_PLACE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2
   $(addprefix flow/scripts/,top_place.tcl scan_stitch.tcl tile_scan_twin.tcl top_place_repair.tcl top_layer_rc.tcl)
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
   $(addprefix flow/scripts/,top_cts_pre.tcl top_clock_trunk.tcl top_cts.tcl top_layer_rc.tcl)
-TOP_GRT_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/scripts/top_layer_rc.tcl
+TOP_GRT_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix flow/scripts/,top_layer_rc.tcl top_grt.tcl)
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_layer_rc.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/scripts/top_layer_rc.tcl \
   $(TOP_TILE_VIEWS)/6_final.gds

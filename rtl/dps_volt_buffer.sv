@@ -71,52 +71,84 @@ module dps_volt_buffer
   assign volt_valid = valid_pending & !port_reset;
 
   // STORAGE
+  // Words shift toward the output, so that each word's only wires run to its
+  // neighbours. A word loads its row when its node is written and its
+  // neighbour's value on a shift. Writes and shifts never meet, because a
+  // step's rows are written only into an empty buffer.
   logic [WORDS-1:0][127:0] word;
+  logic                    shift;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic         word_clock;
+    logic         load;
+    logic         enable;
     logic [127:0] value;
+    logic [127:0] next_value;
+
+    assign load = write & (write_node == 3'(w / 3));
+
+    // The last word has no neighbour behind it and loads only its row.
+    if (w == WORDS - 1) begin : g_last
+      assign next_value = voltage[128 * (w % 3) +: 128];
+      assign enable = load;
+    end else begin : g_shift
+      assign next_value = load ? voltage[128 * (w % 3) +: 128] : word[w + 1];
+      assign enable = load | shift;
+    end
 
     dps_clock_gate #(
       .DRIVE(5)
     ) u_gate (
       .clk(clk),
-      .enable(write & (write_node == 3'(w / 3))),
+      .enable(enable),
       .test_enable(scan_en),
       .gated_clk(word_clock)
     );
 
     always_ff @(posedge word_clock) begin
-      value <= voltage[128 * (w % 3) +: 128];
+      value <= next_value;
     end
 
     assign word[w] = value;
   end
 
   // OUTPUT WORD
-  // The first word is loaded with the last row. Node 0 is row 0 or row 1, so
-  // its words are never written in that cycle. The next word to load is held
-  // as a one-hot select, word_index + 1 while the stream is valid and word 0
-  // otherwise, so that the wide multiplexer is driven from flops.
-  logic [WORDS-1:0] load_select;
-  logic [127:0]     load_word;
-  logic             data_clock;
+  // volt_data and a spare word form a two-word queue behind the shifting
+  // words. The first word is loaded with the last row. Node 0 is row 0 or
+  // row 1, so word 0 is never written in that cycle. From then on word 1
+  // enters the queue on each shift. The words shift only while the spare
+  // word is empty, so that volt_ready reaches only the two output registers
+  // and never the 24 word gates. The spare word is full after a cycle in
+  // which the stream was valid and no word was taken.
+  logic         spare_full;
+  logic [127:0] spare;
+  logic [127:0] load_word;
+  logic         data_clock;
+  logic         spare_clock;
+
+  assign shift = valid_pending & !spare_full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      load_select <= WORDS'(1);
-    end else if (transfer) begin
-      load_select <= last_transfer ? WORDS'(1) : load_select << 1;
-    end else if (!volt_valid) begin
-      load_select <= first_load ? WORDS'(2) : WORDS'(1);
+      spare_full <= 1'b0;
+    end else begin
+      spare_full <= valid_pending & !transfer;
     end
   end
 
-  always_comb begin
-    load_word = '0;
-    for (int w = 0; w < WORDS; w++) begin
-      load_word = load_word | (word[w] & {128{load_select[w]}});
-    end
+  assign load_word = !valid_pending ? word[0] : spare_full ? spare : word[1];
+
+  dps_clock_gate #(
+    .DRIVE(5)
+  ) u_spare_gate (
+    .clk(clk),
+    .enable(shift & !transfer),
+    .test_enable(scan_en),
+    .gated_clk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare <= word[1];
   end
 
   dps_clock_gate #(

@@ -97,4 +97,5 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # ROUTING AND REPORTS
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
 export SKIP_REPORT_METRICS = 1

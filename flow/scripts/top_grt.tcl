@@ -1,0 +1,14 @@
+# CLOCK ROUTING RULES
+# The tree builder gives the root net of every clock gate's subtree and of the
+# trunk's taps a double-spacing rule of its own. The tile's detailed routing
+# ran about ten times slower with them, and the top's global route with them
+# took 23 minutes against 12 without. Clock nets are routed at the default
+# width and spacing, as in the tile.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 951 "Default routing rule on $cleared clock nets of the top."
