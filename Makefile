@@ -15,6 +15,7 @@ include sim/checks.mk
 
 # PHYSICAL FLOW
 include flow/flow.mk
+include flow/tile_eco.mk
 include flow/top.mk
 include flow/top_checks.mk
 include scripts/reports.mk
@@ -56,13 +57,13 @@ ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks til
 # tile and on the top, and then the project's own checks. Each part runs even
 # when one before it fails, and the target fails if any did.
 SIGNOFF_FULL_JOBS ?= 8
-SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/base
+SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/eco
 SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/base
 SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
   tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \
   xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
 
-signoff-levels: tile-abstract
+signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-final
 	$(MAKE) top-abstract
 

@@ -1,10 +1,17 @@
 include = "signoff/dps_tile.limits.toml"
 design = "designs/dps_tile.json"
 
+# The signed-off tile is the ECO on the routed database (flow/tile_eco.mk).
 [files]
-synth = "build/flow/dps_tile/results/asap7/dps_tile/base/1_2_yosys.v"
-odb = "build/flow/dps_tile/results/asap7/dps_tile/base/6_final.odb"
-gds = "build/flow/dps_tile/results/asap7/dps_tile/base/6_final.gds"
+synth = "build/flow/dps_tile/results/asap7/dps_tile/eco/1_2_yosys.v"
+odb = "build/flow/dps_tile/results/asap7/dps_tile/eco/6_final.odb"
+gds = "build/flow/dps_tile/results/asap7/dps_tile/eco/6_final.gds"
+
+# ECO
+[frozen]
+start = "build/flow/dps_tile/results/asap7/dps_tile/base/5_route.odb"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO adds a buffer at each scan_out port and one that splits a register file select net; nothing else may change"
 
 # MODES
 [[mode]]
