@@ -3,15 +3,15 @@ dps_tile,bench_nodes,8
 dps_tile,bench_steady_end_ns,12670
 dps_tile,bench_steady_start_ns,11826
 dps_tile,bench_step_cycles,108
-dps_tile,cell_area_um2,4055.56
+dps_tile,cell_area_um2,4055.95
 dps_tile,core_area_um2,6657.58
 dps_tile,die_area_um2,7014.73
 dps_tile,excepted_endpoints,0
 dps_tile,exceptions,1
 dps_tile,hold_slack_ns,0.006401
 dps_tile,period_ns,0.943
-dps_tile,power_mw,8.79204
+dps_tile,power_mw,8.79344
 dps_tile,setup_slack_ns,0.001148
 dps_tile,synth_cells,25257
 dps_tile,timed_endpoints,17746
-dps_tile,wire_length_um,217521
+dps_tile,wire_length_um,217540

@@ -269,3 +269,50 @@ open on the one listed item::
 The workload draws 8.79 mW. The drop is within the tile's 1% share but
 close to it, with the M5 and M6 straps 10.8 um apart; the top's 2% share
 adds to it. runs/signoff.csv holds the recorded figures.
+
+ECO on the routed tile
+----------------------
+
+The electrical misses of the routed tile were mended by an ECO on its routed
+database (flow/scripts/tile_eco.tcl, `make tile-eco`, commit f173ae7), written as
+the variant eco beside base.
+
+All twelve slew misses were on one net, a register file select driven by a
+BUFx6f to 49 loads (48 AND3 gates) over 42 x 21 um with 32 fF of wire. The
+driver's own output slew was 127 ps at SS, and the wire took the western
+gates to 331 ps, so a larger driver would not have helped. The 21 loads west
+of x = 16 um got a BUFx4 at their centre. Each scan_out port got a BUFx2
+near its pin. Every other cell was locked during legalization, so only the
+five new cells moved (8.5 um in all), and the touched nets were routed again
+(131, 10, 2, then 0 violations, 13 minutes on eight threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure, extracted
+     - Before
+     - After
+   * - setup, SS / FF (ps)
+     - +1.15 / +259.70
+     - +1.15 / +259.56
+   * - hold, SS / FF (ps)
+     - +25.29 / +6.40
+     - +25.10 / +6.40
+   * - worst slew, SS / FF (ps)
+     - 331.2 / 332.8
+     - 299.5 / 272.8
+
+The whole sign-off run on the eco result, in both modes at every corner,
+first failed only because the pending row of the electrical misses no longer
+matched a failure; the row was removed. The run after that ends::
+
+    SIGNOFF PASS dps_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+
+with setup +1.1 ps at SS, hold +6.4 ps at FF, worst slew 299.5 ps, no
+unbuffered port, frozen (logic, pins, outline and clock tree unchanged from
+the routed database) passing, power 8.79 mW and drop 0.87% VDD / 0.93% VSS.
+The figures in runs/signoff.csv come from the --record run before it.
+
+The ECO script finds the select net by a pin name of this database
+(regfile/_14553_/C) and splits at a fixed x. A tile built again with other
+names stops the script, which must then be revised for the new database.
