@@ -57,7 +57,9 @@ ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks til
 # tile and on the top, and then the project's own checks. Each part runs even
 # when one before it fails, and the target fails if any did.
 SIGNOFF_FULL_JOBS ?= 8
-SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/eco
+# The top integrates the tile as routed, before its ECO, so the top's own
+# checks read that tile. The tile's sign-off reads the ECO result.
+SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/base
 SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/base
 SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
   tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \

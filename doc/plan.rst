@@ -784,7 +784,9 @@ flops and their read multiplexers, about 1,500 um^2) along about 180 um,
 which is 45% of the arm's area. The horizontal band is 32 um wide. Its east
 arm holds the voltage buffer and the broadcast's return stage, which at 20 um
 did not route (the global router's overflow grew past 17,000 gcells), and
-32 um gives 60% more tracks there. Plain channels are 12 um, rounded down to
+32 um gives 60% more tracks there. With the voltage buffer's shifting words
+(design review, LR1) a 20 um band still left 4,244 gcells overflowing, so the
+band stays at 32 um. Plain channels are 12 um, rounded down to
 the placement grid (11.664 um between columns, 11.880 um between rows), and
 the core keeps one grid step from the die on every side. The die is then the
 L of 379.350 x 391.500 um with the notch from (200.016, 212.220) um, 116,365

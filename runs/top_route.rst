@@ -1,0 +1,108 @@
+Top routing
+===========
+
+The top was rebuilt from synthesis at commit f734247 with two changes and
+taken through global and detailed routing for the first time. The tile inside
+it is the routed tile before its ECO (runs/tile_route.rst), seen through that
+tile's final views.
+
+Voltage buffer
+--------------
+
+Global routing with the trunk (runs/top_trunk.rst) reached no overflow only
+by detours. A net of the voltage buffer's row data with nine pins over 37 um
+of the band was routed with about 630 um of guides, and its INVx1 driver saw
+2.35 ns of slew. The cause is the read side of the buffer: each of the 128
+bits of volt_data was an AND-OR over all 24 words, so about 3,000 wires
+gathered along the east arm of the horizontal band.
+
+The words now shift toward the output, each loading its row or its
+neighbour, and volt_data is fed from a two-word queue (design review, LR1).
+The twelve bench runs pass. With the spare word loaded from the wrong word
+the stalls run fails, so the queue is exercised. The function sign-off of the
+top (lock, design, bench, coverage, mutants) passes on the new RTL; the one
+surviving mutant is the same as before.
+
+Each stored bit now has a two-input multiplexer in front of it, so the top
+synthesizes to 30,392 cells (10,929 of them in the voltage buffer) against
+26,787 before.
+
+Clock routing rules
+-------------------
+
+The top's global-route hook (top_grt.tcl) gives the 229 clock nets that the
+tree builder marked with its double-spacing rule the default rule, as the
+tile's does.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Trunk, AND-OR read (commit 952a4b3)
+     - Shifting words (commit f734247)
+   * - rounds to clear overflow
+     - 27
+     - 12
+   * - global route run time
+     - 23 min
+     - 2 min 40 s
+   * - usage, total wire length
+     - 22.1%, 693,947 um
+     - 17.7%, 588,562 um
+   * - slew and capacitance misses after routing
+     - 493 and 91
+     - 209 and 0
+   * - buffers added by the repair
+     - 1,348, then GRT-0116
+     - 402, incremental route clean
+   * - setup / hold after the repair
+     - no database
+     - +0.85 ps / +5.12 ps
+
+The whole stage, with its repairs and the antenna check, took 19 minutes on
+four threads::
+
+    [INFO RSZ-0034] Found 209 slew violations.
+    [INFO RSZ-0038] Inserted 402 buffers in 209 nets.
+    [INFO RSZ-0094] Found 119 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 45 hold buffers.
+    [INFO ANT-0002] Found 0 net violations.
+
+A horizontal band of 20 um
+--------------------------
+
+The band was widened to 32 um for the AND-OR read (runs/top_cts.rst). With
+the read gone, the same commit was run with a 20 um band (die 379.350 x
+379.620 um), in a work folder of its own. Placement and the tree closed
+(-8.0 ps setup after the tree's repair, +4.9 ps hold), but global routing did
+not: after 30 rounds 4,244 gcells still overflowed, 2,784 of them on M6, and
+the stage stopped with GRT-0116. The band stays at 32 um.
+
+Detailed route, first attempt
+-----------------------------
+
+`make top-route` on five threads took 7 minutes for pin access and 45 for
+the first pass. The violations then fell quickly::
+
+    pass 0   13,294
+    pass 1    1,472
+    pass 2      673
+    pass 3       48
+    pass 4       30
+    pass 5       24
+
+In the sixth pass, the first on stubborn tiles, the router's memory grew by
+about 6 GB with every tenth of the pass, from 21 GB at half way to 38 GB at
+70%, and would have passed the machine's 47 GB before the end. The run was
+stopped there after 1 hour 47 minutes, with no database written.
+
+All 24 remaining violations were M3 spacing or end-of-line keep-out between a
+signal and VDD or VSS. Their nets are the scan enable's branches (the
+repeater chain's BUFx24 outputs to SE pins of SDFHx1 flops in the voltage
+buffer, the source buffer and the broadcast) and one source buffer net. The
+top's grid joins the M2 rails to the M7 straps by via stacks every 10.8 um
+along each rail, and each stack has an M3 pad, so the SE pins under those
+columns have little M3 left for their access.
