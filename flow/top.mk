@@ -30,7 +30,8 @@ TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place
   $(addprefix flow/scripts/,top_cts_pre.tcl top_clock_trunk.tcl top_cts.tcl top_layer_rc.tcl)
 TOP_GRT_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix flow/scripts/,top_layer_rc.tcl top_grt.tcl)
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_layer_rc.tcl
-TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/scripts/top_layer_rc.tcl \
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+  $(addprefix flow/scripts/,top_layer_rc.tcl top_final.tcl) \
   $(TOP_TILE_VIEWS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-clean FORCE
@@ -94,7 +95,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.md5
 
 # Detailed routing gets more threads than the other stages. Each count is
 # fixed, so a run repeats exactly.
-TOP_ROUTE_CORES ?= 5
+TOP_ROUTE_CORES ?= 10
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.md5
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -98,4 +98,9 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 
 # ROUTING AND REPORTS
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
+# Detailed routing stops after the sixth pass. In the seventh, the first on
+# stubborn tiles, the router's memory grew past 38 GB with 24 violations left,
+# all at SE pins beside the grid's M2 to M7 via stacks.
+export DETAILED_ROUTE_END_ITERATION = 5
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl
 export SKIP_REPORT_METRICS = 1
