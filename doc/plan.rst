@@ -792,3 +792,41 @@ the core keeps one grid step from the die on every side. The die is then the
 L of 379.350 x 391.500 um with the notch from (200.016, 212.220) um, 116,365
 um^2 in all. The top's floorplan check holds the placed design to these
 figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f734247, at N = 8. The first layout of both
+levels called for one last change, the voltage buffer's shifting words
+(design review, LR1), and the routed top's sign-off run then found no fault
+in the RTL's function, structure, crossings or equivalence. From now on an
+RTL change needs a reason from a report, a review or a failing test, and is
+entered in the design review.
+
+The outline that the frozen RTL is laid out in follows from the tile, the
+bands and the channels, each rounded to the placement grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Across (x, um)
+     - Up (y, um)
+   * - four tiles of 83.808 x 83.700
+     - 335.232
+     - 334.800
+   * - two plain channels
+     - 2 x 11.664
+     - 2 x 11.880
+   * - band (vertical, horizontal)
+     - 19.872
+     - 31.860
+   * - grid steps from the die to the core, and one pin pitch east
+     - 0.918
+     - 1.080
+   * - die
+     - 379.350
+     - 391.500
+
+The notch takes the northeast quarter from (200.016, 212.220) um to the die's
+corner, 179.334 x 179.280 um, so the L covers 116,365 um^2.

@@ -168,3 +168,53 @@ after the clock tree are not known until the stages that give them have run.
      - not run
      - -
      - top_trunk
+   * - ECO on the routed tile, sign-off
+     - dps_tile
+     - GDS, SIGNOFF PASS
+     - 0 (+1.1, sign-off)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 4,056.0
+     - tile_route
+   * - shifting voltage buffer, global route
+     - saola_dps
+     - global route
+     - +0.85 after its repair
+     - 0
+     - +5.12 (45 hold buffers)
+     - 0 after 12 rounds
+     - not run
+     - -
+     - top_route
+   * - horizontal band of 20 um
+     - saola_dps
+     - global route, failed
+     - -8.0 after the tree
+     - -
+     - +4.9
+     - 4,244 gcells after 30 rounds
+     - not run
+     - -
+     - top_route
+   * - detailed route, five threads
+     - saola_dps
+     - stopped in the seventh pass (memory)
+     - -
+     - -
+     - -
+     - 0
+     - 24 after six passes
+     - -
+     - top_route
+   * - detailed route, ten threads, six passes; first sign-off
+     - saola_dps
+     - GDS, SIGNOFF FAIL
+     - -12.8 (sign-off, SS)
+     - -96.7 (flat, SS)
+     - -12.8 (SS), -9.4 (FF)
+     - 0
+     - 25 router violations; deck still running
+     - 6,625.4
+     - top_route

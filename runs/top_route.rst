@@ -106,3 +106,64 @@ buffer, the source buffer and the broadcast) and one source buffer net. The
 top's grid joins the M2 rails to the M7 straps by via stacks every 10.8 um
 along each rail, and each stack has an M3 pad, so the SE pins under those
 columns have little M3 left for their access.
+
+Detailed route, second attempt
+------------------------------
+
+The route was run again from the same global route on ten threads, stopping
+after the sixth pass (DETAILED_ROUTE_END_ITERATION = 5, given on make's
+command line and now in the top's configuration, commit 630c0d6). It took
+47 minutes with a peak of 17.5 GB and ended, as before, with 24 violations.
+The flow's final step then stopped on the rectilinear die's own obstructions
+(ODB-1111, "You cannot delete a system created obstruction"), which it tries
+to delete before writing the DEF. The final-report hook (top_final.tcl) now
+leaves those alone. Final step and GDS (with the 12 tiles merged) then took
+5 minutes.
+
+Sign-off, first run
+-------------------
+
+`signoff run signoff/saola_dps.toml --record`, both modes at every corner,
+every check but drc (which runs on its own, see below), on the top at commit
+630c0d6 with the tile before its ECO::
+
+    SIGNOFF FAIL saola_dps (not signed off): 23 passed; failed: routing, ir, slack, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lvs
+     - pass, with the tiles' GDS merged
+   * - equiv, structure, crossings, gatesim, bench, coverage, mutants
+     - pass (lines 100%, branches 99.5%, mutants 100% and 95% of control)
+   * - clocks
+     - pass: skew 57.1 ps, port skew 22.4 ps, worst clock pin 49.1 ps
+   * - power
+     - pass: 23.45 mW for the top's own cells, 8.33 mW of it in the clock
+   * - setup, SS
+     - -12.8 ps, 17 endpoints, u_volt_buffer/valid_pending to the word gates'
+       enables
+   * - hold, SS / TT / FF
+     - -12.8 / -8.8 / -9.4 ps; scan_in[14] to a broadcast scan input, and at
+       FF 70 endpoints in the broadcast's return stage
+   * - slew
+     - 386 pins over 320 ps at SS (worst 420.7 ps), 16 at TT and FF
+   * - routing
+     - 25 violations on M3 (23 spacing, one corner spacing, one end-of-line)
+   * - ir
+     - VDD 2.58% against 2% at (199.1, 229.8) um, beside the notch corner;
+       VSS passes
+   * - levels
+     - the tile inside is the routed tile before its ECO, which no passing
+       run of the tile judged
+
+Each miss stands in signoff/pending. The setup miss is the new shift enable,
+which fans out to 23 clock gates along the arm. The hold misses were 5 ps
+inside the flow's margin at global route and came out worse once extracted.
+
+The power check counts the top's own cells only. A second run of power and
+ir with each tile's 8.79 mW added (a copy of the configuration with
+power.macro_mw) was started to see the drop with the tiles drawing through
+the top's grid.

@@ -16,42 +16,44 @@ are in runs/.
 
 ## Status
 
-The RTL of both levels is complete at N = 8 and the testbench passes with
-coverage and mutants in CI. The tile is routed to GDS with no DRC violation
-and its whole `signoff run` in both modes at every corner ends SIGNOFF OPEN:
-25 checks pass, setup and hold are met (+1.1 ps and +6.4 ps) and the static
-drop is 0.93%, and the one open item is electrical (12 pins up to 13 ps over
-the 320 ps slew limit, and four scan_out ports with no port buffer), listed
-in signoff/pending (runs/tile_route.rst). The top has its own clock trunk
-(skew 37 ps at SS), but its global route fails after the repair that follows it, so the top is not
-routed and has no sign-off run. Nothing is signed off, and the RTL is not
-frozen.
+The RTL of both levels is complete at N = 8 and frozen at commit f734247
+(see below). The testbench passes with coverage and mutants in CI.
+
+The tile is signed off: its whole `signoff run` in both modes at every
+corner ends SIGNOFF PASS (28 checks) on the ECO result of its routed
+database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
+0.93% (runs/tile_route.rst, commit 9ae2c92).
+
+The top is routed to GDS with the twelve tiles merged, and its first whole
+sign-off run (drc on its own) ends SIGNOFF FAIL: 23 checks pass, LVS among
+them, and five fail, all listed in signoff/pending: setup -12.8 ps and hold
+-12.8 ps, 386 pins over the slew limit, 25 routing violations on M3, a VDD
+drop of 2.58% against 2%, and the levels check, since the top still holds the
+tile before its ECO (runs/top_route.rst, commit 630c0d6).
+
+![saola_dps routed, commit 630c0d6](doc/images/saola_dps_final.png)
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
-| Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c |
+| Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c; top sign-off run, commit 630c0d6 |
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
-| Tile cells | about 27,000 | 25,257 synthesized, 24,367 placed, 25,838 routed | runs/trial_synthesis.rst, runs/tile_place.rst, runs/tile_route.rst |
-| Top cells | about 14,000 (corrected to about 27,000) | 26,787 synthesized, tiles aside | top flow synthesis, commit 20e1267 RTL |
-| Tile setup at SS, placed, 5% OCV, 28 ps | no worse than about -47 ps | WNS 0, worst slack +17.5 ps | make tile-timing, commit 9fef749 |
-| Tile after the clock tree and repair | met | +1.7 ps setup, +10.2 ps hold, 367 hold buffers | runs/tile_route.rst, commit 9fef749 |
-| Top setup at SS, placed, with scan | no worse than about -47 ps | WNS 0, TNS 0 | make top-timing, commit 3987e61 (runs/top_cts.rst); -1.1 ps with a 20 um band (runs/top_place_scan.rst) |
-| Top after the stock clock tree and repair | met | -10.5 ps setup, +5.0 ps hold, 2,385 hold buffers | runs/top_cts.rst, commit 3987e61 |
-| Top after its own clock trunk and repair | met | +2.0 ps setup, +4.2 ps hold, 81 hold buffers; clk skew 37.2 ps at SS, 31.9 ps among port-path registers (placement parasitics) | runs/top_trunk.rst, commit 952a4b3 |
-| Top global route with the trunk | no overflow | 0 before its repair; congestion after the repair's 1,348 buffers, stage failed | runs/top_trunk.rst, commit 952a4b3 |
-| Top global route, stock tree | no overflow | 0 overflow, 21% usage | runs/top_cts.rst, commit 3987e61 |
+| Tile cells | about 27,000 | 25,257 synthesized, 25,843 routed with the ECO | runs/trial_synthesis.rst, tile sign-off run, commit 9ae2c92 |
+| Top cells | about 14,000 (corrected to about 27,000) | 30,392 synthesized, 36,751 routed, tiles aside | top sign-off run, commit 630c0d6 (runs/top_route.rst) |
+| Top global route | no overflow | 0 after 12 rounds, 17.7% usage; 402 repair buffers, then clean | make top-grt, commit f734247 (runs/top_route.rst) |
+| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top -12.8 ps setup (SS), -12.8 ps hold (SS), -9.4 ps (FF) | tile sign-off run, commit 9ae2c92; top sign-off run, commit 630c0d6 |
+| Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc see the open list | same runs |
+| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 2.58% VDD, VSS within 2%, top's own cells only | same runs |
+| Power at 943 ps, workload run | reported | tile 8.79 mW; top's own cells 23.45 mW (8.33 mW clock) | same runs |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check, commit 3987e61 |
-| Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check, commit 3987e61 |
-| SLVT share | at most 35% at each level | tile 28.4% synthesized, 21.6% placed, 20.7% routed; top 0% | make tile-count; runs/tile_place.rst; count_cells.tcl on the routed tile, commit 6e41e61; the top's libraries hold no SLVT |
-| Register file share of tile cell area | at most 40% | 31.7% synthesized, 30.2% placed, 28.3% routed | make tile-count; runs/tile_place.rst; count_cells.tcl on the routed tile, commit 6e41e61 |
-| Line and branch coverage | 90% | top 645/645 lines, 203/204 branches; tile 179/179, 50/51 | signoff --only coverage, commit b6d41ff |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff --only mutants, commit b6d41ff |
-| Setup and hold at SS and FF, routed | met | tile +1.1 ps setup, +6.4 ps hold (worst of func and shift at SS, TT and FF); top not routed | signoff run of the tile, commits 6e41e61 and 3092aea |
-| Tile DRC and LVS | clean | 0 router violations, sign-off drc and lvs pass | signoff run of the tile, commit 6e41e61 |
-| Tile slew | at most 320 ps | 12 pins over, worst 332.8 ps at FF (regfile) | signoff run of the tile, commit 6e41e61 |
-| Tile clock tree, routed | clock pins at most 60 ps at TT | skew 47.3 ps at SS (12.3 ps among port-path registers), worst clock pin 48.1 ps at TT | make clock-report-tile on 6_final, commit 6e41e61 |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS at 8.79 mW; top not run | signoff run of the tile with --record, commit 3092aea |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check on the routed top, commit 630c0d6 |
+| Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check on the routed top, commit 630c0d6 |
+| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count on the routed levels, commit 630c0d6 |
+| Register file share of tile cell area | at most 40% | 28.3% routed | make cell-count, commit 630c0d6 |
+| Scan shift through every chain | passes | tile 4 chains (also on the ECO result); top 16 chains: 12 through the tiles (4,310 flops each) and 4 of 682 to 3,223 flops | make scan-shift-tile, scan-shift-top on the routed levels, commit 630c0d6 |
+| Line and branch coverage | 90% | top 100% lines, 99.5% branches; tile 100%, 98.0% | top and tile sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 | top 100%, 95% of control; tile 90%, 75% | top and tile sign-off runs |
 
 Every figure above comes from runs on this machine with the commits named; the
 runs/ records give the tools' own lines.
@@ -77,43 +79,52 @@ Closed:
 - Own checks for what sign-off does not measure: four-state reset simulation
   (`make xreset`), scan shift through every chain (`make scan-shift-tile`,
   `scan-shift-top`), cell shares, clock insertion and skew, flat timing
-  (`make reports`). Each has a `-bad` target that must fail. On the routed
-  tile the scan shift (four chains of 1,053 to 1,101 flops), the floorplan
-  check, the cell shares and the clock report pass (commit 6e41e61), and the
-  four-state reset simulation passes on the RTL.
-- The tile routed to GDS with no DRC violation, and its whole sign-off run
-  (SIGNOFF OPEN on the listed electrical item), with its hand-off views.
-- The top's own clock trunk along the bands and channels.
-
-![saola_dps after placement, commit 3987e61](doc/images/saola_dps_place.png)
+  (`make reports`), and the floorplan checks. Each has a `-bad` target that
+  was seen to fail. On the routed levels (commit 630c0d6) the scan shift of
+  both levels, the top's floorplan check, the cell shares and the four-state
+  reset simulation pass; flat timing fails as sign-off does (below).
+- The tile routed to GDS with no DRC violation, mended by a scripted ECO on
+  its routed database (`make tile-eco`), and signed off (SIGNOFF PASS) with
+  its hand-off views written one corner a session.
+- The top's own clock trunk along the bands and channels, and the top routed
+  to GDS with the tiles merged.
+- RTL freeze at commit f734247, with the outline stated in the specification
+  (Floorplan, RTL freeze): an L of 379.350 x 391.500 um with the notch from
+  (200.016, 212.220) um, 116,365 um^2.
 
 Open:
 
-- The tile's sign-off run is open on slew (12 pins of the register file up
-  to 332.8 ps at FF against 320 ps) and on its four scan_out ports, which the
-  chain's last flop drives with no port buffer. Both are the next ECO of the
-  routed tile. Its drop (0.93%) is close to the tile's 1% share.
-- The tile routes in 22 minutes on 10 threads now that its clock nets keep
-  the default routing rule; with the tree builder's 375 double-spacing rules
-  each pass took about ten CPU hours (runs/tile_route.rst).
-- The top is not routed. With its own trunk, global routing ends with no
-  overflow, but the repair after it meets 493 slew misses, adds 1,348
-  buffers and leaves the band congested. The nets are the voltage buffer's
-  row data along the horizontal band's east arm and the broadcast's, which
-  placement estimates far shorter than they route (runs/top_trunk.rst). Their
-  fix (buffering along the arm, or the voltage buffer's shift structure) may
-  change the RTL, so the RTL is not yet frozen.
-- The top's clock nets should also keep the default rule, as the tile's do.
-- `make signoff` now builds both levels to GDS and writes the top's views,
-  but has not run end to end: the top stops at global route. Flat timing and
-  the top's own checks have not run on final databases.
+- The top's sign-off misses, each in signoff/pending (runs/top_route.rst):
+  setup -12.8 ps at SS on the voltage buffer's shift enable, hold -12.8 ps at
+  SS (a scan_in port path) and -9.4 ps at FF (70 endpoints in the broadcast),
+  386 pins over the slew limit at SS, and a VDD drop of 2.58% beside the
+  notch corner. Flat timing across the hierarchy agrees (setup -12.8 ps, hold
+  -11.5 ps at SS in func, no worst path crossing a tile). The next work is a
+  scripted ECO on the routed top.
+- 25 routing violations on M3 at the top, most of them at scan flops' SE pins
+  beside the grid's M2-to-M7 via stacks. Detailed routing stops after six
+  passes, because its first stubborn-tile pass grew past 38 GB on this
+  machine's 47 GB. The grid's via stacks (or a keep-out under them) need a
+  change, which rebuilds the top from its floorplan.
+- The top holds the tile as routed before its ECO, so the top's levels check
+  fails. The ECO changes no pin and no clock path; the top takes its views at
+  its next build.
+- The top's drop is judged with its own cells only. A run with the tiles'
+  8.79 mW each added was started (runs/top_route.rst).
+- The sign-off drc check of the top was run on its own and had not ended at
+  the time of writing.
+- The horizontal band stays at 32 um: with 20 um the top's global route left
+  4,244 gcells overflowing even with the shifting voltage buffer.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
   about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
 - One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
   met. The add unit's forward on operand b is never exercised by the
   sequencer's program (one uncovered branch).
-- CI takes 24 to 27 minutes on this machine (aim 20), most of it the tile and
-  top placement beside the mutant run.
+- The tile ECO script finds its select net by a pin name of this database; a
+  tile built again with other names needs the script revised.
+- `make signoff` has not run end to end in one go; its parts ran one by one
+  in this session's runs.
+- CI takes 22 to 27 minutes on this machine (aim 20).
 - The locked limits give the tile a planned size of 54,000 cells and the top
   28,000, twice the requirements' 27,000 and 14,000. The lock is kept as it is
   and the item is listed in signoff/pending.
@@ -137,6 +148,8 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make bench-sync` | the reset and crossing runs with synchronizers that resolve one cycle late at random |
 | `make cases` | regenerates tests/cases from the model |
 | `make tile-place`, `make top-place`, `make tile-final`, `make top-final` | the flow of each level through placement or to GDS |
+| `make tile-eco` | the ECO on the routed tile, written as the variant eco with its GDS and views; the tile's sign-off reads it |
+| `make top-abstract` | the top's LEF and Liberty views, one corner a session |
 
 The test command is `make test`; CI runs `.ci/run`, which calls `make ci`.
 Build output goes to build/, which may be a link to a cache folder.
