@@ -163,7 +163,17 @@ Each miss stands in signoff/pending. The setup miss is the new shift enable,
 which fans out to 23 clock gates along the arm. The hold misses were 5 ps
 inside the flow's margin at global route and came out worse once extracted.
 
-The power check counts the top's own cells only. A second run of power and
-ir with each tile's 8.79 mW added (a copy of the configuration with
-power.macro_mw) was started to see the drop with the tiles drawing through
-the top's grid.
+The power check counts the top's own cells only, since the tile inside has
+no passing run of its own from which sign-off takes its power. A second run
+of power and ir, from a copy of the configuration with power.macro_mw set to
+the tile's 8.79 mW, shows the drop with the tiles drawing through the top's
+grid::
+
+    fail drop/VDD: 5.3423 % (at most 2), 37.4 mV at g_tile[3].u_tile (336.96, 44.463)
+    fail drop/VSS: 4.296 % (at most 2), 30.1 mV at g_tile[9].u_tile (42.36, 346.653)
+
+The worst points are the tiles at the die's far corners, farthest from the
+bands. The top's M7 straps (0.544 um every 10.8 um) and M8 and M9 (1.6 um
+every 20 um) carry 128 mW to twelve tiles, and each tile's own drop (0.93%)
+comes on top. The grid over the tiles needs more metal, which rebuilds the
+top from its floorplan.

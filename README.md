@@ -28,7 +28,7 @@ The top is routed to GDS with the twelve tiles merged, and its first whole
 sign-off run (drc on its own) ends SIGNOFF FAIL: 23 checks pass, LVS among
 them, and five fail, all listed in signoff/pending: setup -12.8 ps and hold
 -12.8 ps, 386 pins over the slew limit, 25 routing violations on M3, a VDD
-drop of 2.58% against 2%, and the levels check, since the top still holds the
+drop of 2.58% against 2% (5.34% once the tiles' power is added), and the levels check, since the top still holds the
 tile before its ECO (runs/top_route.rst, commit 630c0d6).
 
 ![saola_dps routed, commit 630c0d6](doc/images/saola_dps_final.png)
@@ -44,7 +44,7 @@ tile before its ECO (runs/top_route.rst, commit 630c0d6).
 | Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
 | DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc see the open list | same runs |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 2.58% VDD, VSS within 2%, top's own cells only | same runs |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 2.58% VDD with its own cells only, 5.34% VDD and 4.30% VSS with the tiles' power added | same runs; power and ir with power.macro_mw, commit 630c0d6 |
 | Power at 943 ps, workload run | reported | tile 8.79 mW; top's own cells 23.45 mW (8.33 mW clock) | same runs |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
 | Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check on the routed top, commit 630c0d6 |
@@ -109,8 +109,10 @@ Open:
 - The top holds the tile as routed before its ECO, so the top's levels check
   fails. The ECO changes no pin and no clock path; the top takes its views at
   its next build.
-- The top's drop is judged with its own cells only. A run with the tiles'
-  8.79 mW each added was started (runs/top_route.rst).
+- The top's grid is too weak for the tiles. Sign-off judged the drop with
+  the top's own cells only (2.58% VDD). With each tile's 8.79 mW added, the
+  drop is 5.34% VDD and 4.30% VSS at the far corner tiles, against 2%
+  (runs/top_route.rst). The grid over the tiles needs more metal.
 - The sign-off drc check of the top was run on its own and had not ended at
   the time of writing.
 - The horizontal band stays at 32 um: with 20 um the top's global route left
