@@ -177,3 +177,32 @@ bands. The top's M7 straps (0.544 um every 10.8 um) and M8 and M9 (1.6 um
 every 20 um) carry 128 mW to twelve tiles, and each tile's own drop (0.93%)
 comes on top. The grid over the tiles needs more metal, which rebuilds the
 top from its floorplan.
+
+Flat timing
+-----------
+
+`make flat-timing` read both levels' final netlists, the top's SPEF and each
+of the twelve tile copies' SPEF (346,819 instances), one sta session for each
+mode and corner (30 minutes in all on three threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - -12.8 (TNS -96.7)
+     - -11.5 (TNS -26.2)
+   * - func, FF
+     - +195.3
+     - -9.4 (TNS -111.2)
+   * - shift, SS
+     - +7,393.5
+     - -14.2 (TNS -28.8)
+   * - shift, FF
+     - +7,625.3
+     - -9.4 (TNS -107.1)
+
+The worst paths lie inside the top, as in sign-off's timing of the tiles'
+views. Hold in shift at SS reads 1.4 ps worse flat than in sign-off.

@@ -98,9 +98,10 @@ Open:
   setup -12.8 ps at SS on the voltage buffer's shift enable, hold -12.8 ps at
   SS (a scan_in port path) and -9.4 ps at FF (70 endpoints in the broadcast),
   386 pins over the slew limit at SS, and a VDD drop of 2.58% beside the
-  notch corner. Flat timing across the hierarchy agrees (setup -12.8 ps, hold
-  -11.5 ps at SS in func, no worst path crossing a tile). The next work is a
-  scripted ECO on the routed top.
+  notch corner. Flat timing across the hierarchy (`make flat-timing`, both
+  netlists with each tile copy's SPEF) agrees: setup -12.8 ps at SS, hold
+  -11.5 ps (func) and -14.2 ps (shift) at SS and -9.4 ps at FF, with the worst
+  paths inside the top. The next work is a scripted ECO on the routed top.
 - 25 routing violations on M3 at the top, most of them at scan flops' SE pins
   beside the grid's M2-to-M7 via stacks. Detailed routing stops after six
   passes, because its first stubborn-tile pass grew past 38 GB on this
