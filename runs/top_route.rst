@@ -206,3 +206,37 @@ mode and corner (30 minutes in all on three threads):
 
 The worst paths lie inside the top, as in sign-off's timing of the tiles'
 views. Hold in shift at SS reads 1.4 ps worse flat than in sign-off.
+
+Clock report
+------------
+
+`make clock-report-top` on the routed top, with its extracted SPEF, in both
+modes at each corner (5 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion (ps)
+     - skew, all / port-path (ps)
+     - gated minus free (ps)
+     - worst clock pin (ps)
+   * - SS
+     - 585.5 to 642.6
+     - 57.1 / 41.2
+     - 11.9
+     - 55.4
+   * - TT
+     - 440.3 to 483.5
+     - 43.2 / 34.1
+     - 9.8
+     - 49.1
+   * - FF
+     - 357.7 to 393.4
+     - 35.7 / 30.8
+     - 8.5
+     - 47.1
+
+ring_clk's 682 registers lie within 12.7 ps at SS. The routed skew (57.1 ps)
+is above the 37.2 ps that the trunk gave with placement parasitics
+(runs/top_trunk.rst).

@@ -44,6 +44,7 @@ tile before its ECO (runs/top_route.rst, commit 630c0d6).
 | Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
 | DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc see the open list | same runs |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
+| Top clock tree, own report | reported | clk insertion 585.5 to 642.6 ps at SS (357.7 to 393.4 at FF), skew 57.1 ps, 41.2 ps among 3,227 port-path registers, gated 11.9 ps after free; ring_clk skew 12.7 ps; worst clock pin 55.4 ps at SS, 49.1 ps at TT | make clock-report-top on the routed top, commit 630c0d6 |
 | Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 2.58% VDD with its own cells only, 5.34% VDD and 4.30% VSS with the tiles' power added | same runs; power and ir with power.macro_mw, commit 630c0d6 |
 | Power at 943 ps, workload run | reported | tile 8.79 mW; top's own cells 23.45 mW (8.33 mW clock) | same runs |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
