@@ -17,6 +17,7 @@ include sim/checks.mk
 include flow/flow.mk
 include flow/tile_eco.mk
 include flow/top.mk
+include flow/top_eco.mk
 include flow/top_checks.mk
 include scripts/reports.mk
 

@@ -240,3 +240,49 @@ modes at each corner (5 minutes):
 ring_clk's 682 registers lie within 12.7 ps at SS. The routed skew (57.1 ps)
 is above the 37.2 ps that the trunk gave with placement parasitics
 (runs/top_trunk.rst).
+
+ECO on the routed top, first round
+----------------------------------
+
+A scripted ECO on the routed top (flow/scripts/top_eco.tcl, `make top-eco`,
+the variant eco beside base) read the routed database with its extracted
+SPEF at both corners and repaired slew (10% margin), setup (5 ps) and hold
+(10 ps, the gap measured between the flow's and sign-off's hold at SS was
+5 ps). Only new and resized cells were legalized. It also moved the 23 scan
+flops whose SE pins sat beside a flagged via stack 20 sites away; the
+legalizer put several back within 0.5 um of the stack. Routing took 54
+minutes on eight threads (the first two passes re-routed most of the
+design), with a peak of 19.4 GB::
+
+    [INFO RSZ-0038] Inserted 409 buffers in 261 nets.
+    [INFO RSZ-0051] Resized 6 instances: 3 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 450 hold buffers.
+    [INFO FLW-0961] Repair: 953 new cells, 26 resized, 0 removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure, extracted, both corners in one session
+     - Before
+     - After
+   * - setup, SS (ps)
+     - -12.8 (TNS -96.7)
+     - +6.3
+   * - hold, SS / FF (ps)
+     - -7.6 / -9.4 (TNS -110.1)
+     - -14.5 / -18.0 (TNS -34.1, two endpoints a corner)
+   * - pins over the slew limit, SS / FF
+     - 386 / 16
+     - 17 / 15, worst 371 ps (wire1058/A)
+   * - routing violations
+     - 24
+     - 7 (six M3 spacing to VSS on scan-enable nets, one M2 short)
+
+The repair saw the changed nets through wire-load estimates (EST-0027), and
+two scan inputs came out of routing 14.5 and 18.0 ps short of hold. Three
+long-wire buffers of the placement repair (wire931, wire1050, wire1058) still
+drive 371 ps of slew. The flow's own drop on the result is 2.02% VDD and
+1.47% VSS with the top's own cells. Sign-off was not run on the ECO result:
+a second round (delay cells on the two hold pins, the three wire buffers, and
+the remaining spacing violations) comes first, and the top's grid needs more
+metal in any case.

@@ -1,0 +1,45 @@
+# ECO ON THE ROUTED TOP
+# The ECO reads the routed top of the base variant and writes the variant eco
+# in the same work folder, so base is only ever read. Base's files are checked
+# by hand and never named as prerequisites, because their rules in the top's
+# makefile would rebuild the whole top after any change to it or to the
+# configuration.
+TOP_ECO_BASE = $(abspath $(TOP_WORK)/results/asap7/saola_dps/base)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/saola_dps/eco
+TOP_ECO_SCRIPT = $(abspath flow/scripts/top_eco.tcl)
+TOP_ECO_CORES ?= 8
+
+# The seventh pass of the detailed router went past 38 GB on this design.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+  PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/top_final.tcl) \
+  DETAILED_ROUTE_END_ITERATION=5
+
+TOP_ECO_BASE_FILES = $(addprefix $(TOP_ECO_BASE)/,5_route.odb 5_route.sdc 6_final.spef)
+TOP_ECO_INPUTS = flow/top_eco.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_BASE_FILES) $(TOP_TILE_FILES) \
+  $(TOP_TILE_VIEWS)/6_final.gds $(addprefix flow/scripts/,top_eco.tcl top_layer_rc.tcl top_grt.tcl top_final.tcl)
+
+.PHONY: top-eco top-eco-always
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+# CHECKSUM
+$(TOP_WORK)/eco.md5: top-eco-always
+	@for file in $(TOP_ECO_BASE_FILES) $(TOP_TILE_FILES) $(TOP_TILE_VIEWS)/6_final.gds; do \
+	  if [ ! -f $$file ]; then echo "No $$file: make top-final first."; exit 1; fi; \
+	done
+	@mkdir -p $(@D)
+	@md5sum $(TOP_ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "saola_dps eco inputs changed"; fi
+
+# STAGES
+# The final stage reads the routed SDC, which the ECO leaves as it was.
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_WORK)/eco.md5
+	rm -f $@
+	mkdir -p $(@D)
+	cp $(TOP_ECO_BASE)/5_route.sdc $(@D)/5_route.sdc
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco TOP_ECO_BASE=$(TOP_ECO_BASE)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+	$(TOP_ECO_ORFS) do-finish do-gds
+
+top-eco-always:

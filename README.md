@@ -102,7 +102,11 @@ Open:
   notch corner. Flat timing across the hierarchy (`make flat-timing`, both
   netlists with each tile copy's SPEF) agrees: setup -12.8 ps at SS, hold
   -11.5 ps (func) and -14.2 ps (shift) at SS and -9.4 ps at FF, with the worst
-  paths inside the top. The next work is a scripted ECO on the routed top.
+  paths inside the top. A first round of a scripted ECO on the routed top
+  (`make top-eco`) brought setup to +6.3 ps, the slew misses from 386 to 17
+  and the routing violations from 24 to 7 in the flow's figures, but left two
+  hold misses (-18.0 ps at FF); it has not been signed off
+  (runs/top_route.rst).
 - 25 routing violations on M3 at the top, most of them at scan flops' SE pins
   beside the grid's M2-to-M7 via stacks. Detailed routing stops after six
   passes, because its first stubborn-tile pass grew past 38 GB on this
@@ -154,6 +158,7 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make tile-place`, `make top-place`, `make tile-final`, `make top-final` | the flow of each level through placement or to GDS |
 | `make tile-eco` | the ECO on the routed tile, written as the variant eco with its GDS and views; the tile's sign-off reads it |
 | `make top-abstract` | the top's LEF and Liberty views, one corner a session |
+| `make top-eco` | the ECO on the routed top, written as the variant eco with its GDS |
 
 The test command is `make test`; CI runs `.ci/run`, which calls `make ci`.
 Build output goes to build/, which may be a link to a cache folder.
