@@ -119,8 +119,10 @@ Open:
   the top's own cells only (2.58% VDD). With each tile's 8.79 mW added, the
   drop is 5.34% VDD and 4.30% VSS at the far corner tiles, against 2%
   (runs/top_route.rst). The grid over the tiles needs more metal.
-- The sign-off drc check of the top was run on its own and had not ended at
-  the time of writing.
+- The top's sign-off drc check runs on its own, since it cuts the merged GDS
+  into 304 windows of a few minutes each. Its first two starts were stopped
+  to leave the machine to the other runs, and its result is not in this
+  commit.
 - The horizontal band stays at 32 um: with 20 um the top's global route left
   4,244 gcells overflowing even with the shifting voltage buffer.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
@@ -132,7 +134,8 @@ Open:
   tile built again with other names needs the script revised.
 - `make signoff` has not run end to end in one go; its parts ran one by one
   in this session's runs.
-- CI takes 22 to 27 minutes on this machine (aim 20).
+- CI takes 19 to 22 minutes on this machine in this session's dry runs
+  (aim 20).
 - The locked limits give the tile a planned size of 54,000 cells and the top
   28,000, twice the requirements' 27,000 and 14,000. The lock is kept as it is
   and the item is listed in signoff/pending.
