@@ -286,3 +286,20 @@ drive 371 ps of slew. The flow's own drop on the result is 2.02% VDD and
 a second round (delay cells on the two hold pins, the three wire buffers, and
 the remaining spacing violations) comes first, and the top's grid needs more
 metal in any case.
+
+Sign-off drc
+------------
+
+The drc check ran on its own (`signoff run --only drc -j 5`), since it cuts
+the merged GDS into windows and takes a few minutes each. Two earlier starts
+were stopped to leave the machine to the other runs. The third took 82
+minutes::
+
+    fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (260.41, 185.31)
+    fail rule/V6.S.1-2-3: 38057 of 'Min. spacing between V6 : 45nm' at (245.93, 200.61) ... and 38054 more
+    note: the deck ran on 304 of the die's 1520 windows
+
+The V6 markers are the top grid's via stacks from the M2 rails to the M7
+straps, whose connection has no cut pitch (the tile's own M6-to-M7 connection
+has one). The M3 marker is the router's corner-spacing violation. Both need
+the grid changed, which rebuilds the top from its floorplan.

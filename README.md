@@ -26,7 +26,8 @@ database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
 
 The top is routed to GDS with the twelve tiles merged, and its first whole
 sign-off run (drc on its own) ends SIGNOFF FAIL: 23 checks pass, LVS among
-them, and five fail, all listed in signoff/pending: setup -12.8 ps and hold
+them, and six fail, all listed in signoff/pending: drc (V6 spacing in the
+grid's via stacks), setup -12.8 ps and hold
 -12.8 ps, 386 pins over the slew limit, 25 routing violations on M3, a VDD
 drop of 2.58% against 2% (5.34% once the tiles' power is added), and the levels check, since the top still holds the
 tile before its ECO (runs/top_route.rst, commit 630c0d6).
@@ -42,7 +43,7 @@ tile before its ECO (runs/top_route.rst, commit 630c0d6).
 | Top global route | no overflow | 0 after 12 rounds, 17.7% usage; 402 repair buffers, then clean | make top-grt, commit f734247 (runs/top_route.rst) |
 | Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top -12.8 ps setup (SS), -12.8 ps hold (SS), -9.4 ps (FF) | tile sign-off run, commit 9ae2c92; top sign-off run, commit 630c0d6 |
 | Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc see the open list | same runs |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc fails (38,057 V6 spacing markers in the grid's via stacks, one M3) | same runs; top drc on its own, commit 630c0d6 |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
 | Top clock tree, own report | reported | clk insertion 585.5 to 642.6 ps at SS (357.7 to 393.4 at FF), skew 57.1 ps, 41.2 ps among 3,227 port-path registers, gated 11.9 ps after free; ring_clk skew 12.7 ps; worst clock pin 55.4 ps at SS, 49.1 ps at TT | make clock-report-top on the routed top, commit 630c0d6 |
 | Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 2.58% VDD with its own cells only, 5.34% VDD and 4.30% VSS with the tiles' power added | same runs; power and ir with power.macro_mw, commit 630c0d6 |
@@ -119,10 +120,11 @@ Open:
   the top's own cells only (2.58% VDD). With each tile's 8.79 mW added, the
   drop is 5.34% VDD and 4.30% VSS at the far corner tiles, against 2%
   (runs/top_route.rst). The grid over the tiles needs more metal.
-- The top's sign-off drc check runs on its own, since it cuts the merged GDS
-  into 304 windows of a few minutes each. Its first two starts were stopped
-  to leave the machine to the other runs, and its result is not in this
-  commit.
+- The top's sign-off drc check, run on its own on 304 of 1,520 windows,
+  fails on 38,057 V6 spacing markers in the grid's via stacks from M2 to M7,
+  whose connection has no cut pitch, and on the router's one M3 corner
+  spacing (runs/top_route.rst). The grid change rebuilds the top from its
+  floorplan.
 - The horizontal band stays at 32 um: with 20 um the top's global route left
   4,244 gcells overflowing even with the shifting voltage buffer.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
