@@ -27,10 +27,10 @@ database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
 The top is routed to GDS with the twelve tiles merged, and its first whole
 sign-off run (drc on its own) ends SIGNOFF FAIL: 23 checks pass, LVS among
 them, and six fail, all listed in signoff/pending: drc (V6 spacing in the
-grid's via stacks), setup -12.8 ps and hold
--12.8 ps, 386 pins over the slew limit, 25 routing violations on M3, a VDD
-drop of 2.58% against 2% (5.34% once the tiles' power is added), and the levels check, since the top still holds the
-tile before its ECO (runs/top_route.rst, commit 630c0d6).
+grid's via stacks), setup -12.8 ps and hold -12.8 ps, 386 pins over the slew
+limit, 25 routing violations on M3, a VDD drop of 2.58% against 2% (5.34% once
+the tiles' power is added), and the levels check, since the top still holds
+the tile before its ECO (runs/top_route.rst, commit 630c0d6).
 
 ![saola_dps routed, commit 630c0d6](doc/images/saola_dps_final.png)
 
