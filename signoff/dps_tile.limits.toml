@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Tile outline frozen with the RTL, so that the top's grid of slots holds
+[[goal]]
+figure = "die_area_um2"
+max = 7015

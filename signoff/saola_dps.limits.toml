@@ -67,3 +67,8 @@ max = 8
 figure = "step_cycle_margin"
 value = "16 * bench_nodes - bench_step_cycles"
 min = 0
+
+# Outline frozen with the RTL: the bounding box of the L, 379.350 x 391.500 um
+[[goal]]
+figure = "die_area_um2"
+max = 148516
