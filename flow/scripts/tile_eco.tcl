@@ -54,20 +54,48 @@ foreach port [get_ports {scan_out[*]}] {
   lappend new_cells [[lindex [[$bterm getNet] getITerms] 0] getInst]
 }
 
-# REGISTER FILE SELECT
-# A BUFx6f (regfile/place3062) fans one select out to 48 AND3 gates across 42
-# by 21 um of the register file, with 32 fF of wire. Its own output slew is
-# 127 ps at SS, and the wire takes the western gates to 331 ps (333 at FF)
-# against the 320 ps of the library. The 21 gates west of x = 16 um, where all
-# 12 misses lie, get a buffer of their own at their centre.
-set select_net [get_nets -of_objects [get_pins regfile/_14553_/C]]
-set west_pins {}
-set sum_x 0.0
-set sum_y 0.0
+# SLEW SPLIT
+# A select net of the register file fans out to two clusters of AND3 gates,
+# and the wire to the far cluster breaks the 320 ps slew limit at SS. The
+# net is found by its violators at the slow corner; its loads are sorted by x
+# and cut at the widest gap, and the side that holds the violators gets a
+# buffer of its own at its centre.
+with_output_to_variable slew_report { report_check_types -scenes slow -max_slew -violators }
+set violators {}
+foreach line [split $slew_report "\n"] {
+  if {[string match "*VIOLATED*" $line]} {
+    lappend violators [lindex $line 0]
+  }
+}
+set select_net [get_nets -of_objects [get_pins [lindex $violators 0]]]
+set loads {}
 foreach pin [get_pins -of_objects $select_net -filter "direction == input"] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   lassign [$inst getLocation] x y
-  if {$x < 16.0 * [$block getDbUnitsPerMicron]} {
+  lappend loads [list $x $y $pin]
+}
+set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+set cut_x [lindex $xs 0]
+set widest 0
+for {set i 1} {$i < [llength $xs]} {incr i} {
+  set gap [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]]}]
+  if {$gap > $widest} {
+    set widest $gap
+    set cut_x [lindex $xs $i]
+  }
+}
+set far_west 0
+foreach load $loads {
+  if {[lindex $load 0] < $cut_x && [get_full_name [lindex $load 2]] in $violators} {
+    set far_west 1
+  }
+}
+set west_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach load $loads {
+  lassign $load x y pin
+  if {($x < $cut_x) == $far_west} {
     lappend west_pins $pin
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
