@@ -183,3 +183,17 @@ was not repeated; the bench's full run list passed after each.
      - bench runs workload and stalls (volt_ready held low at random); with
        the spare word loaded from word 2 instead of word 1, the stalls run
        fails
+   * - LR2
+     - The shift enable of LR1 (valid_pending and not spare_full) reached
+       all 23 word gates along the 180 um east arm from two registers. The
+       routed top's sign-off run missed setup by 12.8 ps at SS on 17 of those
+       gate enables (runs/top_route.rst).
+     - medium
+     - Each node's three words take their enable from a register of their
+       own (node_shift, eight in all), loaded with the enable's next value,
+       valid_next and not (valid_pending and not transfer). The copies keep
+       their names through synthesis, and the placer puts each beside its
+       words, so the gate enables are local wires. Function and port timing
+       are unchanged.
+     - bench runs workload and stalls; with the copies loaded from
+       valid_next alone, the stalls run fails

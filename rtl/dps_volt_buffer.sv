@@ -77,6 +77,23 @@ module dps_volt_buffer
   // step's rows are written only into an empty buffer.
   logic [WORDS-1:0][127:0] word;
   logic                    shift;
+  logic                    shift_next;
+  logic [NODES-1:0]        node_shift;   // shift, one register for each node's words
+
+  // The three words of a node take their shift from a register of their own,
+  // which is loaded with shift's next value. One enable for all 24 word gates
+  // missed setup along the east arm of the horizontal band.
+  assign shift_next = valid_next & !(valid_pending & !transfer);
+
+  for (genvar n = 0; n < NODES; n++) begin : g_node_shift
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        node_shift[n] <= 1'b0;
+      end else begin
+        node_shift[n] <= shift_next;
+      end
+    end
+  end
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic         word_clock;
@@ -93,7 +110,7 @@ module dps_volt_buffer
       assign enable = load;
     end else begin : g_shift
       assign next_value = load ? voltage[128 * (w % 3) +: 128] : word[w + 1];
-      assign enable = load | shift;
+      assign enable = load | node_shift[w / 3];
     end
 
     dps_clock_gate #(
