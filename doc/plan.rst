@@ -618,7 +618,8 @@ Top (saola_dps)
        cycle
    * - dps_volt_buffer
      - N nodes of 384 bits, written a node a cycle, sent as 3N words; the
-       words shift toward a two-word output queue (design review, LR1)
+       words shift toward a two-word output queue (design review, LR1), each
+       node's words on a shift enable register of their own (LR2)
    * - dps_ring_node
      - ring_clk: one-word pass-through, packet decode, write acceptance,
        overflow bit, status mirror
@@ -660,6 +661,45 @@ Main sizes and margins
   stage. The register file read with bypass and the operand multiplexer is
   next. Both are single stages that no added register can split without
   changing the hazard distances and the step count.
+
+Power grid
+~~~~~~~~~~
+
+Each rail may drop 3% (21 mV at 0.7 V). The tile takes 1% of it and the top
+2% (14 mV), and the two add. The twelve tiles draw 8.79 mW each at the
+workload (the tile's sign-off run), 105.5 mW in all, and the top's own cells
+23.5 mW (the top's first sign-off run), so each rail carries 184 mA.
+
+We assume the chip's bumps on a 40 um grid over the block, VDD and VSS
+alternating as on a checkerboard, with a 16 um square landing each. The L
+holds 33 VDD and 32 VSS bumps, 5.6 mA a bump, and sign-off feeds each bump's
+current into the M9 straps of its net under the landing. The chip team must
+confirm the pitch and the landing.
+
+M7, M8 and M9 have a sheet resistance of 0.40 ohm/sq, so the mesh is sized by
+its share of each layer:
+
+- M8 and M9: straps of 1.6 um every 10 um for each net (16% of the layer a
+  net). With straps every 20 um, the drop analysis of the placed top with the
+  tiles' power read 2.1% on VDD and 2.7% on VSS, most of it in M8 and M9
+  between the bumps and the far tiles. M8 to M9 vias use a cut pitch of
+  0.114 um, which the deck's cut spacing needs.
+- M7 over the tiles: straps of 0.544 um every 5.4 um for each net, crossing
+  each tile's M6 pins (0.288 um every 10.8 um) with V6 arrays at a cut pitch
+  of 0.078 um (the deck wants 45 nm between cuts, and pdngen's default leaves
+  34). A tile's 12.6 mA spread over 15 straps and 8 pins a net leaves well
+  under 1 mV between M8 and the pins.
+- The bands and channels: M1 and M2 rails, M5 straps of 0.12 um and M6
+  straps of 0.288 um every 10.8 um as in the tile, and M7 straps of 0.544 um
+  every 10.8 um. The top's own cells draw 23.5 mW over the bands, so these
+  carry little current. Stacks from M2 straight to M7 were tried first: each
+  took a 0.544 um pad on M3 to M6 at every rail, and left scan-enable wires
+  no room at the flops' SE pins (runs/top_route.rst).
+
+With this grid the same analysis read 1.01% on VDD and 1.26% on VSS, the
+worst tile at 1.06%. With the tile's own 0.93% a tile's cells see at most
+2.0% of the 3%. The figures of record are the top's sign-off run
+(runs/top_grid.rst).
 
 Tile port budgets
 -----------------
