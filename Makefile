@@ -38,7 +38,7 @@ signoff-mutants:
 signoff-early: tile-place top-synth
 	signoff run signoff/dps_tile.toml --early build/flow/dps_tile/results/asap7/dps_tile/base/3_place.odb \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/early_dps_tile
-	signoff run signoff/saola_dps.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	signoff run signoff/saola_dps.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile=$(TOP_TILE_VIEWS) \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/early_saola_dps
 
 # OWN CHECKS OF THE PLACED TILE

@@ -2,7 +2,7 @@
 # A stage is redone only when the content of one of its inputs changes. Each stage depends on
 # a list of checksums, which is rewritten only when it differs.
 TOP_WORK ?= build/flow/saola_dps
-TOP_TILE_VIEWS ?= build/flow/dps_tile/results/asap7/dps_tile/base
+TOP_TILE_VIEWS ?= build/flow/dps_tile/results/asap7/dps_tile/eco
 TOP_SDC ?= constraints/saola_dps.sdc
 TOP_CONFIG := flow/saola_dps/config.mk
 TOP_RESULTS := $(TOP_WORK)/results/asap7/saola_dps/base

@@ -6,8 +6,9 @@ export DESIGN_NAME = saola_dps
 export DESIGN_NICKNAME = saola_dps
 
 # TILE ABSTRACT
-# The tile is a black box here, seen only through its abstract (one LEF, one Liberty file a corner).
-TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/dps_tile/results/asap7/dps_tile/base
+# The tile is a black box here, seen only through its abstract (one LEF, one Liberty file a corner),
+# written from the signed-off tile, its ECO result.
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/dps_tile/results/asap7/dps_tile/eco
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/dps_tile.lef
 ifeq ($(CORNER),TC)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/dps_tile_typ.lib
@@ -27,7 +28,7 @@ export ASAP7_USE_VT = LVT RVT
 # ran out of buffers (RSZ-0060); 813 miss hold with no margin at all, most of
 # them where the free branch launches into the stream buffers' gated branches.
 export HOLD_SLACK_MARGIN = 5
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # SYNTHESIS
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
@@ -80,6 +81,13 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
+# Slew is repaired to 80% of the library's 320 ps. Repaired to the limit itself,
+# 386 pins of the routed top came out between 320 and 421 ps at SS, on band
+# nets whose extracted wires were slower than the estimate.
+export SLEW_MARGIN = 20
+# Longest wire a driver takes along a band, about 70 ps of slew at SS from a
+# BUFx4 on M4. The band arms are 180 um long.
+export TOP_MAX_WIRE_LENGTH = 100
 # Chains 12 to 14 run through the top's clk flops and chain 15 through its ring_clk flops.
 export SCAN_CHAINS = clk {12 13 14} ring_clk 15
 
@@ -98,9 +106,8 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 
 # ROUTING AND REPORTS
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
-# Detailed routing stops after the sixth pass. In the seventh, the first on
-# stubborn tiles, the router's memory grew past 38 GB with 24 violations left,
-# all at SE pins beside the grid's M2 to M7 via stacks.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Hold margin of the repair after global route. 466 endpoints of the last
+# routed top lay within 10 ps at global route, and 11,079 within 20 ps.
+export TOP_GRT_HOLD_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl
 export SKIP_REPORT_METRICS = 1

@@ -12,3 +12,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 951 "Default routing rule on $cleared clock nets of the top."
+
+# HOLD MARGIN
+# Extracted, the routed top's registers saw the clock 12 ps earlier than the
+# global route's estimate (median; 4 to 36 ps), unevenly across branches, and
+# hold slack at the worst endpoints fell by up to 35 ps. The repair after
+# global route keeps TOP_GRT_HOLD_MARGIN in hand, and the ECO on the routed
+# database repairs the rest on the extracted parasitics.
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
