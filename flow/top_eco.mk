@@ -9,10 +9,8 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/saola_dps/eco
 TOP_ECO_SCRIPT = $(abspath flow/scripts/top_eco.tcl)
 TOP_ECO_CORES ?= 8
 
-# The seventh pass of the detailed router went past 38 GB on this design.
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
-  PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/top_final.tcl) \
-  DETAILED_ROUTE_END_ITERATION=5
+  PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/top_final.tcl)
 
 TOP_ECO_BASE_FILES = $(addprefix $(TOP_ECO_BASE)/,5_route.odb 5_route.sdc 6_final.spef)
 TOP_ECO_INPUTS = flow/top_eco.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_BASE_FILES) $(TOP_TILE_FILES) \

@@ -77,190 +77,151 @@ report_corners
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
-set places_before [cell_places]
-set pins_before [net_pins]
-global_route -start_incremental
 
-# REPAIR
-# Before the change the flow reads setup and slew as sign-off does, and hold
-# up to 5 ps better (scan_in[14] at SS). A hold margin of 10 ps covers that
-# and what the new routes take back, where 15 ps would have met about 1,900
-# endpoints at FF against 460. The slew margin keeps the repaired nets clear
-# of the limit once they are rerouted.
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# ROUNDS
+# A round repairs on the parasitics extracted from the routes as they stand,
+# legalizes only the new and resized cells, routes the touched nets afresh
+# and extracts again. Nets that a round changes are seen through estimates
+# (EST-0027), so a second round runs when the first leaves a miss.
+proc eco_round {round hold_margin} {
+  set block [ord::get_db_block]
+  set places_before [cell_places]
+  set pins_before [net_pins]
+  global_route -start_incremental
 
-# CHANGED CELLS
-set new_cells {}
-set resized_cells {}
-set places_after [cell_places]
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name]} {
-    lappend new_cells $name
-  } elseif {[lindex [dict get $places_before $name] 0] ne [lindex $place 0]} {
-    lappend resized_cells $name
-  }
-}
-set removed_cells 0
-dict for {name place} $places_before {
-  if {![dict exists $places_after $name]} {
-    incr removed_cells
-  }
-}
-utl::info FLW 961 "Repair: [llength $new_cells] new cells, [llength $resized_cells] resized, $removed_cells removed."
+  # The slew margin keeps repaired nets clear of the limit once they are
+  # rerouted.
+  repair_design -slew_margin 20 -verbose
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
-# SUPPLY STACK CLEARANCE
-# The base route left M3 spacing faults between scan-enable branches and the
-# supply via stacks that join the M2 rails to the M7 straps. Each flop whose
-# SE pin lies next to a flagged spot moves 20 sites away from the stack, so
-# that its branch is routed afresh clear of the column.
-set moving {}
-foreach name [concat $new_cells $resized_cells] {
-  dict set moving $name 1
-}
-set dbu [$block getDbUnitsPerMicron]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set drc_report [open [file dirname $::env(REPORTS_DIR)]/base/5_route_drc.rpt]
-set signal ""
-set cleared {}
-while {[gets $drc_report line] >= 0} {
-  if {[string match "*srcs:*" $line]} {
-    set signal ""
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} {
-        set signal $name
-      }
-    }
-    continue
-  }
-  if {$signal eq "" || ![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} \
-      $line -> x0 y0 x1 y1]} {
-    continue
-  }
-  set spot_x [expr {($x0 + $x1) / 2.0 * $dbu}]
-  set spot_y [expr {($y0 + $y1) / 2.0 * $dbu}]
-  set net [$block findNet $signal]
-  set nearest ""
-  set nearest_distance [expr {2.0 * $dbu}]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SE"} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set distance [expr {abs([$box xCenter] - $spot_x) + abs([$box yCenter] - $spot_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $iterm
-        set nearest_distance $distance
-      }
+  # CHANGED CELLS
+  set moving {}
+  set new_cells 0
+  set resized_cells 0
+  set places_after [cell_places]
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} {
+      incr new_cells
+      dict set moving $name 1
+    } elseif {[lindex [dict get $places_before $name] 0] ne [lindex $place 0]} {
+      incr resized_cells
+      dict set moving $name 1
     }
   }
-  if {$nearest eq ""} {
-    utl::info FLW 965 "No SE pin of $signal near ($x0, $y0), left as it is."
-    continue
+  set removed_cells 0
+  dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} {
+      incr removed_cells
+    }
   }
-  set inst [$nearest getInst]
-  if {[dict exists $cleared [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set step [expr {20 * $site_width}]
-  if {[[$nearest getBBox] xCenter] < $spot_x} {
-    set step [expr {-$step}]
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $step}] $y
-  dict set cleared [$inst getName] $spot_x
-  dict set moving [$inst getName] 1
-}
-close $drc_report
-utl::info FLW 966 "[dict size $cleared] flops moved off the supply via stacks."
+  utl::info FLW 961 "Round $round: $new_cells new cells, $resized_cells resized, $removed_cells removed."
 
-# LEGALIZE NEW, RESIZED AND MOVED CELLS ONLY
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  # LEGALIZE NEW AND RESIZED CELLS ONLY
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-dict for {name spot_x} $cleared {
-  set inst [$block findInst $name]
-  set pin [[$inst findITerm SE] getBBox]
-  utl::info FLW 967 "$name: SE pin [expr {abs([$pin xCenter] - $spot_x) / $dbu}] um from the stack."
-}
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# TOUCHED NETS
-# A net is routed afresh when its pins changed or when one of its cells is new,
-# resized or moved. Its wires are destroyed, so the detailed router starts it
-# from the incremental global route.
-set places_after [cell_places]
-set changed_cells {}
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set changed_cells $name 1
+  # TOUCHED NETS
+  # A net is routed afresh when its pins changed or when one of its cells is
+  # new, resized or moved. Its wires are destroyed, so the detailed router
+  # starts it from the incremental global route.
+  set places_after [cell_places]
+  set changed_cells {}
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set changed_cells $name 1
+    }
   }
-}
-set touched {}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-    continue
-  }
-  foreach pin $pins {
-    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    if {[dict exists $changed_cells $cell]} {
+  set touched {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       dict set touched $name 1
-      break
+      continue
+    }
+    foreach pin $pins {
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {[dict exists $changed_cells $cell]} {
+        dict set touched $name 1
+        break
+      }
     }
   }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-}
-utl::info FLW 962 "[dict size $changed_cells] cells moved or changed, [dict size $touched] nets touched, $destroyed wires destroyed."
+  utl::info FLW 962 "Round $round: [dict size $changed_cells] cells moved or changed, [dict size $touched] nets touched, $destroyed wires destroyed."
 
-# ROUTING
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-utl::info FLW 963 "Detailed routing took [expr {[clock seconds] - $route_start}] s."
+  # ROUTING
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  set route_start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  utl::info FLW 963 "Round $round: detailed routing took [expr {[clock seconds] - $route_start}] s."
 
-# Rerouted long nets can break the antenna rules again.
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  check_antennas
+  # Rerouted long nets can break the antenna rules again.
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    check_antennas
+  }
+
+  # EXTRACTION
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  }
+  report_corners
 }
+
+proc misses {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -corner $corner -max_slew -violators
+    set slews [sta::redirect_string_end]
+    incr count [regexp -all VIOLATED $slews]
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    incr count
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    incr count
+  }
+  return $count
+}
+
+define_process_corner -ext_model_index 0 X
+# The hold margin covers what the new routes take back. In an earlier ECO
+# round with 10 ps, two endpoints came out of routing 14.5 and 18.0 ps short,
+# which the second round sees extracted.
+eco_round 1 10
+if {[misses] > 0} {
+  eco_round 2 10
+}
+utl::info FLW 968 "[misses] slew, setup or hold misses after the ECO."
 
 # FILL AND RESULT
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
-
-# TIMING AFTER
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
-report_corners
 utl::info FLW 964 "Peak memory [exec grep VmHWM /proc/[pid]/status]"

@@ -11,7 +11,7 @@ foreach net [[ord::get_db_block] getNets] {
     incr cleared
   }
 }
-utl::info FLW 951 "Default routing rule on $cleared clock nets of the top."
+utl::info FLW 958 "Default routing rule on $cleared clock nets of the top."
 
 # HOLD MARGIN
 # Extracted, the routed top's registers saw the clock 12 ps earlier than the
