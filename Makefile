@@ -58,17 +58,18 @@ ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks til
 # tile and on the top, and then the project's own checks. Each part runs even
 # when one before it fails, and the target fails if any did.
 SIGNOFF_FULL_JOBS ?= 8
-# The top integrates the tile as routed, before its ECO, so the top's own
-# checks read that tile. The tile's sign-off reads the ECO result.
-SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/base
-SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/base
+# Both levels are signed off on their ECO results, and the top integrates the
+# tile's ECO views.
+SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/eco
+SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/eco
 SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
   tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \
   xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
 
 signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-final
-	$(MAKE) top-abstract
+	$(MAKE) top-eco
+	$(MAKE) top-eco-abstract
 
 signoff: signoff-levels
 	@failed=""; \

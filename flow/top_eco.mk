@@ -41,3 +41,12 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
 	$(TOP_ECO_ORFS) do-finish do-gds
 
 top-eco-always:
+
+# HAND-OFF VIEWS
+# From the ECO result, one corner a session: with several loaded, the fast
+# view gets the slow clock-to-output.
+.PHONY: top-eco-abstract
+top-eco-abstract: $(TOP_ECO_RESULTS)/6_final.gds
+	$(TOP_ECO_ORFS) do-generate_abstract CORNERS=slow
+	$(TOP_ECO_ORFS) do-generate_abstract CORNERS=fast
+	$(TOP_ECO_ORFS) do-generate_abstract CORNERS= CORNER=TC

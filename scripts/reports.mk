@@ -3,8 +3,8 @@ REPORT_SCRIPTS := $(REPORT_PROJECT)/scripts
 REPORT_CASES   := $(REPORT_PROJECT)/tests/cases
 REPORT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-REPORT_TILE_RESULTS ?= $(REPORT_PROJECT)/build/flow/dps_tile/results/asap7/dps_tile/base
-REPORT_TOP_RESULTS  ?= $(REPORT_PROJECT)/build/flow/saola_dps/results/asap7/saola_dps/base
+REPORT_TILE_RESULTS ?= $(REPORT_PROJECT)/build/flow/dps_tile/results/asap7/dps_tile/eco
+REPORT_TOP_RESULTS  ?= $(REPORT_PROJECT)/build/flow/saola_dps/results/asap7/saola_dps/eco
 REPORT_OUT     ?= $(REPORT_PROJECT)/build/reports
 REPORT_THREADS ?= 2
 REPORT_MODES   ?= func shift
@@ -72,7 +72,7 @@ clock-report-top:
 
 # The clock report must fail on the placed tile, whose clock has no tree yet.
 # Its parasitics are estimated from the placement.
-CLOCK_BAD_ODB ?= $(REPORT_TILE_RESULTS)/3_place.odb
+CLOCK_BAD_ODB ?= $(REPORT_PROJECT)/build/flow/dps_tile/results/asap7/dps_tile/base/3_place.odb
 
 clock-report-bad:
 	@mkdir -p $(REPORT_OUT)
