@@ -475,9 +475,19 @@ proc clock_trunk::legalize {} {
   detailed_placement
 }
 
+# ROUTE SHIFT
+# Routed and extracted, the last top's clock reached its leaves earlier than
+# this estimate, and unevenly. At the slow corner the tile pins gained 5.5 to
+# 38 ps (median 20), the free registers (broadcast, sequencer, configuration)
+# 22 to 24 ps and the clock gates' registers 4.5 to 9.4 ps. Each kind is
+# balanced with its median gain over the gates' added, so that the routed
+# tree comes out balanced.
+set clock_trunk::route_shift [dict create tile -13.0 register -16.0 gate 0.0]
+
 proc clock_trunk::measure {} {
   variable leaves
   variable tile_insertion
+  variable route_shift
   legalize
   estimate_parasitics -placement
   set arrivals {}
@@ -487,7 +497,10 @@ proc clock_trunk::measure {} {
     if {$arrival eq ""} {
       utl::error FLW 944 "No arrival at the sinks behind [[$iterm getInst] getName]."
     }
-    lappend arrivals [expr {$kind eq "tile" ? $arrival + $tile_insertion : $arrival}]
+    if {$kind eq "tile"} {
+      set arrival [expr {$arrival + $tile_insertion}]
+    }
+    lappend arrivals [expr {$arrival + [dict get $route_shift $kind]}]
   }
   return $arrivals
 }
