@@ -57,7 +57,7 @@ ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks til
 # Outside CI. Every level is built to GDS, then the sign-off command runs on the
 # tile and on the top, and then the project's own checks. Each part runs even
 # when one before it fails, and the target fails if any did.
-SIGNOFF_FULL_JOBS ?= 8
+SIGNOFF_FULL_JOBS ?= 12
 # Both levels are signed off on their ECO results, and the top integrates the
 # tile's ECO views.
 SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/eco
@@ -71,13 +71,26 @@ signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-eco
 	$(MAKE) top-eco-abstract
 
+# The project's own checks run beside the two sign-off runs, each on its own
+# threads. The top's run follows the tile's, whose passing report it reads.
 signoff: signoff-levels
-	@failed=""; \
+	@mkdir -p build/logs
+	@rm -f build/logs/signoff_own.failed
+	@echo "$$(date +%T) sign-off runs and own checks start"
+	@( for check in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$check TOP_CHECK_ODB=$(SIGNOFF_TOP_RESULTS)/6_final.odb \
+	      SCAN_TILE_ODB=$(abspath $(SIGNOFF_TILE_RESULTS))/6_final.odb SCAN_TOP_ODB=$(abspath $(SIGNOFF_TOP_RESULTS))/6_final.odb \
+	      || echo $$check >> build/logs/signoff_own.failed; \
+	    echo "$$(date +%T) $$check done"; \
+	  done ) > build/logs/signoff_own.log 2>&1 & \
+	own=$$!; \
+	failed=""; \
 	signoff run signoff/dps_tile.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/dps_tile || failed="$$failed dps_tile"; \
+	echo "$$(date +%T) dps_tile sign-off done"; \
 	signoff run signoff/saola_dps.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps || failed="$$failed saola_dps"; \
-	for check in $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$check TOP_CHECK_ODB=$(SIGNOFF_TOP_RESULTS)/6_final.odb \
-	    SCAN_TILE_ODB=$(abspath $(SIGNOFF_TILE_RESULTS))/6_final.odb SCAN_TOP_ODB=$(abspath $(SIGNOFF_TOP_RESULTS))/6_final.odb || failed="$$failed $$check"; \
-	done; \
+	echo "$$(date +%T) saola_dps sign-off done"; \
+	wait $$own; \
+	grep -E '^(PASS|FAIL) |as it must|passed,|^[0-9:]+ ' build/logs/signoff_own.log; \
+	if [ -f build/logs/signoff_own.failed ]; then failed="$$failed $$(tr '\n' ' ' < build/logs/signoff_own.failed)"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

@@ -7,7 +7,7 @@
 TOP_ECO_BASE = $(abspath $(TOP_WORK)/results/asap7/saola_dps/base)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/saola_dps/eco
 TOP_ECO_SCRIPT = $(abspath flow/scripts/top_eco.tcl)
-TOP_ECO_CORES ?= 8
+TOP_ECO_CORES ?= 12
 
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
   PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/top_final.tcl)
