@@ -19,6 +19,7 @@ include flow/tile_eco.mk
 include flow/top.mk
 include flow/top_eco.mk
 include flow/top_checks.mk
+include flow/handoff.mk
 include scripts/reports.mk
 
 # FUNCTION SIGN-OFF

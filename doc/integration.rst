@@ -1,0 +1,669 @@
+saola-dps integration notes
+===========================
+
+saola_dps is an ASAP7 hard macro in the shape of an L. It holds twelve
+dps_tile hard macros, each 83.808 x 83.700 um, on a four-by-four grid whose
+northeast quarter is left free for the boundary-exchange block. The core runs
+on clk at 943 ps, the configuration ring on ring_clk at 5 ns, and scan shift
+on both at 10 ns. These notes give the chip team what it needs to place the
+macro, feed it and time it. The function at the ports is specified in the
+saola-dps interface notes, and the clocks, resets and floorplan in the
+saola-dps specification.
+
+Figures name the run they come from. The run records are kept in the
+repository's runs folder and are cited by title. Figures of the top's layout
+come from its first routed build and that build's first sign-off run (the Top
+routing record), and will change with the top's next build.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view again from the final databases that
+``make signoff`` signs off, into build/handoff, and lists them in
+build/handoff/MANIFEST.tsv with their source, SHA-256 and the git commit of
+the checkout (marked -dirty when the tree had changes). It then checks that
+the top's GDS holds twelve copies of the tile and that the tile inside is the
+tile handed over, and runs the integrator's load check below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - saola_dps
+     - dps_tile
+   * - GDS
+     - saola_dps.gds, the twelve tiles merged
+     - dps_tile.gds
+   * - abstract LEF
+     - saola_dps.lef, supply pins on M9
+     - dps_tile.lef, supply pins on M6
+   * - Liberty at SS, TT and FF
+     - saola_dps_slow.lib, _typ.lib, _fast.lib
+     - dps_tile_slow.lib, _typ.lib, _fast.lib
+   * - netlist
+     - saola_dps.v, with dps_tile as a module; saola_dps_physical.v with
+       fill, tap and decap cells and supply pins
+     - dps_tile.v; dps_tile_physical.v
+   * - SPEF
+     - saola_dps.spef
+     - dps_tile.spef
+   * - SDC, func and shift at each corner
+     - saola_dps_MODE_CORNER.sdc
+     - dps_tile_MODE_CORNER.sdc
+
+The Liberty files are timing models written one corner a session, so that
+each holds its own corner's clock-to-output. The SPEF comes from the kit's
+one extraction rule set (rcx_patterns.rules), which sign-off uses at every
+corner. Sign-off extracts again with the kit's via resistances, so its own
+figures can differ slightly from a run on this SPEF.
+
+The SDC files are written by OpenROAD from the project's constraints with
+the mode set, and need nothing of ours to load. Each exception carries the
+written reason from our constraints as a comment above it. Our port budgets
+count from the clock's mean arrival at the block's own registers, which an
+integrator cannot name in the abstract view. Each file therefore moves every
+port delay onto the clock port by the arrival at the register nearest that
+mean, at its corner (late for maximum delays, early for minimum ones), and
+says so in a comment. That is why there is one file for each mode and corner.
+At SS in func the clk arrival is 580.3 ps early and 660.1 ps late, so a
+330 ps input budget reads 990.1 ps and a 330 ps output budget -330.1 ps.
+
+The integrator's load check (``make handoff-check``) opens a fresh OpenROAD
+session for each corner and mode. It reads the platform's technology and
+cell LEFs, saola_dps.lef, the corner's Liberty and a generated wrapper with
+one saola_dps whose every pin goes to a port of the same name, links it and
+reads the SDC. It fails on a pin that is missing or has another direction in
+the LEF, the Liberty or the netlist, on a view that does not load or warns,
+and on a port with neither a clock nor an input or output delay.
+``make handoff-check-bad`` runs it on a copy of the LEF without step_done and
+passes only if the check fails.
+
+Outline and placement
+---------------------
+
+The outline was frozen with the RTL (saola-dps specification, RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box
+     - 379.350 x 391.500 um, origin at the southwest corner
+   * - notch
+     - from (200.016, 212.220) um to the northeast corner, 179.334 x
+       179.280 um
+   * - area of the L
+     - 116,365 um^2
+   * - GDS boundary (layer 235/0)
+     - the L, six vertices
+   * - LEF SIZE
+     - 379.35 BY 391.5, CLASS BLOCK
+   * - orientation
+     - R0 (N), the only one we placed and checked
+
+The GDS holds nothing in the notch but the edge of the boundary polygon. The
+abstract LEF cannot show the L. LEF gives a rectilinear block by
+obstructions on an OVERLAP layer, which the platform's technology LEF leaves
+out, and the flow's abstract writer gives the bounding rectangle with every
+layer from M1 to M9 obstructed over all of it, the notch included. A tool
+that reads this LEF sees the boundary-exchange block overlap saola_dps. The
+chip floorplan must therefore open the notch by its own means, such as an
+edited copy of the LEF whose obstructions cover only the L, and an overlap
+check that allows the boundary-exchange block in the notch. We have tried
+neither.
+
+The block's core keeps one placement grid step from the die on every side
+(saola-dps specification, Floorplan). We ask for no halo of our own. The
+chip must keep its cells and wires out of the L and leave room in front of
+each pin row for its wires. Nothing of ours lies in the notch, so the
+boundary-exchange block may abut both notch edges and route over the notch
+freely. Both stream interfaces sit on the notch edges, where
+the boundary-exchange block abuts, so that block's buffers and registers on
+these paths should sit within a few tens of um of the notch edges (see Port
+budgets below).
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge or on a notch
+edge, on M4 for the west and east-facing edges and on M5 for the south and
+north-facing ones. The ring sits on the west edge, the step handshake, reset,
+clock and scan on the south edge, the source stream on the east-facing notch
+edge and the voltage stream on the north-facing one (saola-dps specification,
+Floorplan). The tables are generated from the hand-off LEF by
+scripts/pin_table.py and are to be generated again with each release.
+
+.. generated by scripts/pin_table.py from saola_dps.lef
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Direction
+     - Count
+     - From (um)
+     - To (um)
+     - Pitch (um)
+   * - west
+     - M4
+     - ring_in_data[15:0]
+     - input
+     - 16
+     - 180.636
+     - 192.876
+     - 0.816
+   * - west
+     - M4
+     - ring_in_strobe
+     - input
+     - 1
+     - 193.692
+     - 193.692
+     -
+   * - west
+     - M4
+     - ring_clk
+     - input
+     - 1
+     - 194.508
+     - 194.508
+     -
+   * - west
+     - M4
+     - ring_rst_n
+     - input
+     - 1
+     - 195.324
+     - 195.324
+     -
+   * - west
+     - M4
+     - ring_out_strobe
+     - output
+     - 1
+     - 196.140
+     - 196.140
+     -
+   * - west
+     - M4
+     - ring_out_data[15:0]
+     - output
+     - 16
+     - 196.956
+     - 209.196
+     - 0.816
+   * - south
+     - M5
+     - scan_in[15:0]
+     - input
+     - 16
+     - 180.252
+     - 187.452
+     - 0.480
+   * - south
+     - M5
+     - rst_n
+     - input
+     - 1
+     - 187.932
+     - 187.932
+     -
+   * - south
+     - M5
+     - step_start
+     - input
+     - 1
+     - 188.412
+     - 188.412
+     -
+   * - south
+     - M5
+     - clk
+     - input
+     - 1
+     - 188.892
+     - 188.892
+     -
+   * - south
+     - M5
+     - step_done
+     - output
+     - 1
+     - 189.372
+     - 189.372
+     -
+   * - south
+     - M5
+     - scan_en
+     - input
+     - 1
+     - 189.852
+     - 189.852
+     -
+   * - south
+     - M5
+     - scan_out[15:0]
+     - output
+     - 16
+     - 190.332
+     - 197.532
+     - 0.480
+   * - notch, east-facing
+     - M4
+     - src_valid
+     - input
+     - 1
+     - 213.564
+     - 213.564
+     -
+   * - notch, east-facing
+     - M4
+     - src_ready
+     - output
+     - 1
+     - 214.908
+     - 214.908
+     -
+   * - notch, east-facing
+     - M4
+     - src_data[127:0]
+     - input
+     - 128
+     - 216.252
+     - 386.940
+     - 1.344
+   * - notch, north-facing
+     - M5
+     - volt_valid
+     - output
+     - 1
+     - 201.372
+     - 201.372
+     -
+   * - notch, north-facing
+     - M5
+     - volt_ready
+     - input
+     - 1
+     - 202.716
+     - 202.716
+     -
+   * - notch, north-facing
+     - M5
+     - volt_data[127:0]
+     - output
+     - 128
+     - 204.060
+     - 374.748
+     - 1.344
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres, x (um)
+     - Extent, y (um)
+   * - VDD
+     - M9
+     - 19
+     - 1.6
+     - 15.432 to 375.432, every 20
+     - 0.531 to 211.220 (9), 0.531 to 390.969 (10)
+   * - VSS
+     - M9
+     - 19
+     - 1.6
+     - 5.432 to 365.432, every 20
+     - 0.531 to 211.220 (9), 0.531 to 390.969 (10)
+
+The supply straps east of x = 200 um stop below the notch, at y = 211.220 um.
+
+Supplies
+--------
+
+VDD and VSS are pins on the M9 straps of the top's grid, shown above. The
+top's grid runs from the cells' M1 and M2 rails up through M7 to a mesh of
+M8 and M9 over the whole L (saola-dps specification, Power grid). M8 and M9
+inside the outline therefore belong to the block, and the chip's supply
+reaches the block only through the M9 straps, from its bumps above them.
+
+Static IR drop may take 3% of each rail in all. The tile takes 1% and the top
+2%, and the two add, because a tile's cells see the top's drop at their pins
+and their own beyond it. Sign-off judged each level against its share.
+
+Sign-off assumes the chip's bumps on a 40 um grid over the block, VDD and VSS
+alternating as on a checkerboard, each landing on a 16 um square (saola-dps
+specification, Power grid). The L then holds 33 VDD and 32 VSS bumps. Each
+bump feeds every M9 strap of its net under its landing, at points one strap
+width (1.6 um) apart, which gives 660 feed points on VDD and 640 on VSS. The
+points are written by scripts/power_sources.py into the [power] table of the
+top's sign-off configuration. The chip team must confirm the pitch and the
+landing, and must hold the supply at these points to the nominal voltage,
+because the whole 3% is spent inside the block. Nothing of it is left for
+the chip's grid, its bumps or its package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - dps_tile
+     - 1%
+     - 0.87%
+     - 0.93%
+     - sign-off of the tile's ECO result (Tile clock tree and routing, ECO on
+       the routed tile)
+   * - saola_dps, own cells only
+     - 2%
+     - 2.58%
+     - passes
+     - the top's first sign-off run (Top routing, Sign-off, first run)
+   * - saola_dps, with each tile's 8.79 mW
+     - 2%
+     - 5.34%
+     - 4.30%
+     - power and ir of that run with the tiles' power added (same section)
+
+The top's drop misses its share. That run fed each bump at one point on one
+strap, and its grid had M8 and M9 straps every 20 um. The grid has since
+been changed for the next build (M8 and M9 every 10 um, M7 every 5.4 um over
+the tiles), and scratch drop analyses of the placed top gave 1.01% on VDD and
+1.26% on VSS with the tiles' power (Top closure, Power grid). Those are not
+sign-off figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - clk
+     - clk, south edge
+     - 943 ps
+     - everything but the ring node and the write side of the configuration
+       crossing
+   * - ring_clk
+     - ring_clk, west edge
+     - 5 ns, asynchronous to clk
+     - the ring node and the write side of the crossing
+   * - clk and ring_clk in shift
+     - both
+     - 10 ns
+     - scan shift
+
+Sign-off drives both clock ports from a BUFx4_ASAP7_75t_R and applies 28 ps
+of setup and 8 ps of hold uncertainty. Paths between clk and ring_clk all end
+in two-flop synchronizers or in data that one of them qualifies. They are
+bounded to one clk period with the clock latencies left out, and their hold
+checks are false paths. The chip needs no relation between the two clocks.
+
+The top's clock tree was measured on the routed top with its extracted SPEF
+(Top routing, Clock report). Insertion is the arrival of the rising edge at a
+register's clock pin, midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion at the top's registers (ps)
+     - skew, all / port-path registers (ps)
+     - ring_clk insertion (ps)
+   * - SS
+     - 585.5 to 642.6, mean 620.2
+     - 57.1 / 41.2
+     - 184.8 to 197.5
+   * - FF
+     - 357.7 to 393.4, mean 376.6
+     - 35.7 / 30.8
+     - 105.2 to 114.1
+
+The Liberty files give clk a clock tree path of 377.5 to 416.6 ps at SS and
+233.4 to 262.4 ps at FF (rise). Those figures match the arrival at the tile
+clock pins (382.7 to 412.1 ps at SS and 236.2 to 259.7 ps at FF in the log of
+the same clock report), not at the registers. A chip tree that balances the
+macro by its Liberty clock tree path will therefore clock its own registers
+about 200 ps earlier than ours at SS.
+
+The boundary-exchange block's registers on the stream paths must instead
+assume our registers' mean arrival. The hand-off SDC gives it for each
+corner: at SS in func, clk reaches the reference register 580.3 ps early and
+660.1 ps late, and at FF 353.3 ps early and 400.0 ps late. A neighbour's
+register clocked earlier than that gains the difference in setup on our
+inputs and loses it in hold, and on our outputs it loses the difference in
+setup. Our own port-path registers spread over 41.2 ps at SS. Sign-off timed
+each port path with its own register's arrival, so that spread is covered
+inside the block, and its clocks check passed with a port skew of 22.4 ps
+(Top routing, Sign-off, first run).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at our registers. The
+minimum delay is 0 ps at every port, so a neighbour's output may change no
+earlier than that clock edge, and ours change no earlier either. In shift
+every port gets a fifth of the 10 ns period. Sign-off drives each input from
+the cell named below and loads each output with the capacitance named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Func (ps)
+     - Shift (ps)
+     - Driver or load
+   * - src_valid, src_data[127:0], volt_ready
+     - in
+     - clk
+     - 330
+     - 2000
+     - BUFx2_ASAP7_75t_R
+   * - src_ready, volt_valid, volt_data[127:0]
+     - out
+     - clk
+     - 330
+     - 2000
+     - 4 fF
+   * - step_start, rst_n
+     - in
+     - clk
+     - 520
+     - 2000
+     - BUFx4_ASAP7_75t_R
+   * - step_done
+     - out
+     - clk
+     - 520
+     - 2000
+     - 8 fF
+   * - ring_rst_n, ring_in_data[15:0], ring_in_strobe
+     - in
+     - ring_clk
+     - 2250
+     - 2000
+     - BUFx4_ASAP7_75t_R
+   * - ring_out_data[15:0], ring_out_strobe
+     - out
+     - ring_clk
+     - 2250
+     - 2000
+     - 8 fF
+   * - scan_en, scan_in[14:0]
+     - in
+     - clk
+     - 188.6
+     - 2000
+     - BUFx4_ASAP7_75t_R
+   * - scan_out[14:0]
+     - out
+     - clk
+     - 188.6
+     - 2000
+     - 8 fF
+   * - scan_in[15]
+     - in
+     - ring_clk
+     - 1000
+     - 2000
+     - BUFx4_ASAP7_75t_R
+   * - scan_out[15]
+     - out
+     - ring_clk
+     - 1000
+     - 2000
+     - 8 fF
+
+In func, scan_en is held at 0 by case analysis, so its budget there times
+nothing. src_ready, volt_valid and step_done are each the AND of two
+registers (saola-dps interface, first section), and every other output is
+driven from a register.
+
+The stream paths are the tight ones. At SS (0.63 V, 100 C) with 5% derate,
+the boundary-exchange block must meet these on each of the 330 ps paths:
+
+- On src_valid, src_data and volt_ready, its register's clock-to-output, its
+  logic, its driver and the wire must reach our pin within 330 ps of the
+  clock edge at our registers. Its driver must be at least as strong as a
+  BUFx2_ASAP7_75t_R at the pin.
+- On src_ready, volt_valid and volt_data, its wire, logic and setup, plus any
+  lateness of its clock against ours, must fit in 330 ps before the next edge.
+  The load on each of our stream outputs must stay within 4 fF, wire and gate
+  together, which is about 20 um of wire at the platform's estimate of
+  0.17 fF per um.
+- On every stream pin, hold must be met on its side with our data changing no
+  earlier than our clock edge.
+
+Reset, configuration and steps
+------------------------------
+
+Resets are synchronous and active low. rst_n must be held low for at least 32
+clk cycles and ring_rst_n for at least 8 ring_clk cycles, alone or together,
+with both clocks running (saola-dps specification, Configuration crossing and
+reset lengths). Each reset is registered at its port. While rst_n is low and
+in the cycle after it rises, src_ready, volt_valid and step_done are low, and
+the first source word can be taken in the second cycle after rst_n rises.
+ring_out_strobe behaves alike for ring_rst_n (saola-dps interface, Reset at
+the ports). A reset of either domain alone empties the configuration
+crossing on both sides. The coefficient stores survive rst_n.
+
+The configuration is loaded over the ring, a daisy chain on ring_clk. A packet
+is exactly three words with the strobe high (header, address and data), and
+packets are separated by at least one cycle with the strobe low. The target
+node sets TAKEN in the header, and ACCEPTED with it when the 16-entry crossing
+has room for the write. The host must repeat every write whose packet returns
+without ACCEPTED (saola-dps interface, Configuration ring). Writes are applied
+only between steps, in the order accepted. A group of writes that must not
+straddle a step start, such as the two halves of a coefficient word, is
+bracketed by setting and clearing CONTROL.HOLD (saola-dps specification,
+Configuration writes). After rst_n the host reloads the topology and CONTROL
+and repeats every write sent since the last step start.
+
+A step is requested by step_start and ends with a one-cycle pulse on
+step_done. With the block idle and ready it takes N^2 + 2N + 28 cycles from
+the cycle in which step_start is sampled, 108 at N = 8 (saola-dps
+specification, Step timing at the ports). A step starts only when the source
+buffer holds all 3N = 24 words of the step, the voltage buffer is empty, the
+crossing is empty and HOLD is 0 (saola-dps specification, Step start
+condition). A step_start during a step starts the next one, and one that
+meets a pending request is merged with it. The testbench's sustained
+workload measured 108 cycles a step in the sign-off runs of both levels,
+against the limit of 128.
+
+Scan
+----
+
+Every flop is scanned, through sixteen chains from scan_in[15:0] to
+scan_out[15:0] (saola-dps specification, Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 11, chain k through the four chains of tile k
+     - clk
+     - 4,310 each
+   * - 12 to 14
+     - clk
+     - 9,656 in all, at most 3,223 in one
+   * - 15
+     - ring_clk
+     - 682
+
+A chain never mixes clocks, so there are no lockup latches. scan_en is 1 in
+shift and 0 in functional operation, and also enables every clock gate. In
+shift the tester runs clk and ring_clk at 10 ns, and scan_en, scan_in and
+scan_out are timed at 2 ns from the clock edge. scan_en reaches every scan
+flop through a chain of repeaters of about 2.5 ns at SS (Top placement with
+scan and the RTL timing fixes, measured at placement), so it must settle
+that long before the capture edge. There is no test mode beyond scan_en. A
+capture cycle is functional operation with scan_en at 0, which the
+functional timing covers at any period of 943 ps or longer. The scan shift
+simulation passed every pattern through every chain of the routed top and
+of the tile (make scan-shift-top and make scan-shift-tile, on the build of the
+Top routing record).
+
+Power
+-----
+
+At the workload with clk at 943 ps, sign-off read 8.79 mW for one tile (Tile
+clock tree and routing, Sign-off of the routed tile) and 23.45 mW for the
+top's own cells, 8.33 mW of it in the clock (Top routing, Sign-off, first
+run). The block then draws about 129 mW, 184 mA a rail (saola-dps
+specification, Power grid).
+
+We analysed static IR drop only. There was no dynamic IR drop or simultaneous
+switching analysis, no electromigration or current density check, no crosstalk
+or signal integrity analysis, and no check of the Liberty models against the
+layout. Our own flat timing of both levels' netlists with their SPEF agrees
+with sign-off's timing through the models (Top routing, Flat timing), to
+within 1.4 ps. The Liberty files list VDD and VSS as plain inputs without
+pg_pin groups, since the flow's model writer gives them so. The load check
+compares them with the LEF's supply pins and reports them.
+
+Open items
+----------
+
+The block is not signed off. These items stand open in the project's pending
+list, as it reads for the build described here:
+
+- saola_dps slack: on the first run of the routed top, before any ECO on it,
+  setup is -12.8 ps at SS (17 of 22,468 endpoints, the voltage buffer's shift
+  enable to its word gates), hold -12.8 ps at SS and -8.8 ps at TT (scan_in[14]
+  to a broadcast scan input) and -9.4 ps at FF (70 endpoints in the
+  broadcast's return stage).
+- saola_dps electrical: 386 pins over the 320 ps slew limit at SS, worst
+  420.7 ps, and 16 at TT and FF, worst 370.5 ps.
+- saola_dps routing: 25 spacing violations on M3, 23 of them between
+  scan-enable branches at SDFHx1 SE pins and the grid's via stacks from M2 to
+  M7.
+- saola_dps ir: VDD drops 2.58% against 2% beside the notch corner, at
+  (199.1, 229.8) um, with the top's own cells only, and 5.34% on VDD and
+  4.30% on VSS with each tile's 8.79 mW added.
+- saola_dps levels: the top holds the tile as routed before its ECO, while
+  the tile's passing run judged the ECO result. The hand-off's GDS check
+  fails on the same cause when the tile handed over is the ECO result.
+- saola_dps drc: 38,057 V6 spacing markers in the top grid's via stacks from
+  M2 to M7 and one M3 corner spacing, on 304 of the die's 1,520 windows.
+- flat_timing: flat timing of the routed levels fails as sign-off's slack
+  does, setup -12.8 ps at SS, hold -11.5 ps (func) and -14.2 ps (shift) at SS
+  and -9.4 ps at FF.
+
+The hand-off views add two items of their own, both described above: the
+abstract LEF obstructs the notch, and the Liberty clock tree path of clk
+gives the tile clock pins rather than the registers.
