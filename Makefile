@@ -52,7 +52,8 @@ top-checks: top-floorplan-check top-floorplan-check-bad
 # CI
 test: model-test signoff-function
 
-ci: model-test signoff-function signoff-coverage signoff-mutants tile-checks tile-abstract-place signoff-early top-checks
+ci: model-test signoff-function signoff-coverage signoff-mutants cadd-forward cadd-forward-bad mac-valid-proof mac-valid-proof-bad \
+  tile-checks tile-abstract-place signoff-early top-checks
 
 # WHOLE SIGN-OFF
 # Outside CI. Every level is built to GDS, then the sign-off command runs on the

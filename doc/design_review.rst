@@ -197,3 +197,56 @@ was not repeated; the bench's full run list passed after each.
        are unchanged.
      - bench runs workload and stalls; with the copies loaded from
        valid_next alone, the stalls run fails
+
+Test weaknesses
+---------------
+
+The mutant run and the coverage report of the frozen RTL left two gaps in the
+testbench. Neither is a fault of the design. Each is closed by a check of its
+own, which has a bad case that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Id
+     - Weakness
+     - Reason
+     - Covered by
+   * - TW1
+     - The mutant with tile 11's broadcast MAC valid bit
+       (tile_mac_valid[11]) stuck at 1 survives every bench run, and the
+       sign-off equivalence proof does not finish within its time limit.
+     - It changes no output. The sequencer drives op_mac_first and
+       op_mac_last low whenever op_mac_valid is low, and runs every sum in
+       consecutive cycles from its first operation to its last. The stuck
+       bit only lets the MAC add terms between sums. The next first
+       operation discards them, and a write still needs op_mac_last, so
+       write port 0 and sat_flag are unchanged. After the first reset of 32
+       cycles, a later reset of any length clears the MAC's valid bits before
+       an operation that the broadcast dropped reaches them.
+     - make mac-valid-proof: abc pdr proves the stream at tile 11's MAC
+       from the sequencer and broadcast as built, and k-induction on z3
+       proves that two MACs on that stream write alike. make
+       mac-valid-proof-bad: the stream proof fails with the bit stuck at 0,
+       the MAC proof when a sum may skip a cycle. The MAC proof merges the
+       field registers that both MACs load from the same nets
+       (opt_merge -share_all), which drops only start states that are gone
+       five cycles after reset, before any check reads a field. The step from
+       the MAC's write port to the tile's outputs is argued from the RTL
+       above, not proved.
+   * - TW2
+     - No bench run uses the add unit's forward on operand b, so one branch
+       stays uncovered.
+     - The program never names as operand b the entry that the add one cycle
+       ahead writes. The assembly and the differences write I and read C or
+       V, and the injections write C and read H as operand b. Distance 1
+       occurs only on operand a, in the injections. Sign-off proves the
+       mutant that inverts b_zero in this forward equivalent for the same
+       reason.
+     - make cadd-forward: a tile testbench in Icarus chains adds at distance
+       1 through operand b (add, subtract, saturating both ways), through
+       operand a and both operands, and with b_zero set on a matching
+       address, and compares every result with saturating sums. make
+       cadd-forward-bad runs it on a copy with the forward tied off, and
+       four checks fail.
