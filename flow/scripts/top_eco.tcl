@@ -173,7 +173,7 @@ proc eco_round {round hold_margin} {
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   set route_start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  route_touched
   utl::info FLW 963 "Round $round: detailed routing took [expr {[clock seconds] - $route_start}] s."
 
   # Rerouted long nets can break the antenna rules again.
@@ -190,6 +190,33 @@ proc eco_round {round hold_margin} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
   }
   report_corners
+}
+
+# The router can stop on a pin of an untouched cell that has lost its access
+# point beside a new cell (DRT-1231). The wires of every net on that cell are
+# destroyed too, and the route starts again.
+proc route_touched {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 969 "No access to $pin: the nets of [$inst getName] are routed again."
+  }
+  error "detailed routing failed after five attempts"
 }
 
 proc misses {} {
