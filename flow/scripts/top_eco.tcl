@@ -159,6 +159,46 @@ proc eco_round {round hold_margin} {
       }
     }
   }
+  # NEIGHBOURS
+  # A new cell can take the access of a pin beside it, and the router then
+  # stops on that pin (DRT-1231). The nets of every cell within 1 um of a
+  # changed cell in its row are routed afresh as well.
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set neighbours 0
+  foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach cell [dict get $rows [$box yMin]] {
+      lassign $cell x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+        continue
+      }
+      foreach iterm [[$block findInst $other] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] 1
+          incr neighbours
+        }
+      }
+    }
+  }
+  utl::info FLW 970 "Round $round: $neighbours more nets of cells beside changed cells."
+
   set destroyed 0
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -201,10 +241,23 @@ proc route_touched {} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    # The error's text reaches the log, and the message only its id.
+    set pin ""
+    if {[string match "*DRT-1231*" $message]} {
+      set log [open $::env(LOG_DIR)/5_eco.log]
+      foreach line [split [read $log] "\n"] {
+        regexp {Pin (\S+) does not have access point} $line -> pin
+      }
+      close $log
+    }
+    if {$pin eq ""} {
       error $message
     }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error $message
     }
