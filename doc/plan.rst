@@ -699,7 +699,7 @@ its share of each layer:
 With this grid the same analysis read 1.01% on VDD and 1.26% on VSS, the
 worst tile at 1.06%. With the tile's own 0.93% a tile's cells see at most
 2.0% of the 3%. The figures of record are the top's sign-off run
-(runs/top_grid.rst).
+(runs/top_closure.rst).
 
 Tile port budgets
 -----------------

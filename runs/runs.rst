@@ -218,3 +218,23 @@ after the clock tree are not known until the stages that give them have run.
      - 25 router violations; deck still running
      - 6,625.4
      - top_route
+   * - grid from its current, LR2, trunk shift, slew and hold margins; global route
+     - saola_dps
+     - global route
+     - +2.57 after its repair
+     - 0
+     - +10.0 (240 hold buffers)
+     - 0 after 12 rounds
+     - not run
+     - -
+     - top_closure
+   * - the same, detailed route uncapped, ten threads
+     - saola_dps
+     - routed
+     - -2.87 (flow, extracted, SS)
+     - -
+     - -6.67 (flow, extracted, FF)
+     - 0
+     - 0 after seven passes (56 min, 17.4 GB)
+     - -
+     - top_closure

@@ -313,6 +313,21 @@ unbuffered port, frozen (logic, pins, outline and clock tree unchanged from
 the routed database) passing, power 8.79 mW and drop 0.87% VDD / 0.93% VSS.
 The figures in runs/signoff.csv come from the --record run before it.
 
-The ECO script finds the select net by a pin name of this database
-(regfile/_14553_/C) and splits at a fixed x. A tile built again with other
-names stops the script, which must then be revised for the new database.
+The ECO script first found the select net by a pin name of this database
+(regfile/_14553_/C) and split it at a fixed x. It now takes the net of the
+worst slew violator at the slow corner, sorts its loads by x and cuts them at
+the widest gap, and buffers the side that holds the violators (commit
+222d74c). On the same routed tile it picks the same 21 loads::
+
+    [INFO FLW-0951] Select net regfile/net3061: 21 loads to a buffer at 8.778857142857143 14.49.
+
+and writes the same eco/5_route.odb (md5 b19cb9e1...) and the same
+6_final.odb (sha256 287ea00a..., the hash that the passing sign-off run
+read). The GDS is written with the date of its build, so its hash differs.
+The tile's whole sign-off run on that rebuild (commit 222d74c) ends::
+
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+with the same figures (setup +1.148 ps, hold +6.401 ps, 8.7934 mW; the record
+check passes). The goals check now counts as passed, with the tile's die
+area goal of the locked limits (7,014.7 um^2 against 7,015).

@@ -1,0 +1,182 @@
+Top closure
+===========
+
+The routed top of commit 630c0d6 (runs/top_route.rst) failed sign-off on
+routing, drc, ir, slack, electrical and levels. This record follows the fixes
+at their causes and the rebuilt top.
+
+Power grid
+----------
+
+Sign-off's drop check with the tiles' power (a scratch copy of the
+configuration with power.macro_mw) read::
+
+    fail drop/VDD: 5.3423 % (at most 2), 37.4 mV at g_tile[3].u_tile (336.96, 44.463)
+    fail drop/VSS: 4.296 % (at most 2), 30.1 mV at g_tile[9].u_tile (42.36, 346.653)
+
+Each bump was fed at one 1.6 um square on one M9 strap, so the current
+crowded into 1.6 um of a 0.25 ohm/um strap. A bump's landing covers several
+straps of its net. We now assume a 16 um square landing on the 40 um bump
+grid, and sign-off feeds every M9 strap of the bump's net under it, at points
+one strap width apart (scripts/power_sources.py).
+
+To size the mesh we ran OpenROAD's drop analysis (analyze_power_grid) on the
+placed top of commit 630c0d6 with the grid removed and built again from each
+candidate, the sheet and via resistances that sign-off uses, the tiles at
+8.793 mW each, the top's cells at their powers from the sign-off run, and the
+16 um landings as sources. These were scratch runs outside the flow, to
+compare candidates; the figures of record come from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - as routed: M7 every 10.8 um, M8 and M9 1.6 um every 20 um, M2 to M7 stacks
+     - 2.11%
+     - 2.67%
+   * - M8 and M9 every 10 um, V6 cut pitch 0.078 um
+     - 1.17%
+     - 1.44%
+   * - and M7 every 5.4 um over the tiles
+     - 0.84%
+     - 1.06%
+   * - and the bands' rails through M5 and M6 straps (chosen)
+     - 1.01%
+     - 1.26%
+
+With the old grid most of the drop lay in M8 and M9 between the bumps and
+the far tiles. The chosen grid's worst tile reads 1.06%, which with the
+tile's own 0.93% leaves a tile's cells within 2.0% of the 3%. The last step
+costs 0.2 points in the bands, where the top's own cells now reach M7
+through 0.12 um M5 straps, and buys the routing below.
+
+Routing and drc in the bands
+----------------------------
+
+The routed top's 25 routing violations were M3 spacing faults between
+scan-enable branches at SDFHx1 SE pins and the supply via stacks, and the
+drc check found 38,057 V6 spacing markers in the same stacks::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net2323
+        bbox = (294.4620, 184.1230) - (294.4710, 184.1240) on Layer M3
+    fail rule/V6.S.1-2-3: 38057 of 'Min. spacing between V6 : 45nm'
+
+Each stack ran from an M2 rail straight to a 0.544 um M7 strap, so it put a
+0.544 um pad on M3, M4, M5 and M6 at every rail, 15 M3 tracks wide, and its
+V6 cuts stood 34 nm apart. The bands' grid now follows the tile's, which
+routed clean: rails to 0.12 um M5 straps, M6 straps, and M6 to M7 with a cut
+pitch of 0.078 um. The router's cap of six passes is removed.
+
+Setup on the voltage buffer's word gates
+----------------------------------------
+
+The setup miss (-12.8 ps at SS on 17 endpoints) was one shift enable from
+valid_pending and spare_full to the 23 word gates along the east arm. Eight
+registers now hold the enable, one for each node's three words (design
+review, LR2). Synthesis keeps all eight (node_shift[0..7]).
+
+Hold between global route and extraction
+----------------------------------------
+
+We read the hold slack of all 32,754 register data pins on the routed top of
+commit 630c0d6 twice in one session with both corners: on its global-route
+database with global-route parasitics, and on its final database with the
+extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold slack, extracted minus global route
+     - ps
+   * - 1% of endpoints
+     - -35.4
+   * - 10%
+     - -22.6
+   * - median
+     - -1.1
+   * - 90%
+     - +3.8
+
+The clock pins moved more than the data. Extracted, the registers saw the
+clock 12 ps earlier than the global route's estimate (median; 4 to 36 ps),
+unevenly by unit: the broadcast's registers by 23 ps, the source buffer's by
+9 ps, the voltage buffer's by 12.5 ps and the tile clock pins by 22 to 29 ps.
+An endpoint whose launching register moved more than its own lost the
+difference. Read this way (both corners in one session, so not sign-off's
+figures) 39 endpoints failed after extraction: 21 in the broadcast, 17 in the
+source buffer and one in the configuration registers. Against the trunk's own estimate after the tree (placement parasitics, the
+estimate it balances with), the routed clock came out earlier by a median of
+20 ps at the tile pins (5.5 to 38 ps), 22 to 24 ps at the free registers
+(broadcast, sequencer, configuration) and 4.5 to 9.4 ps at the clock gates'
+registers, all at the slow corner. The tree now balances each leaf kind with
+its median gain over the gates' registers added (tiles -13 ps, free registers
+-16 ps), so that the routed tree comes out balanced, and free branches no
+longer launch early into gated ones.
+
+466 endpoints
+had less than 10 ps at global route and 11,079 less than 20 ps, so a margin
+that covers the whole spread at global route would buffer a third of the
+registers. The repair after global route now keeps 10 ps (TOP_GRT_HOLD_MARGIN)
+and the ECO on the routed database repairs the rest on extracted parasitics,
+in a second round if the first leaves a miss.
+
+Slew
+----
+
+The 386 slew misses lay on long band nets that the repairs had sized to the
+limit with estimated wires. Placement now repairs long wires first
+(repair_design -max_wire_length 100), and every repair works to 80% of the
+320 ps limit (SLEW_MARGIN = 20).
+
+The rebuilt top
+---------------
+
+`make signoff` rebuilt the top from synthesis on the inputs of commit
+1f2f279 (the tile's stages were all reused, unchanged). Synthesis
+keeps the eight node_shift registers. Figures at SS with the flow's
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement repair
+     - 1,129 slew misses at 80% of the limit repaired (3,235 buffers), 606
+       wires over 100 um given repeaters (654 buffers); setup +6.6 ps with
+       ideal clocks
+   * - clock tree
+     - leaves within 649.5 to 669.9 ps with the route shift added (266
+       pads); 237 hold buffers; setup +8.1 ps, hold +4.8 ps
+   * - global route
+     - no overflow after 12 rounds (17.2% usage); 291 slew buffers, 240
+       hold buffers at a 10 ps margin; setup +2.6 ps, hold +10.0 ps
+   * - detailed route
+     - 11,411, 1,315, 619, 4, 2, 2 and 0 violations in seven passes, 56
+       minutes on ten threads, 17.4 GB at most
+   * - extracted, before the ECO (both corners in one session)
+     - setup -2.9 ps at SS (one clock gate enable), hold -6.7 ps at FF (five
+       endpoints), six pins over the slew limit at SS (worst 355.3 ps)
+
+Against the first routed top the router needed no cap: the stubborn-tile
+passes that grew past 38 GB had 24 violations beside the M2-to-M7 stacks,
+and this time they met 4 and finished. Extracted setup went from -12.8 to
+-2.9 ps, hold at FF from -9.4 to -6.7 ps, and the slew misses from 386 to 6.
+
+ECO on the routed top
+---------------------
+
+The ECO's first round read the extracted SPEF, repaired 74 slew misses (71
+buffers), one setup endpoint (one threshold swap) and 230 hold endpoints at a
+10 ps margin (224 buffers), and routed the 570 touched nets. Its first start
+stopped after three passes with 70 violations left::
+
+    [ERROR DRT-1231] Pin u_volt_buffer/g_word\[15\].value\[21\]$_DFF_P_/SE does not have access point
+
+The flop was untouched; new hold buffers beside it had taken its pin's
+access. The script now destroys the wires of every net on such a cell and
+routes again (FLW 969), and `make signoff` was started again. It reused every
+stage before the ECO.

@@ -16,23 +16,27 @@ are in runs/.
 
 ## Status
 
-The RTL of both levels is complete at N = 8 and frozen at commit f734247
-(see below). The testbench passes with coverage and mutants in CI.
+The RTL of both levels is complete at N = 8 and frozen at commit f734247,
+with one change since from a sign-off report (design review, LR2). The
+testbench passes with coverage and mutants in CI.
 
 The tile is signed off: its whole `signoff run` in both modes at every
-corner ends SIGNOFF PASS (28 checks) on the ECO result of its routed
+corner ends SIGNOFF PASS (29 checks) on the ECO result of its routed
 database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
-0.93% (runs/tile_route.rst, commit 9ae2c92).
+0.93% (runs/tile_route.rst; run again on the rebuilt ECO result at commit
+222d74c, whose database is the same byte for byte).
 
-The top is routed to GDS with the twelve tiles merged, and its first whole
-sign-off run (drc on its own) ends SIGNOFF FAIL: 23 checks pass, LVS among
-them, and six fail, all listed in signoff/pending: drc (V6 spacing in the
-grid's via stacks), setup -12.8 ps and hold -12.8 ps, 386 pins over the slew
-limit, 25 routing violations on M3, a VDD drop of 2.58% against 2% (5.34% once
-the tiles' power is added), and the levels check, since the top still holds
-the tile before its ECO (runs/top_route.rst, commit 630c0d6).
-
-![saola_dps routed, commit 630c0d6](doc/images/saola_dps_final.png)
+The top is not signed off. Its first routed build (commit 630c0d6) failed
+sign-off on drc, routing, drop, setup, hold, slew and levels
+(runs/top_route.rst). Each class has been fixed at its cause: the grid is
+designed from the tiles' current, the bands' supply stacks are gone, the
+voltage buffer's shift enable has a register for each node, the clock tree
+allows for what routing does to each branch, and slew and hold are repaired
+with margins (runs/top_closure.rst). The rebuilt top routes with no
+violation and no cap on the router, and came out of extraction with setup
+-2.9 ps, hold -6.7 ps and six slew pins in the flow's figures, which its ECO
+repairs. `make signoff`, which rebuilds both levels and runs both sign-off runs and
+every own check, was still running at this commit (see Open below).
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
@@ -40,7 +44,9 @@ the tile before its ECO (runs/top_route.rst, commit 630c0d6).
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
 | Tile cells | about 27,000 | 25,257 synthesized, 25,843 routed with the ECO | runs/trial_synthesis.rst, tile sign-off run, commit 9ae2c92 |
 | Top cells | about 14,000 (corrected to about 27,000) | 30,392 synthesized, 36,751 routed, tiles aside | top sign-off run, commit 630c0d6 (runs/top_route.rst) |
-| Top global route | no overflow | 0 after 12 rounds, 17.7% usage; 402 repair buffers, then clean | make top-grt, commit f734247 (runs/top_route.rst) |
+| Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +2.6 ps, hold +10.0 ps after its repair | rebuilt top, commit 1f2f279 (runs/top_closure.rst) |
+| Top detailed route | no violation | 0 after seven passes, router uncapped (56 min on ten threads, 17.4 GB) | rebuilt top, commit 1f2f279 |
+| Top timing before its ECO, flow's extracted figures | met | setup -2.9 ps at SS (one clock gate enable), hold -6.7 ps at FF (five endpoints), six pins over the slew limit at SS | rebuilt top, commit 1f2f279 |
 | Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top -12.8 ps setup (SS), -12.8 ps hold (SS), -9.4 ps (FF) | tile sign-off run, commit 9ae2c92; top sign-off run, commit 630c0d6 |
 | Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
 | DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc fails (38,057 V6 spacing markers in the grid's via stacks, one M3) | same runs; top drc on its own, commit 630c0d6 |
@@ -88,56 +94,63 @@ Closed:
 - The tile routed to GDS with no DRC violation, mended by a scripted ECO on
   its routed database (`make tile-eco`), and signed off (SIGNOFF PASS) with
   its hand-off views written one corner a session.
-- The top's own clock trunk along the bands and channels, and the top routed
-  to GDS with the tiles merged.
+- The tile's ECO finds the net it splits from the slow corner's slew
+  violators, and run again it writes the same database byte for byte
+  (runs/tile_route.rst).
+- The top's own clock trunk along the bands and channels, balanced for the
+  gain each kind of branch makes in routing (runs/top_closure.rst).
+- The top's grid derived from the tiles' and the top's current in the
+  specification (Main sizes and margins, Power grid), with cut pitches set
+  on every via array that the deck limits.
+- The top rebuilt on the tile's ECO views and routed with no violation
+  (commit 1f2f279).
+- Hand-off target `make handoff` with a manifest and an integrator's load
+  check that fails on a LEF without a pin (`make handoff-check-bad`), and the
+  integration notes (doc/integration.rst).
+- The surviving mutant proved unobservable and the add unit's operand-b
+  forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
+  `-bad` target, in CI).
 - RTL freeze at commit f734247, with the outline stated in the specification
   (Floorplan, RTL freeze): an L of 379.350 x 391.500 um with the notch from
   (200.016, 212.220) um, 116,365 um^2.
 
 Open:
 
-- The top's sign-off misses, each in signoff/pending (runs/top_route.rst):
-  setup -12.8 ps at SS on the voltage buffer's shift enable, hold -12.8 ps at
-  SS (a scan_in port path) and -9.4 ps at FF (70 endpoints in the broadcast),
-  386 pins over the slew limit at SS, and a VDD drop of 2.58% beside the
-  notch corner. Flat timing across the hierarchy (`make flat-timing`, both
-  netlists with each tile copy's SPEF) agrees: setup -12.8 ps at SS, hold
-  -11.5 ps (func) and -14.2 ps (shift) at SS and -9.4 ps at FF, with the worst
-  paths inside the top. A first round of a scripted ECO on the routed top
-  (`make top-eco`) brought setup to +6.3 ps, the slew misses from 386 to 17
-  and the routing violations from 24 to 7 in the flow's figures, but left two
-  hold misses (-18.0 ps at FF); it has not been signed off
-  (runs/top_route.rst).
-- 25 routing violations on M3 at the top, most of them at scan flops' SE pins
-  beside the grid's M2-to-M7 via stacks. Detailed routing stops after six
-  passes, because its first stubborn-tile pass grew past 38 GB on this
-  machine's 47 GB. The grid's via stacks (or a keep-out under them) need a
-  change, which rebuilds the top from its floorplan.
-- The top holds the tile as routed before its ECO, so the top's levels check
-  fails. The ECO changes no pin and no clock path; the top takes its views at
-  its next build.
-- The top's grid is too weak for the tiles. Sign-off judged the drop with
-  the top's own cells only (2.58% VDD). With each tile's 8.79 mW added, the
-  drop is 5.34% VDD and 4.30% VSS at the far corner tiles, against 2%
-  (runs/top_route.rst). The grid over the tiles needs more metal.
-- The top's sign-off drc check, run on its own on 304 of 1,520 windows,
-  fails on 38,057 V6 spacing markers in the grid's via stacks from M2 to M7,
-  whose connection has no cut pitch, and on the router's one M3 corner
-  spacing (runs/top_route.rst). The grid change rebuilds the top from its
-  floorplan.
+- The rebuilt top has not been judged by sign-off yet. Each row of
+  signoff/pending gives the last sign-off run's figure (routed top of commit
+  630c0d6) and what the rebuilt top reads in the flow's own figures: routing
+  0 violations, drop 1.01% VDD and 1.26% VSS in the flow's analysis with the
+  tiles' power, setup -2.9 ps and hold -6.7 ps before its ECO.
+- The top's ECO on the rebuilt top stopped twice in detailed routing on a
+  scan flop pin without an access point (DRT-1231) beside new hold buffers.
+  The script now routes the nets of the cells beside each changed cell
+  afresh and retries on such a pin (runs/top_closure.rst). `make signoff`
+  (started at commit ed1261a, reusing every stage before the top's ECO) was
+  still in that ECO at this commit, so it has not yet run end to end in one
+  invocation, and flat timing has not run on the rebuilt top.
+- The hand-off views (`make handoff`) have been built and checked only on the
+  first routed top, where the GDS check failed because that top held the
+  tile before its ECO. The integration notes' layout figures are those of
+  that top.
+- The abstract LEF of the top is the L's bounding box with every layer
+  blocked, notch included, since the kit's technology LEF has no overlap
+  layer; the chip team must treat the notch as free by agreement
+  (doc/integration.rst).
 - The horizontal band stays at 32 um: with 20 um the top's global route left
   4,244 gcells overflowing even with the shifting voltage buffer.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
   about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
-- One mutant survives undecided (tile_mac_valid[11] stuck at 1); the bar is
-  met. The add unit's forward on operand b is never exercised by the
-  sequencer's program (one uncovered branch).
-- The tile ECO script finds its select net by a pin name of this database; a
-  tile built again with other names needs the script revised.
-- `make signoff` has not run end to end in one go; its parts ran one by one
-  in this session's runs.
-- CI takes 19 to 22 minutes on this machine in this session's dry runs
-  (aim 20).
+- The surviving mutant (tile_mac_valid[11] stuck at 1) is proved to change no
+  output in two parts, of which the MAC part merges equal field registers and
+  the step from the MAC's write port to the tile's outputs is argued, not
+  proved (design review, TW1). The add unit's operand-b forward is reached
+  only by a tile testbench, never by the sequencer's program (TW2).
+- The tile's GDS is rewritten with a new date at each build, so its hash
+  changes although its database is the same byte for byte; the top's levels
+  check then needs the tile's sign-off run again, which `make signoff` does.
+- CI took 28 minutes in this session's dry run on a clean clone of commit
+  c1bb642, run at low priority beside the top's detailed routing (19 to 22
+  minutes unloaded in earlier sessions; aim 20).
 - The locked `cells` limit (54,000 for the tile, 28,000 for the top) is a
   ceiling on growth at twice each level's planned size, and both levels are
   within it. The planned sizes are the specification's (about 27,000 cells a
@@ -164,8 +177,11 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make cases` | regenerates tests/cases from the model |
 | `make tile-place`, `make top-place`, `make tile-final`, `make top-final` | the flow of each level through placement or to GDS |
 | `make tile-eco` | the ECO on the routed tile, written as the variant eco with its GDS and views; the tile's sign-off reads it |
-| `make top-abstract` | the top's LEF and Liberty views, one corner a session |
-| `make top-eco` | the ECO on the routed top, written as the variant eco with its GDS |
+| `make top-abstract` | the LEF and Liberty views of the routed top before its ECO, one corner a session |
+| `make top-eco`, `make top-eco-abstract` | the ECO on the routed top in rounds on extracted parasitics, written as the variant eco with its GDS, and the top's views from it; the top's sign-off reads it |
+| `make handoff`, `make handoff-check-bad` | every hand-off view of both levels from the signed-off databases, with a manifest and the integrator's load check |
+| `make cadd-forward`, `make mac-valid-proof` | the add unit's forward test and the proof of the surviving mutant, each with a `-bad` target |
 
-The test command is `make test`; CI runs `.ci/run`, which calls `make ci`.
+The test command is `make test`; CI runs `.ci/run`, which runs the parts of
+`make ci` side by side.
 Build output goes to build/, which may be a link to a cache folder.
