@@ -8,7 +8,7 @@ network, updates branch history and cross-harmonic coupling, and streams the
 node voltages back. The top is L-shaped, with the tiles on a 4 x 4 grid whose
 northeast quarter is left to the boundary-exchange block.
 
-![dps_tile routed, commit 6afac53](doc/images/dps_tile_final.png)
+![dps_tile, the signed-off ECO result, commit 222d74c](doc/images/dps_tile_final.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the review table is doc/design_review.rst. Run records
