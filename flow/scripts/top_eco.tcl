@@ -125,9 +125,13 @@ proc eco_round {round hold_margin} {
       lappend held $inst
     }
   }
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  # New and resized cells keep two free sites on each side. Abutting the scan
+  # flops they took the access of SE and SI pins, and the router stopped on
+  # them (DRT-1231).
+  set_placement_padding -global -left 0 -right 0
+  if {[dict size $moving] > 0} {
+    set_placement_padding -instances [get_cells [dict keys $moving]] -left 2 -right 2
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
