@@ -180,3 +180,56 @@ The flop was untouched; new hold buffers beside it had taken its pin's
 access. The script now destroys the wires of every net on such a cell and
 routes again (FLW 969), and `make signoff` was started again. It reused every
 stage before the ECO.
+A third start with the neighbours' nets routed afresh (1,725 more nets)
+stopped in the same way on another scan flop pin
+(u_src_buffer/g_word[18].value[35] SI) after two passes; its retry began
+from the first pass and was stopped. New and resized cells now keep two free
+sites on each side when they are legalized. That fourth start was in
+detailed routing when this record was written; its result is not yet known.
+
+Sign-off on the rebuilt top before its ECO
+------------------------------------------
+
+While the ECO ran, sign-off judged the rebuilt top's routed database (base
+variant, inputs of commit 1f2f279) for the classes that the ECO leaves
+alone: `signoff run --only power,ir,routing,levels,grid -D top=...base`::
+
+    PASS  grid         7 of 7 items passed, 370 s
+    FAIL  routing      6 of 7 items passed, 807 s
+            fail pending/*: nothing fails under the pending row saola_dps:routing: remove the row
+    PASS  power        4 of 4 items passed, 873 s
+            note: each dps_tile counts with the 8.793 mW of its own run
+    OPEN  ir           1 of 2 items passed, 1116 s
+            fail drop/VSS: 2.3637 % (at most 2), 16.5 mV at wire1122 (147.528, 210.6)
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row saola_dps:levels: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - First routed top (commit 630c0d6)
+     - Rebuilt top, before its ECO (commit 1f2f279)
+   * - routing
+     - 25 violations on M3
+     - 0 violations, no opens or shorts
+   * - levels
+     - the tile before its ECO
+     - the tile's ECO views; its run says PASS
+   * - power
+     - 23.45 mW, the tiles not counted
+     - 129.4 mW, each tile at its own run's 8.793 mW
+   * - drop, VDD / VSS
+     - 2.58% / pass, own cells only (5.34% / 4.30% with the tiles, scratch)
+     - 1.43% / 2.36%, with the tiles
+
+Routing and levels are cleared, and their pending rows are removed. The drop
+over the tiles is now small; both worst points lie in the horizontal band
+beside the crossing (136.6 and 147.5 um east, 210.3 to 210.6 um north), where
+the sequencer and the broadcast's busiest cells sit. The scratch analysis
+before the build had put the band at 8.8 mV with the last build's cell
+powers; sign-off's activity and the new build's repair buffers put it at
+16.5 mV on VSS. The bands' rails reach M7 only through 0.12 um M5 straps
+every 10.8 um, so the next grid step is more M5 and M7 in the bands, which
+rebuilds the top from its floorplan. The drc check of the same database was
+started on two jobs and had not finished at this record.

@@ -49,11 +49,11 @@ every own check, was still running at this commit (see Open below).
 | Top timing before its ECO, flow's extracted figures | met | setup -2.9 ps at SS (one clock gate enable), hold -6.7 ps at FF (five endpoints), six pins over the slew limit at SS | rebuilt top, commit 1f2f279 |
 | Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top -12.8 ps setup (SS), -12.8 ps hold (SS), -9.4 ps (FF) | tile sign-off run, commit 9ae2c92; top sign-off run, commit 630c0d6 |
 | Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: lvs passes, 25 router violations on M3, drc fails (38,057 V6 spacing markers in the grid's via stacks, one M3) | same runs; top drc on its own, commit 630c0d6 |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; rebuilt top: 0 router violations, no opens or shorts (sign-off routing check), drc and lvs not yet run; first routed top: lvs passed, drc failed (38,057 V6 markers in the old grid's stacks) | tile sign-off run; rebuilt top before its ECO, commit 1f2f279; first routed top, commit 630c0d6 |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
 | Top clock tree, own report | reported | clk insertion 585.5 to 642.6 ps at SS (357.7 to 393.4 at FF), skew 57.1 ps, 41.2 ps among 3,227 port-path registers, gated 11.9 ps after free; ring_clk skew 12.7 ps; worst clock pin 55.4 ps at SS, 49.1 ps at TT | make clock-report-top on the routed top, commit 630c0d6 |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 2.58% VDD with its own cells only, 5.34% VDD and 4.30% VSS with the tiles' power added | same runs; power and ir with power.macro_mw, commit 630c0d6 |
-| Power at 943 ps, workload run | reported | tile 8.79 mW; top's own cells 23.45 mW (8.33 mW clock) | same runs |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; rebuilt top 1.43% VDD, 2.36% VSS (in the horizontal band beside the crossing) with every tile at its own run's power | tile sign-off run; rebuilt top before its ECO, `signoff run --only power,ir,...`, commit 1f2f279 (runs/top_closure.rst) |
+| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.4 mW with the twelve tiles (23.9 mW its own cells, 8.5 mW clock) | tile sign-off run; rebuilt top before its ECO, commit 1f2f279 |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
 | Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check on the routed top, commit 630c0d6 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check on the routed top, commit 630c0d6 |
@@ -116,11 +116,14 @@ Closed:
 
 Open:
 
-- The rebuilt top has not been judged by sign-off yet. Each row of
-  signoff/pending gives the last sign-off run's figure (routed top of commit
-  630c0d6) and what the rebuilt top reads in the flow's own figures: routing
-  0 violations, drop 1.01% VDD and 1.26% VSS in the flow's analysis with the
-  tiles' power, setup -2.9 ps and hold -6.7 ps before its ECO.
+- The rebuilt top has had no whole sign-off run yet. Before its ECO,
+  sign-off passed its routing (0 violations), grid, power (129.4 mW with
+  every tile counted) and levels, and its drop is 1.43% VDD but 2.36% VSS
+  against 2%, in the horizontal band beside the crossing, where the bands'
+  rails reach M7 through narrow M5 straps (signoff/pending, saola_dps:ir).
+  Slack, slew and drc rows give the first routed top's sign-off figures and
+  what the rebuilt top reads in the flow (setup -2.9 ps, hold -6.7 ps, six
+  slew pins before its ECO).
 - The top's ECO on the rebuilt top stopped twice in detailed routing on a
   scan flop pin without an access point (DRT-1231) beside new hold buffers.
   The script now routes the nets of the cells beside each changed cell
