@@ -38,6 +38,8 @@ violation and no cap on the router, and came out of extraction with setup
 repairs. `make signoff`, which rebuilds both levels and runs both sign-off runs and
 every own check, was still running at this commit (see Open below).
 
+![saola_dps, the rebuilt top routed, before its ECO and not signed off, commit 1f2f279](doc/images/saola_dps_final.png)
+
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
 | Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c; top sign-off run, commit 630c0d6 |
