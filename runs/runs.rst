@@ -238,3 +238,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 after seven passes (56 min, 17.4 GB)
      - -
      - top_closure
+   * - the same, sign-off of power, ir, routing, levels and grid before the ECO
+     - saola_dps
+     - routed, SIGNOFF FAIL (ir open; routing and levels only on their pending rows)
+     - -
+     - -
+     - -
+     - -
+     - 0 (sign-off routing)
+     - -
+     - top_closure
