@@ -184,8 +184,32 @@ A third start with the neighbours' nets routed afresh (1,725 more nets)
 stopped in the same way on another scan flop pin
 (u_src_buffer/g_word[18].value[35] SI) after two passes; its retry began
 from the first pass and was stopped. New and resized cells now keep two free
-sites on each side when they are legalized. That fourth start was in
-detailed routing when this record was written; its result is not yet known.
+sites on each side when they are legalized. With that padding the
+fourth start routed its 2,119 touched nets clean (5,532, 270, 113, 7 and 0
+violations, 38 minutes on twelve threads). Extracted, with both corners in
+one session, the first round left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure, extracted
+     - Before the ECO
+     - After round 1
+   * - setup, SS (ps)
+     - -2.9
+     - +9.9
+   * - hold (ps)
+     - -6.7 (FF)
+     - +3.2
+   * - pins over the slew limit, SS / FF
+     - 6 / 1
+     - 1 / 1 (wire1535/A, 351.7 ps at SS)
+
+A second round then started (26 endpoints within the 10 ps hold margin, 20
+hold buffers, and 3 buffers for the slew pin) and was still routing at the
+session's stop, so the ECO result, its views and the top's whole sign-off run
+do not exist yet. The one slew pin is the input of a long-wire buffer of the
+placement repair, which repair_design did not split in round 1.
 
 Sign-off on the rebuilt top before its ECO
 ------------------------------------------

@@ -34,8 +34,9 @@ voltage buffer's shift enable has a register for each node, the clock tree
 allows for what routing does to each branch, and slew and hold are repaired
 with margins (runs/top_closure.rst). The rebuilt top routes with no
 violation and no cap on the router, and came out of extraction with setup
--2.9 ps, hold -6.7 ps and six slew pins in the flow's figures, which its ECO
-repairs. `make signoff`, which rebuilds both levels and runs both sign-off runs and
+-2.9 ps, hold -6.7 ps and six slew pins in the flow's figures. The first
+round of its ECO brought these to +9.9 ps, +3.2 ps and one slew pin
+(351.7 ps); a second round was still running at this commit. `make signoff`, which rebuilds both levels and runs both sign-off runs and
 every own check, was still running at this commit (see Open below).
 
 ![saola_dps, the rebuilt top routed, before its ECO and not signed off, commit 1f2f279](doc/images/saola_dps_final.png)
@@ -126,13 +127,14 @@ Open:
   Slack, slew and drc rows give the first routed top's sign-off figures and
   what the rebuilt top reads in the flow (setup -2.9 ps, hold -6.7 ps, six
   slew pins before its ECO).
-- The top's ECO on the rebuilt top stopped twice in detailed routing on a
-  scan flop pin without an access point (DRT-1231) beside new hold buffers.
-  The script now routes the nets of the cells beside each changed cell
-  afresh and retries on such a pin (runs/top_closure.rst). `make signoff`
-  (started at commit ed1261a, reusing every stage before the top's ECO) was
-  still in that ECO at this commit, so it has not yet run end to end in one
-  invocation, and flat timing has not run on the rebuilt top.
+- The top's ECO on the rebuilt top stopped three times in detailed routing
+  on scan flop pins without an access point (DRT-1231) beside new hold
+  buffers. New cells now keep two free sites on each side, and the fourth
+  start routed clean (runs/top_closure.rst). `make signoff` (its fourth
+  start, with the script of commit 643bbf6, reusing every stage before the top's
+  ECO) was in the ECO's second round at this commit, so it has not run end
+  to end in one invocation, and flat timing, the own checks and the whole
+  sign-off run have not run on the rebuilt top.
 - The hand-off views (`make handoff`) have been built and checked only on the
   first routed top, where the GDS check failed because that top held the
   tile before its ECO. The integration notes' layout figures are those of
