@@ -73,22 +73,33 @@ signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-eco
 	$(MAKE) top-eco-abstract
 
-# The project's own checks run beside the two sign-off runs, each on its own
-# threads. The top's run follows the tile's, whose passing report it reads.
-signoff: signoff-levels
+# The tile's sign-off run needs nothing of the top, so it runs beside the top's
+# build on threads of its own. The top's run reads the tile's passing report, so
+# it waits for it. The project's own checks run beside the top's run.
+SIGNOFF_TILE_JOBS ?= 5
+
+signoff: tile-abstract tile-eco
 	@mkdir -p build/logs
 	@rm -f build/logs/signoff_own.failed
-	@echo "$$(date +%T) sign-off runs and own checks start"
-	@( for check in $(SIGNOFF_OWN); do \
+	@echo "$$(date +%T) dps_tile sign-off starts beside the top's build"
+	@( signoff run signoff/dps_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/dps_tile \
+	    > build/logs/signoff_dps_tile.log 2>&1 ) & \
+	tile=$$!; \
+	failed=""; \
+	$(MAKE) top-final && $(MAKE) top-eco && $(MAKE) top-eco-abstract || failed="$$failed levels"; \
+	echo "$$(date +%T) top built"; \
+	wait $$tile || failed="$$failed dps_tile"; \
+	tail -n 3 build/logs/signoff_dps_tile.log; \
+	echo "$$(date +%T) dps_tile sign-off done"; \
+	case "$$failed" in *levels*) echo "make signoff failed:$$failed"; exit 1;; esac; \
+	echo "$$(date +%T) sign-off run of the top and own checks start"; \
+	( for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check TOP_CHECK_ODB=$(SIGNOFF_TOP_RESULTS)/6_final.odb \
 	      SCAN_TILE_ODB=$(abspath $(SIGNOFF_TILE_RESULTS))/6_final.odb SCAN_TOP_ODB=$(abspath $(SIGNOFF_TOP_RESULTS))/6_final.odb \
 	      || echo $$check >> build/logs/signoff_own.failed; \
 	    echo "$$(date +%T) $$check done"; \
 	  done ) > build/logs/signoff_own.log 2>&1 & \
 	own=$$!; \
-	failed=""; \
-	signoff run signoff/dps_tile.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/dps_tile || failed="$$failed dps_tile"; \
-	echo "$$(date +%T) dps_tile sign-off done"; \
 	signoff run signoff/saola_dps.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps || failed="$$failed saola_dps"; \
 	echo "$$(date +%T) saola_dps sign-off done"; \
 	wait $$own; \

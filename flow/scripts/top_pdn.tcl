@@ -27,8 +27,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # M7 straps cross the tiles' M6 pins at twice the bands' density, since each
-# tile draws its 12.6 mA through them.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells dps_tile -halo {1.0 1.0 1.0 1.0}
+# tile draws its 12.6 mA through them. Above and below a tile the halo stays
+# under 1.08 um, so that the bands' M5 straps reach the rail of their outer row.
+# With 1.0 um that rail (0.08 um from the halo) got no vias and dropped 16.5 mV.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells dps_tile -halo {1.0 0.7 1.0 0.7}
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
