@@ -248,3 +248,23 @@ after the clock tree are not known until the stages that give them have run.
      - 0 (sign-off routing)
      - -
      - top_closure
+   * - ECO round 1 on the rebuilt top, two free sites around new cells
+     - saola_dps
+     - routed (round 2 stopped unfinished)
+     - +9.9 (flow, extracted, SS)
+     - -
+     - +3.2 (flow, extracted)
+     - -
+     - 0 after five passes (38 min); three earlier starts stopped on DRT-1231
+     - -
+     - top_closure
+   * - tile halo 0.7 um north and south, scratch drop analysis on the rebuilt top
+     - saola_dps
+     - routed (grid built again)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_closure

@@ -254,6 +254,65 @@ the sequencer and the broadcast's busiest cells sit. The scratch analysis
 before the build had put the band at 8.8 mV with the last build's cell
 powers; sign-off's activity and the new build's repair buffers put it at
 16.5 mV on VSS. The bands' rails reach M7 only through 0.12 um M5 straps
-every 10.8 um, so the next grid step is more M5 and M7 in the bands, which
-rebuilds the top from its floorplan. The drc check of the same database was
-started on two jobs and had not finished at this record.
+every 10.8 um, so we first took the miss for too little metal in the bands.
+The next section shows that the cause was one unconnected rail. The drc
+check of the same database was started on two jobs and was stopped
+unfinished at the session's end.
+
+Drop at the bands' outer rails
+------------------------------
+
+Sign-off's VSS voltages of that run, taken as the worst point in each row
+and 5 um column, show one row alone above 9.6 mV::
+
+    row 210.06:  ... 130:9.2 135:9.6 140:7.3 145:7.3 150:7.0 ...
+    row 210.60:  ... 130:12.3 135:14.9 140:16.3 145:16.5 150:16.2 155:14.8 ...
+
+The rail at 210.6 um is the band's outermost VSS rail, 1.08 um below the
+south edge of tiles 7 and 10 (211.68 um). The tiles' macro grid had a halo
+of 1.0 um, which cut the bands' M5 straps at 210.68 um. pdngen then dropped
+the M2-to-M5 stacks on that rail, since their M4 pads would have stood within
+the halo, and ended the straps at the stack below (210.083 um, read from the
+floorplan database). Along the 84 um under each tile the rail was fed only
+from the channels at its ends. The band's bottom rail above the middle row
+of tiles (180.9 um) had the same fault, hidden by the larger miss.
+
+The halo is now 0.7 um on the tiles' north and south sides and 1.0 um on
+their east and west sides, where a smaller halo leaves slivers of M6 between
+the tiles and the core edge that pdngen cannot fill (PDN-0179). We compared
+the two grids with OpenROAD's analyze_power_grid on the routed top of commit
+1f2f279, with its grid removed and built again from each candidate, and with
+the instance powers, sheet resistances and feed points that sign-off used in
+the run above. On the routed database as it was, this scratch analysis gave
+sign-off's figures exactly (1.43% and 2.36%). On the placed database,
+removing the grid and building it again from the unchanged script left the
+figure as it was (VSS 1.75% both ways), so the rebuild itself adds nothing.
+The figures of record come from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile halo (west, south, east, north)
+     - VDD
+     - VSS
+     - Worst VSS point
+   * - 1.0, 1.0, 1.0, 1.0 um
+     - 1.43%
+     - 2.36%
+     - (147.5, 210.6), band's north rail
+   * - 1.0, 0.7, 1.0, 1.0 um
+     - 1.43%
+     - 1.68%
+     - (118.7, 180.9), band's south rail
+   * - 1.0, 0.7, 1.0, 0.7 um
+     - 1.43%
+     - 1.38%
+     - (190.6, 383.4), over tile 8
+   * - 0.5 on every side
+     - not built
+     - not built
+     - PDN-0179, channels at the core edge
+
+The VDD worst point (136.6, 210.3 um) lies on the clock trunk's pad cells in
+the band's top row and did not move. The top was rebuilt from its floorplan
+with the new halo in the `make signoff` of commit aade384.
