@@ -44,9 +44,12 @@ top-eco-always:
 
 # HAND-OFF VIEWS
 # From the ECO result, one corner a session: with several loaded, the fast
-# view gets the slow clock-to-output.
+# view gets the slow clock-to-output. The script leaves out the clock ports'
+# driving cell, which the model would add to every arc.
+TOP_ABSTRACT = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_abstract.tcl)
+
 .PHONY: top-eco-abstract
 top-eco-abstract: $(TOP_ECO_RESULTS)/6_final.gds
-	$(TOP_ECO_ORFS) do-generate_abstract CORNERS=slow
-	$(TOP_ECO_ORFS) do-generate_abstract CORNERS=fast
-	$(TOP_ECO_ORFS) do-generate_abstract CORNERS= CORNER=TC
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_typ CORNERS= CORNER=TC
