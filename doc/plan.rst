@@ -695,6 +695,12 @@ its share of each layer:
   carry little current. Stacks from M2 straight to M7 were tried first: each
   took a 0.544 um pad on M3 to M6 at every rail, and left scan-enable wires
   no room at the flops' SE pins (runs/top_route.rst).
+- The tile grid's halo: 0.7 um on the tiles' north and south sides and
+  1.0 um on their east and west sides. The rows of a band end 1.08 um from
+  the tiles above and below it, so a halo of 1.0 um cut the M5 straps short
+  of the band's outermost rail and left it fed only from the channels, 84 um
+  apart. That rail dropped 16.5 mV on VSS in the first sign-off run of the
+  rebuilt top (runs/top_closure.rst).
 
 With this grid the same analysis read 1.01% on VDD and 1.26% on VSS, the
 worst tile at 1.06%. With the tile's own 0.93% a tile's cells see at most
