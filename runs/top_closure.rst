@@ -316,3 +316,17 @@ The figures of record come from sign-off.
 The VDD worst point (136.6, 210.3 um) lies on the clock trunk's pad cells in
 the band's top row and did not move. The top was rebuilt from its floorplan
 with the new halo in the `make signoff` of commit aade384.
+
+`make signoff` of commit aade384 rebuilt the top from its floorplan with the
+new halo. Sign-off's power and ir checks on its routed database (base
+variant, before the ECO, `--only power,ir,drc`) then read::
+
+    PASS  power        4 of 4 items passed, 425 s
+            note: each dps_tile counts with the 8.793 mW of its own run
+    FAIL  ir           2 of 3 items passed, 897 s
+            fail pending/*: nothing fails under the pending row saola_dps:ir: remove the row
+
+with 9.92 mV (1.42%) on VDD at the clock trunk's pad cell clk_pad_349
+(136.6, 210.3 um) and 9.67 mV (1.38%) on VSS over tile 8 (190.6, 383.4 um),
+as the scratch analysis had given. Both rails are within the top's 2%, and
+with the tile's own 0.93% within the 3%. The ir row is removed.
