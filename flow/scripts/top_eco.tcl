@@ -217,7 +217,7 @@ proc eco_round {round hold_margin} {
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   set route_start [clock seconds]
-  route_touched
+  route_round [expr {[dict size $changed_cells] > 50}]
   utl::info FLW 963 "Round $round: detailed routing took [expr {[clock seconds] - $route_start}] s."
 
   # Rerouted long nets can break the antenna rules again.
@@ -236,44 +236,48 @@ proc eco_round {round hold_margin} {
   report_corners
 }
 
-# The router can stop on a pin of an untouched cell that has lost its access
-# point beside a new cell (DRT-1231). The wires of every net on that cell are
-# destroyed too, and the route starts again.
-proc route_touched {} {
+# ROUTING OF A ROUND
+# The router counts what it could not mend in its report, and a round stops
+# on any.
+proc route_violations {} {
+  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set count [regexp -all {violation type} [read $report]]
+  close $report
+  return $count
+}
+
+proc route_all_again {} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 969 "$destroyed signal wires destroyed, every net is routed again from its guide."
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+
+# With wires kept, the router stopped at the start of its third pass on scan
+# flop pins without access point (DRT-1231), on cells beside new ones. Routed
+# again with those cells' nets, it stopped on another flop, and the third
+# attempt ended with 355 violations that 64 passes did not mend. So a round
+# with many changes routes every net again from its guide, as the first
+# route did. A small round tries with the wires kept first.
+proc route_round {whole} {
+  if {!$whole} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]
+        && [route_violations] == 0} {
       return
     }
-    # The error's text reaches the log, and the message only its id.
-    set pin ""
-    if {[string match "*DRT-1231*" $message]} {
-      set log [open $::env(LOG_DIR)/5_eco.log]
-      foreach line [split [read $log] "\n"] {
-        regexp {Pin (\S+) does not have access point} $line -> pin
-      }
-      close $log
-    }
-    if {$pin eq ""} {
-      error $message
-    }
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::info FLW 969 "No access to $pin: the nets of [$inst getName] are routed again."
+    utl::info FLW 971 "Routing with the wires kept did not finish clean: [lindex [split $message \n] 0]"
   }
-  error "detailed routing failed after five attempts"
+  route_all_again
+  set left [route_violations]
+  if {$left > 0} {
+    error "detailed routing left $left violations"
+  }
 }
 
 proc misses {} {
