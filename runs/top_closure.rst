@@ -330,3 +330,72 @@ with 9.92 mV (1.42%) on VDD at the clock trunk's pad cell clk_pad_349
 (136.6, 210.3 um) and 9.67 mV (1.38%) on VSS over tile 8 (190.6, 383.4 um),
 as the scratch analysis had given. Both rails are within the top's 2%, and
 with the tile's own 0.93% within the 3%. The ir row is removed.
+
+The whole rebuild
+-----------------
+
+`make signoff` of commit aade384, started at 01:31 in one invocation with
+build/ on a cache folder, redid the top from its floorplan, because the grid
+script is an input of that stage. It reused from content-keyed results the
+top's synthesis (inputs unchanged since commit 1f2f279) and every stage of
+the tile (its base and ECO variants and its views, unchanged since commit
+222d74c). The tile's whole sign-off run ran beside the top's build and
+passed (SIGNOFF PASS, 29 checks). The top's stages on eight threads (ten in
+detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - floorplan, pins, scan swap, grid
+     - 1.2 min
+     - 10,346 flops swapped to scan flops
+   * - placement and its repair
+     - 7.6 min
+     - 3,235 long-wire and slew buffers
+   * - clock tree
+     - 3.7 min
+     - 237 hold buffers; setup +8.1 ps, hold +4.8 ps
+   * - global route and its repair
+     - 15.9 min
+     - 0 overflow (17.17% usage); 292 slew buffers, 294 hold buffers at a
+       10 ps margin; setup +3.1 ps, hold +10.0 ps
+   * - detailed route
+     - 45.5 min, 17.3 GB
+     - 11,104, 1,228, 573, 12, 3, 3 and 0 violations in seven passes
+   * - fill, extraction, final report, GDS
+     - 6.6 min
+     - read by the ECO on the extracted SPEF before its first round (both
+       corners in one session): setup +12.4 ps at SS, hold -5.4 ps (TNS
+       -15.5 ps), ten pins over the slew limit at SS
+
+The ECO's first round read the extracted SPEF (the figures in the last row
+above), repaired 10 slew pins with 64 buffers and 176 hold endpoints with
+178 buffers, and padded each new cell by two sites. With the wires of the
+1,809 touched nets destroyed and the rest kept, the router stopped at the
+start of its third pass, as in the last session::
+
+    [INFO DRT-0199]   Number of violations = 5100.
+    [INFO DRT-0199]   Number of violations = 222.
+    [ERROR DRT-1231] Pin u_broadcast/tile_mac_raddr\[59\]$_DFF_P_/SI does not have access point
+
+The retry (FLW 969, the nets of that flop routed again) stopped in the same
+place on u_src_buffer/g_word[18].value[44] SI, 25 minutes later. The third
+attempt passed the third pass, but then held 355 violations for 64 passes
+(187 rechecks, 74 shorts, 39 end-of-line keep-outs, 28 metal spacings, 17
+cut spacings, 9 end-of-line spacings and a cut short, spread over the bands).
+detailed_route returns normally in that case, so the round went on, extracted
+the shorted layout (setup +9.3 ps, hold +1.4 ps, two slew pins at SS) and
+started a second round. We stopped the run there.
+
+Both flops sit in the band rows (44.4, 181.4 um and 188.1, 265.7 um), away
+from any one crowded spot. A pin that loses its access point only in the
+router's third pass, on a different cell each time, points at the router's
+handling of kept wires around moved cells rather than at the placement. The
+first route of the same database, from the guides alone, reached zero
+violations. The ECO now routes every net again from its guide in a round with
+more than 50 changed cells, tries with the wires kept first in a smaller
+round, and stops with an error on any violation the router leaves
+(commit of this record).
