@@ -11,9 +11,11 @@ saola-dps interface notes, and the clocks, resets and floorplan in the
 saola-dps specification.
 
 Figures name the run they come from. The run records are kept in the
-repository's runs folder and are cited by title. Figures of the top's layout
-come from its first routed build and that build's first sign-off run (the Top
-routing record), and will change with the top's next build.
+repository's runs folder and are cited by title. The pin and supply tables
+and the drop come from the rebuilt top (the Top closure record). The clock,
+port and scan figures of the top come from its first routed build and that
+build's first sign-off run (the Top routing record), and have not been
+measured again on the rebuilt top.
 
 Hand-off views
 --------------
@@ -52,7 +54,10 @@ tile handed over, and runs the integrator's load check below.
      - dps_tile_MODE_CORNER.sdc
 
 The Liberty files are timing models written one corner a session, so that
-each holds its own corner's clock-to-output. The SPEF comes from the kit's
+each holds its own corner's clock-to-output. They are written with ideal
+clock ports: sign-off drives clk and ring_clk from a BUFx4, and a model
+written with that cell counts it into every arc (up to 10.8 ps on the
+ring_clk arcs at FF). The SPEF comes from the kit's
 one extraction rule set (rcx_patterns.rules), which sign-off uses at every
 corner. Sign-off extracts again with the kit's via resistances, so its own
 figures can differ slightly from a run on this SPEF.
@@ -311,16 +316,16 @@ scripts/pin_table.py and are to be generated again with each release.
      - Extent, y (um)
    * - VDD
      - M9
-     - 19
+     - 38
      - 1.6
-     - 15.432 to 375.432, every 20
-     - 0.531 to 211.220 (9), 0.531 to 390.969 (10)
+     - 7.932 to 377.932, every 10
+     - 0.531 to 211.220 (18), 0.531 to 390.969 (20)
    * - VSS
      - M9
-     - 19
+     - 38
      - 1.6
-     - 5.432 to 365.432, every 20
-     - 0.531 to 211.220 (9), 0.531 to 390.969 (10)
+     - 2.932 to 372.932, every 10
+     - 0.531 to 211.220 (18), 0.531 to 390.969 (20)
 
 The supply straps east of x = 200 um stop below the notch, at y = 211.220 um.
 
@@ -362,23 +367,17 @@ the chip's grid, its bumps or its package.
      - 0.93%
      - sign-off of the tile's ECO result (Tile clock tree and routing, ECO on
        the routed tile)
-   * - saola_dps, own cells only
-     - 2%
-     - 2.58%
-     - passes
-     - the top's first sign-off run (Top routing, Sign-off, first run)
    * - saola_dps, with each tile's 8.79 mW
      - 2%
-     - 5.34%
-     - 4.30%
-     - power and ir of that run with the tiles' power added (same section)
+     - 1.42%
+     - 1.38%
+     - sign-off power and ir of the rebuilt top's routed database, before
+       its ECO (Top closure, Drop at the bands' outer rails)
 
-The top's drop misses its share. That run fed each bump at one point on one
-strap, and its grid had M8 and M9 straps every 20 um. The grid has since
-been changed for the next build (M8 and M9 every 10 um, M7 every 5.4 um over
-the tiles), and scratch drop analyses of the placed top gave 1.01% on VDD and
-1.26% on VSS with the tiles' power (Top closure, Power grid). Those are not
-sign-off figures.
+Both rails are within the top's share, and with the tile's own drop within
+the 3% (1.42% + 0.93% at most). The worst VDD point is a clock trunk buffer
+in the horizontal band, and the worst VSS point lies over tile 8. The ECO
+adds about 250 small buffers to the top and was not judged for drop.
 
 Clocks
 ------
@@ -622,10 +621,9 @@ Power
 -----
 
 At the workload with clk at 943 ps, sign-off read 8.79 mW for one tile (Tile
-clock tree and routing, Sign-off of the routed tile) and 23.45 mW for the
-top's own cells, 8.33 mW of it in the clock (Top routing, Sign-off, first
-run). The block then draws about 129 mW, 184 mA a rail (saola-dps
-specification, Power grid).
+clock tree and routing, Sign-off of the routed tile) and 129.4 mW for the
+block, of which 23.9 mW in the top's own cells (Top closure, sign-off of the
+rebuilt top before its ECO). That is 185 mA a rail at 0.7 V.
 
 We analysed static IR drop only. There was no dynamic IR drop or simultaneous
 switching analysis, no electromigration or current density check, no crosstalk
@@ -639,30 +637,23 @@ compares them with the LEF's supply pins and reports them.
 Open items
 ----------
 
-The block is not signed off. These items stand open in the project's pending
-list, as it reads for the build described here:
+The block is not signed off. The tile is (SIGNOFF PASS, also with
+--release). These items stand open in the project's pending list for the
+top, as it reads for the build described here:
 
-- saola_dps slack: on the first run of the routed top, before any ECO on it,
-  setup is -12.8 ps at SS (17 of 22,468 endpoints, the voltage buffer's shift
-  enable to its word gates), hold -12.8 ps at SS and -8.8 ps at TT (scan_in[14]
-  to a broadcast scan input) and -9.4 ps at FF (70 endpoints in the
-  broadcast's return stage).
-- saola_dps electrical: 386 pins over the 320 ps slew limit at SS, worst
-  420.7 ps, and 16 at TT and FF, worst 370.5 ps.
-- saola_dps routing: 25 spacing violations on M3, 23 of them between
-  scan-enable branches at SDFHx1 SE pins and the grid's via stacks from M2 to
-  M7.
-- saola_dps ir: VDD drops 2.58% against 2% beside the notch corner, at
-  (199.1, 229.8) um, with the top's own cells only, and 5.34% on VDD and
-  4.30% on VSS with each tile's 8.79 mW added.
-- saola_dps levels: the top holds the tile as routed before its ECO, while
-  the tile's passing run judged the ECO result. The hand-off's GDS check
-  fails on the same cause when the tile handed over is the ECO result.
-- saola_dps drc: 38,057 V6 spacing markers in the top grid's via stacks from
-  M2 to M7 and one M3 corner spacing, on 304 of the die's 1,520 windows.
-- flat_timing: flat timing of the routed levels fails as sign-off's slack
-  does, setup -12.8 ps at SS, hold -11.5 ps (func) and -14.2 ps (shift) at SS
-  and -9.4 ps at FF.
+- saola_dps slack: the rebuilt top's routed database reads setup +12.4 ps at
+  SS and hold -5.4 ps (TNS -15.5 ps) on its extracted SPEF before its ECO.
+  The ECO's first round repairs 176 hold endpoints and 10 slew pins; its
+  route with the wires kept did not finish clean, so it now routes every
+  net again. The top has had no whole sign-off run since its first routed
+  build (setup -12.8 ps at SS, hold -12.8 ps at SS and -9.4 ps at FF).
+- saola_dps electrical: ten pins over the 320 ps slew limit at SS on the
+  rebuilt top before its ECO (386 on the first routed top).
+- saola_dps drc: the first routed top had 38,057 V6 spacing markers in its
+  grid's via stacks. The rebuilt grid has no such stacks, and the deck found
+  no V6 spacing marker on the 59 windows that it finished on the rebuilt
+  top, but no drc check has run to its end on it.
+- flat_timing: not yet run on the rebuilt top.
 
 The hand-off views add two items of their own, both described above: the
 abstract LEF obstructs the notch, and the Liberty clock tree path of clk
