@@ -268,3 +268,23 @@ after the clock tree are not known until the stages that give them have run.
      - -
      - -
      - top_closure
+   * - tile halo 0.7 um; make signoff of commit aade384, top rebuilt from its floorplan
+     - saola_dps
+     - routed; sign-off power and ir pass (1.42% VDD, 1.38% VSS)
+     - +12.4 (flow, extracted, SS)
+     - 0
+     - -5.4 (flow, extracted)
+     - 0 after 12 rounds
+     - 0 after seven passes (45 min); drc stopped after 59 of 304 windows, no V6 marker
+     - -
+     - top_closure
+   * - ECO round 1 on that top, wires kept
+     - saola_dps
+     - stopped: DRT-1231 twice, then 355 violations left after 64 passes
+     - +9.3 (shorted layout)
+     - -
+     - +1.4 (shorted layout)
+     - -
+     - 355
+     - -
+     - top_closure

@@ -331,6 +331,13 @@ with 9.92 mV (1.42%) on VDD at the clock trunk's pad cell clk_pad_349
 as the scratch analysis had given. Both rails are within the top's 2%, and
 with the tile's own 0.93% within the 3%. The ir row is removed.
 
+The same run's drc check, on three jobs beside the ECO, had finished 59 of
+its 304 windows after 50 minutes. We stopped it to give the ECO the cores.
+Its KLayout reports held no V6 spacing marker (the first routed top had
+38,057), only markers of rules that stock blocks break as well and the
+clipped shapes at window edges that sign-off leaves out. That is no verdict,
+and the drc row stays.
+
 The whole rebuild
 -----------------
 
