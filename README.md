@@ -24,7 +24,9 @@ The tile is signed off: its whole `signoff run` in both modes at every
 corner ends SIGNOFF PASS (29 checks) on the ECO result of its routed
 database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
 0.93% (runs/tile_route.rst; run again on the rebuilt ECO result at commit
-222d74c, whose database is the same byte for byte).
+222d74c, whose database is the same byte for byte). The `make signoff` of
+commit aade384 ran it again with the same result, and
+`signoff run --release` on the tile passed as well (runs/release.rst).
 
 The top is not signed off. Its first routed build (commit 630c0d6) failed
 sign-off on drc, routing, drop, setup, hold, slew and levels
@@ -32,14 +34,20 @@ sign-off on drc, routing, drop, setup, hold, slew and levels
 designed from the tiles' current, the bands' supply stacks are gone, the
 voltage buffer's shift enable has a register for each node, the clock tree
 allows for what routing does to each branch, and slew and hold are repaired
-with margins (runs/top_closure.rst). The rebuilt top routes with no
-violation and no cap on the router, and came out of extraction with setup
--2.9 ps, hold -6.7 ps and six slew pins in the flow's figures. The first
-round of its ECO brought these to +9.9 ps, +3.2 ps and one slew pin
-(351.7 ps); a second round was still running at this commit. `make signoff`, which rebuilds both levels and runs both sign-off runs and
-every own check, was still running at this commit (see Open below).
+with margins (runs/top_closure.rst). The last cause found, the bands'
+outermost rails left without vias by the tile halo of the grid, is fixed
+too. `make signoff` of commit aade384 rebuilt the top from its floorplan
+in 81 minutes; it routed with no violation, and sign-off's power and drop
+checks passed on it (129.4 mW, 1.42% VDD and 1.38% VSS with every tile at
+its own run's power). Before its ECO the top reads setup +12.4 ps and hold
+-5.4 ps with ten slew pins on its extracted SPEF. The ECO's route with the
+wires of untouched nets kept stopped twice on DRT-1231 and then left 355
+violations, so that run was stopped; the ECO now routes every net again from
+its guide after a large round, and stops on any violation that the router
+leaves. It was running at this commit, so the top has no ECO result, no
+whole sign-off run and no release run (see Open below).
 
-![saola_dps, the rebuilt top routed, before its ECO and not signed off, commit 1f2f279](doc/images/saola_dps_final.png)
+![saola_dps, the top rebuilt with the new grid and routed, before its ECO and not signed off, commit aade384](doc/images/saola_dps_final.png)
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,16 +55,16 @@ every own check, was still running at this commit (see Open below).
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
 | Tile cells | about 27,000 | 25,257 synthesized, 25,843 routed with the ECO | runs/trial_synthesis.rst, tile sign-off run, commit 9ae2c92 |
 | Top cells | about 14,000 (corrected to about 27,000) | 30,392 synthesized, 36,751 routed, tiles aside | top sign-off run, commit 630c0d6 (runs/top_route.rst) |
-| Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +2.6 ps, hold +10.0 ps after its repair | rebuilt top, commit 1f2f279 (runs/top_closure.rst) |
-| Top detailed route | no violation | 0 after seven passes, router uncapped (56 min on ten threads, 17.4 GB) | rebuilt top, commit 1f2f279 |
-| Top timing before its ECO, flow's extracted figures | met | setup -2.9 ps at SS (one clock gate enable), hold -6.7 ps at FF (five endpoints), six pins over the slew limit at SS | rebuilt top, commit 1f2f279 |
+| Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +3.1 ps, hold +10.0 ps after its repair | make signoff of commit aade384 (runs/top_closure.rst) |
+| Top detailed route | no violation | 0 after seven passes, router uncapped (45 min on ten threads, 17.3 GB) | same run |
+| Top timing before its ECO, extracted | met | setup +12.4 ps at SS, hold -5.4 ps (TNS -15.5 ps), ten pins over the slew limit at SS, read by the ECO | same run |
 | Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top -12.8 ps setup (SS), -12.8 ps hold (SS), -9.4 ps (FF) | tile sign-off run, commit 9ae2c92; top sign-off run, commit 630c0d6 |
 | Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; rebuilt top: 0 router violations, no opens or shorts (sign-off routing check), drc and lvs not yet run; first routed top: lvs passed, drc failed (38,057 V6 markers in the old grid's stacks) | tile sign-off run; rebuilt top before its ECO, commit 1f2f279; first routed top, commit 630c0d6 |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top rebuilt with the new grid: 0 router violations, drc stopped after 59 of 304 windows with no V6 marker, lvs not run; first routed top: lvs passed, drc failed (38,057 V6 markers in the old grid's stacks) | tile sign-off and release runs; top of commit aade384 before its ECO; first routed top, commit 630c0d6 |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
 | Top clock tree, own report | reported | clk insertion 585.5 to 642.6 ps at SS (357.7 to 393.4 at FF), skew 57.1 ps, 41.2 ps among 3,227 port-path registers, gated 11.9 ps after free; ring_clk skew 12.7 ps; worst clock pin 55.4 ps at SS, 49.1 ps at TT | make clock-report-top on the routed top, commit 630c0d6 |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; rebuilt top 1.43% VDD, 2.36% VSS (in the horizontal band beside the crossing) with every tile at its own run's power | tile sign-off run; rebuilt top before its ECO, `signoff run --only power,ir,...`, commit 1f2f279 (runs/top_closure.rst) |
-| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.4 mW with the twelve tiles (23.9 mW its own cells, 8.5 mW clock) | tile sign-off run; rebuilt top before its ECO, commit 1f2f279 |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.42% VDD, 1.38% VSS with every tile at its own run's power | tile sign-off run; top rebuilt with the new grid, before its ECO, `signoff run --only power,ir,drc`, commit aade384 (runs/top_closure.rst) |
+| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.4 mW with the twelve tiles (23.9 mW its own cells) | tile sign-off run; same top run |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
 | Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check on the routed top, commit 630c0d6 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check on the routed top, commit 630c0d6 |
@@ -96,7 +104,8 @@ Closed:
   reset simulation pass; flat timing fails as sign-off does (below).
 - The tile routed to GDS with no DRC violation, mended by a scripted ECO on
   its routed database (`make tile-eco`), and signed off (SIGNOFF PASS) with
-  its hand-off views written one corner a session.
+  its hand-off views written one corner a session; its `--release` run
+  passes too.
 - The tile's ECO finds the net it splits from the slow corner's slew
   violators, and run again it writes the same database byte for byte
   (runs/tile_route.rst).
@@ -104,9 +113,12 @@ Closed:
   gain each kind of branch makes in routing (runs/top_closure.rst).
 - The top's grid derived from the tiles' and the top's current in the
   specification (Main sizes and margins, Power grid), with cut pitches set
-  on every via array that the deck limits.
+  on every via array that the deck limits, and its drop within the top's 2%
+  on both rails in sign-off (commit aade384).
 - The top rebuilt on the tile's ECO views and routed with no violation
-  (commit 1f2f279).
+  (commits 1f2f279 and aade384).
+- The top's timing views are written from an SDC without the clock ports'
+  driving cell, which the model would add to every arc.
 - Hand-off target `make handoff` with a manifest and an integrator's load
   check that fails on a LEF without a pin (`make handoff-check-bad`), and the
   integration notes (doc/integration.rst).
@@ -119,22 +131,22 @@ Closed:
 
 Open:
 
-- The rebuilt top has had no whole sign-off run yet. Before its ECO,
-  sign-off passed its routing (0 violations), grid, power (129.4 mW with
-  every tile counted) and levels, and its drop is 1.43% VDD but 2.36% VSS
-  against 2%, in the horizontal band beside the crossing, where the bands'
-  rails reach M7 through narrow M5 straps (signoff/pending, saola_dps:ir).
-  Slack, slew and drc rows give the first routed top's sign-off figures and
-  what the rebuilt top reads in the flow (setup -2.9 ps, hold -6.7 ps, six
-  slew pins before its ECO).
-- The top's ECO on the rebuilt top stopped three times in detailed routing
-  on scan flop pins without an access point (DRT-1231) beside new hold
-  buffers. New cells now keep two free sites on each side, and the fourth
-  start routed clean (runs/top_closure.rst). `make signoff` (its fourth
-  start, with the script of commit 643bbf6, reusing every stage before the top's
-  ECO) was in the ECO's second round at this commit, so it has not run end
-  to end in one invocation, and flat timing, the own checks and the whole
-  sign-off run have not run on the rebuilt top.
+- The top has had no whole sign-off run since its first routed build. The
+  top rebuilt with the new grid (commit aade384) passes sign-off's power and
+  drop checks; slack, slew and drc rows give the first routed top's sign-off
+  figures and what the rebuilt top reads on its extracted SPEF (setup
+  +12.4 ps, hold -5.4 ps, ten slew pins before its ECO).
+- `make signoff` has not run end to end in one invocation. Its run of commit
+  aade384 reused from content-keyed results the top's synthesis and every
+  stage of the tile, passed the tile's sign-off, and rebuilt the top to GDS.
+  Its top ECO routed with the wires of untouched nets kept, met DRT-1231 on
+  scan flop pins twice, and then left 355 violations that the round did not
+  notice; that run was stopped. The ECO script now routes every net again
+  from its guide in a large round and stops on any violation left
+  (runs/top_closure.rst), and it was running on the same routed top at this
+  commit.
+- No release run of the top. The tile's release run passed
+  (runs/release.rst).
 - The hand-off views (`make handoff`) have been built and checked only on the
   first routed top, where the GDS check failed because that top held the
   tile before its ECO. The integration notes' layout figures are those of
@@ -155,9 +167,8 @@ Open:
 - The tile's GDS is rewritten with a new date at each build, so its hash
   changes although its database is the same byte for byte; the top's levels
   check then needs the tile's sign-off run again, which `make signoff` does.
-- CI took 28 minutes in this session's dry run on a clean clone of commit
-  c1bb642, run at low priority beside the top's detailed routing (19 to 22
-  minutes unloaded in earlier sessions; aim 20).
+- CI took 23 minutes in this session's dry run on a clean clone of commit
+  d3f18bc, run at low priority beside the top's placement (aim 20).
 - The locked `cells` limit (54,000 for the tile, 28,000 for the top) is a
   ceiling on growth at twice each level's planned size, and both levels are
   within it. The planned sizes are the specification's (about 27,000 cells a
