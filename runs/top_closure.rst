@@ -406,3 +406,12 @@ violations. The ECO now routes every net again from its guide in a round with
 more than 50 changed cells, tries with the wires kept first in a smaller
 round, and stops with an error on any violation the router leaves
 (commit of this record).
+
+With that change the ECO ran again on the same routed top. Its first round
+made the same repairs (242 new cells, 10 resized), destroyed 37,438 signal
+wires and routed every net from its guide: 11,418, 1,252, 595, 15, 2, 2 and
+0 violations in seven passes, 44 minutes on twelve threads, as the first
+route of the database. Extracted, with both corners in one session, it left
+setup +10.4 ps at SS, hold +1.6 ps and two pins over the slew limit at SS.
+Its second round added 11 slew buffers and 48 hold buffers at the 10 ps
+margin (59 new cells, so again a whole route).
