@@ -415,3 +415,36 @@ route of the database. Extracted, with both corners in one session, it left
 setup +10.4 ps at SS, hold +1.6 ps and two pins over the slew limit at SS.
 Its second round added 11 slew buffers and 48 hold buffers at the 10 ps
 margin (59 new cells, so again a whole route).
+It routed clean in seven passes (11,352, 1,334, 631, 6, 4, 4 and 0
+violations, 47 minutes). The ECO then ended with::
+
+    worst slack max 10.36
+    worst slack min 7.79
+    [INFO FLW-0968] 2 slew, setup or hold misses after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure, extracted
+     - Before the ECO
+     - After round 1
+     - After round 2
+   * - setup, SS (ps)
+     - +12.4
+     - +10.4
+     - +10.4
+   * - hold (ps)
+     - -5.4
+     - +1.6
+     - +7.8
+   * - pins over the slew limit, SS
+     - 10
+     - 2
+     - 2
+
+The two slew pins are inputs of long-wire buffers that the placement's
+repair put in (u_broadcast/wire2209/A at 338.3 ps and wire1283/A at
+323.2 ps). repair_design in both rounds left them, as it left wire1535/A in
+the last session's round 1. Three different repairs at slew margin 20 have
+now missed this kind of pin; the next step is to resize or split the driver
+of each such net by query before the ECO's repair.
