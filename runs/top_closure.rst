@@ -444,7 +444,7 @@ violations, 47 minutes). The ECO then ended with::
 
 The two slew pins are inputs of long-wire buffers that the placement's
 repair put in (u_broadcast/wire2209/A at 338.3 ps and wire1283/A at
-323.2 ps). repair_design in both rounds left them, as it left wire1535/A in
-the last session's round 1. Three different repairs at slew margin 20 have
-now missed this kind of pin; the next step is to resize or split the driver
-of each such net by query before the ECO's repair.
+323.2 ps). repair_design at a slew margin of 20% left them in both rounds,
+as it left wire1535/A in the last session's first round. The next step is to
+resize or split the driver of each such net, found by query, ahead of the
+ECO's repair.
