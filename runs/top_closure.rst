@@ -448,3 +448,50 @@ repair put in (u_broadcast/wire2209/A at 338.3 ps and wire1283/A at
 as it left wire1535/A in the last session's first round. The next step is to
 resize or split the driver of each such net, found by query, ahead of the
 ECO's repair.
+
+Sign-off of the top's ECO result
+--------------------------------
+
+`signoff run signoff/saola_dps.toml --only timing,routing,frozen -j 12` on
+the ECO result (variant eco, script of commit 36af975)::
+
+    PASS  frozen       5 of 5 items passed, 133 s
+    PASS  parasitics   3 of 3 items passed, 161 s
+    OPEN  electrical   11 of 13 items passed, 161 s
+            fail slew/func/SS: 2 pins over; worst u_broadcast/wire2209/A 0.3383 ns (at most 0.32), wire1283/A 0.3232 ns (at most 0.32)
+    FAIL  slack        30 of 31 items passed, 163 s
+            fail pending/*: nothing fails under the pending row saola_dps:slack: remove the row
+    PASS  corners      11 of 11 items passed, 163 s
+    PASS  exceptions   3 of 3 items passed, 391 s
+    PASS  constrained  19 of 19 items passed, 391 s
+    PASS  clocks       16 of 16 items passed, 392 s
+    PASS  sdc          21 of 21 items passed, 392 s
+
+Worst slack in sign-off's reports (timing/MODE/CORNER/setup.rpt and
+hold.rpt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - +22.6
+     - +23.2
+   * - func, TT
+     - +155.0
+     - +16.4
+   * - func, FF
+     - +215.5
+     - +2.8
+   * - shift, SS
+     - +7,350.4
+     - +23.2
+   * - shift, FF
+     - +7,614.7
+     - +2.8
+
+Setup and hold are met in both modes at every corner, so the slack row is
+removed. The first routed top had setup -12.8 ps and hold -12.8 ps at SS and
+-9.4 ps at FF. The slew row now gives the two pins above.
