@@ -42,10 +42,13 @@ checks passed on it (129.4 mW, 1.42% VDD and 1.38% VSS with every tile at
 its own run's power). Before its ECO the top reads setup +12.4 ps and hold
 -5.4 ps with ten slew pins on its extracted SPEF. The ECO's route with the
 wires of untouched nets kept stopped twice on DRT-1231 and then left 355
-violations, so that run was stopped; the ECO now routes every net again from
-its guide after a large round, and stops on any violation that the router
-leaves. It was running at this commit, so the top has no ECO result, no
-whole sign-off run and no release run (see Open below).
+violations; the ECO now routes every net again from its guide after a large
+round and stops on any violation that the router leaves. Run so (commit
+36af975, `make top-eco`), both rounds routed clean, and sign-off's timing
+checks on the result pass setup and hold in func and shift at SS, TT and FF
+(setup +22.6 ps at SS, hold +2.8 ps at FF) with two pins over the slew limit
+(338.3 and 323.2 ps at SS). The top has had no whole sign-off run on that
+result, and no release run (see Open below).
 
 ![saola_dps, the top rebuilt with the new grid and routed, before its ECO and not signed off, commit aade384](doc/images/saola_dps_final.png)
 
@@ -58,8 +61,8 @@ whole sign-off run and no release run (see Open below).
 | Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +3.1 ps, hold +10.0 ps after its repair | make signoff of commit aade384 (runs/top_closure.rst) |
 | Top detailed route | no violation | 0 after seven passes, router uncapped (45 min on ten threads, 17.3 GB) | same run |
 | Top timing before its ECO, extracted | met | setup +12.4 ps at SS, hold -5.4 ps (TNS -15.5 ps), ten pins over the slew limit at SS, read by the ECO | same run |
-| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top -12.8 ps setup (SS), -12.8 ps hold (SS), -9.4 ps (FF) | tile sign-off run, commit 9ae2c92; top sign-off run, commit 630c0d6 |
-| Slew | at most 320 ps | tile 299.5 ps worst; top 386 pins over at SS, worst 420.7 ps | same runs |
+| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +22.6 ps setup (SS), +2.8 ps hold (FF) | tile sign-off run, commit 9ae2c92; top's ECO result, `signoff run --only timing,routing,frozen`, ECO script of commit 36af975 (runs/top_closure.rst) |
+| Slew | at most 320 ps | tile 299.5 ps worst; top 2 pins over at SS (338.3 and 323.2 ps) | same runs |
 | DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top rebuilt with the new grid: 0 router violations, drc stopped after 59 of 304 windows with no V6 marker, lvs not run; first routed top: lvs passed, drc failed (38,057 V6 markers in the old grid's stacks) | tile sign-off and release runs; top of commit aade384 before its ECO; first routed top, commit 630c0d6 |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
 | Top clock tree, own report | reported | clk insertion 585.5 to 642.6 ps at SS (357.7 to 393.4 at FF), skew 57.1 ps, 41.2 ps among 3,227 port-path registers, gated 11.9 ps after free; ring_clk skew 12.7 ps; worst clock pin 55.4 ps at SS, 49.1 ps at TT | make clock-report-top on the routed top, commit 630c0d6 |
@@ -131,11 +134,12 @@ Closed:
 
 Open:
 
-- The top has had no whole sign-off run since its first routed build. The
-  top rebuilt with the new grid (commit aade384) passes sign-off's power and
-  drop checks; slack, slew and drc rows give the first routed top's sign-off
-  figures and what the rebuilt top reads on its extracted SPEF (setup
-  +12.4 ps, hold -5.4 ps, ten slew pins before its ECO).
+- The top has had no whole sign-off run since its first routed build. On
+  its ECO result sign-off's timing checks pass slack, clocks, sdc,
+  constraints and exceptions and fail only slew (two long-wire buffer inputs
+  at 338.3 and 323.2 ps at SS, signoff/pending, saola_dps:electrical). drc,
+  lvs, power, ir and levels have not run on the ECO result; power and ir
+  passed on the routed top before its ECO.
 - `make signoff` has not run end to end in one invocation. Its run of commit
   aade384 reused from content-keyed results the top's synthesis and every
   stage of the tile, passed the tile's sign-off, and rebuilt the top to GDS.
@@ -143,8 +147,9 @@ Open:
   scan flop pins twice, and then left 355 violations that the round did not
   notice; that run was stopped. The ECO script now routes every net again
   from its guide in a large round and stops on any violation left
-  (runs/top_closure.rst), and it was running on the same routed top at this
-  commit.
+  (runs/top_closure.rst). Run so by `make top-eco` on the same routed top,
+  both rounds routed clean; the top's whole sign-off run and the own checks
+  on the ECO result have not run.
 - No release run of the top. The tile's release run passed
   (runs/release.rst).
 - The hand-off views (`make handoff`) have been built and checked only on the
