@@ -641,14 +641,11 @@ The block is not signed off. The tile is (SIGNOFF PASS, also with
 --release). These items stand open in the project's pending list for the
 top, as it reads for the build described here:
 
-- saola_dps slack: the rebuilt top's routed database reads setup +12.4 ps at
-  SS and hold -5.4 ps (TNS -15.5 ps) on its extracted SPEF before its ECO.
-  The ECO's first round repairs 176 hold endpoints and 10 slew pins; its
-  route with the wires kept did not finish clean, so it now routes every
-  net again. The top has had no whole sign-off run since its first routed
-  build (setup -12.8 ps at SS, hold -12.8 ps at SS and -9.4 ps at FF).
-- saola_dps electrical: ten pins over the 320 ps slew limit at SS on the
-  rebuilt top before its ECO (386 on the first routed top).
+- saola_dps electrical: on the top's ECO result, sign-off's timing checks
+  pass setup and hold in func and shift at SS, TT and FF (setup +22.6 ps at
+  SS, hold +2.8 ps at FF) and find two pins over the 320 ps slew limit at
+  SS, u_broadcast/wire2209/A at 338.3 ps and wire1283/A at 323.2 ps. The top
+  has had no whole sign-off run on that result.
 - saola_dps drc: the first routed top had 38,057 V6 spacing markers in its
   grid's via stacks. The rebuilt grid has no such stacks, and the deck found
   no V6 spacing marker on the 59 windows that it finished on the rebuilt
