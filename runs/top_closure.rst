@@ -495,3 +495,22 @@ hold.rpt):
 Setup and hold are met in both modes at every corner, so the slack row is
 removed. The first routed top had setup -12.8 ps and hold -12.8 ps at SS and
 -9.4 ps at FF. The slew row now gives the two pins above.
+
+The same run's routing check failed::
+
+    FAIL  routing      5 of 19 items passed, 765 s
+            fail rules/Min_Area/M2: 20862 in .../routing/violations.txt: _00_ at 181.377 28.431 um, ...
+            fail rules/Corner_Spacing/M3: 2459 in .../routing/violations.txt: ...
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+27,874 markers in all, 24,579 of them minimum area on M2 to M4 and 3,286
+corner spacings, spread over the whole top. The router's own report had 0
+after each round. The ECO extracts parasitics after each round in the same
+session and writes its database only after the last, so the written
+database has lost the router's patches. The tile's ECO writes its database
+before it extracts, and its routing check passes. The top's ECO now writes a
+copy after each round and extracts it in a session of its own
+(flow/scripts/top_eco_extract.tcl); that change has not yet run in an ECO.
+A routing row is back in signoff/pending. The timing figures above stand,
+since sign-off extracts its own parasitics, but the patches will change them
+slightly.

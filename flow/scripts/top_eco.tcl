@@ -1,4 +1,5 @@
 # DESIGN
+set ::eco_scripts [file dirname [file normalize [info script]]]
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -228,8 +229,14 @@ proc eco_round {round hold_margin} {
   }
 
   # EXTRACTION
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_route.spef
+  # extract_parasitics drops the router's patches, and this session writes
+  # the database only after its last round. A copy is extracted in a session
+  # of its own.
+  write_db $::env(RESULTS_DIR)/5_eco_round.odb
+  set ::env(ECO_EXTRACT_DB) $::env(RESULTS_DIR)/5_eco_round.odb
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_route.spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/top_eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $::env(RESULTS_DIR)/5_eco_round.odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
   }

@@ -47,8 +47,12 @@ round and stops on any violation that the router leaves. Run so (commit
 36af975, `make top-eco`), both rounds routed clean, and sign-off's timing
 checks on the result pass setup and hold in func and shift at SS, TT and FF
 (setup +22.6 ps at SS, hold +2.8 ps at FF) with two pins over the slew limit
-(338.3 and 323.2 ps at SS). The top has had no whole sign-off run on that
-result, and no release run (see Open below).
+(338.3 and 323.2 ps at SS). Its routing check fails, though: the ECO
+extracted parasitics in the same session before it wrote its database, and
+extract_parasitics drops the router's patches (27,874 markers, most of them
+minimum area). The ECO now extracts a copy in a session of its own; that has
+not yet run. The top has had no whole sign-off run on the ECO result, and no
+release run (see Open below).
 
 ![saola_dps, the top rebuilt with the new grid and routed, before its ECO and not signed off, commit aade384](doc/images/saola_dps_final.png)
 
@@ -136,8 +140,10 @@ Open:
 
 - The top has had no whole sign-off run since its first routed build. On
   its ECO result sign-off's timing checks pass slack, clocks, sdc,
-  constraints and exceptions and fail only slew (two long-wire buffer inputs
-  at 338.3 and 323.2 ps at SS, signoff/pending, saola_dps:electrical). drc,
+  constraints and exceptions, fail slew (two long-wire buffer inputs at 338.3
+  and 323.2 ps at SS, signoff/pending, saola_dps:electrical) and fail routing
+  (27,874 markers from patches that the ECO's extraction dropped before the
+  database was written, saola_dps:routing). drc,
   lvs, power, ir and levels have not run on the ECO result; power and ir
   passed on the routed top before its ECO.
 - `make signoff` has not run end to end in one invocation. Its run of commit
