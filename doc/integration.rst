@@ -646,6 +646,9 @@ top, as it reads for the build described here:
   SS, hold +2.8 ps at FF) and find two pins over the 320 ps slew limit at
   SS, u_broadcast/wire2209/A at 338.3 ps and wire1283/A at 323.2 ps. The top
   has had no whole sign-off run on that result.
+- saola_dps routing: 27,874 router markers on the ECO result, mostly minimum
+  area, because the ECO's extraction dropped the router's patches before the
+  database was written. The routed top before its ECO had none.
 - saola_dps drc: the first routed top had 38,057 V6 spacing markers in its
   grid's via stacks. The rebuilt grid has no such stacks, and the deck found
   no V6 spacing marker on the 59 windows that it finished on the rebuilt
