@@ -288,3 +288,13 @@ after the clock tree are not known until the stages that give them have run.
      - 355
      - -
      - top_closure
+   * - ECO from the guides (script of commit 36af975), two rounds; sign-off timing, routing and frozen
+     - saola_dps
+     - routed; SIGNOFF FAIL (routing: patches dropped; slew: 2 pins)
+     - +22.6 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - -
+     - 0 in the router; 27,874 in sign-off's routing check
+     - -
+     - top_closure
