@@ -14,7 +14,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
 
 TOP_ECO_BASE_FILES = $(addprefix $(TOP_ECO_BASE)/,5_route.odb 5_route.sdc 6_final.spef)
 TOP_ECO_INPUTS = flow/top_eco.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_BASE_FILES) $(TOP_TILE_FILES) \
-  $(TOP_TILE_VIEWS)/6_final.gds $(addprefix flow/scripts/,top_eco.tcl top_eco_extract.tcl top_layer_rc.tcl top_grt.tcl top_final.tcl)
+  $(TOP_TILE_VIEWS)/6_final.gds $(addprefix flow/scripts/,top_eco.tcl top_eco_split.tcl top_eco_extract.tcl top_layer_rc.tcl top_grt.tcl top_final.tcl)
 
 .PHONY: top-eco top-eco-always
 

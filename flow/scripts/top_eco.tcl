@@ -1,5 +1,6 @@
 # DESIGN
 set ::eco_scripts [file dirname [file normalize [info script]]]
+source $::eco_scripts/top_eco_split.tcl
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -89,6 +90,10 @@ proc eco_round {round hold_margin} {
   set places_before [cell_places]
   set pins_before [net_pins]
   global_route -start_incremental
+
+  # Long wires round the tiles first, which repair_design leaves (see
+  # top_eco_split.tcl): 90% of the library's 320 ps at SS.
+  split_long_wires slow 288 40 BUFx12f_ASAP7_75t_R
 
   # The slew margin keeps repaired nets clear of the limit once they are
   # rerouted.
