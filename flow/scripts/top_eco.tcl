@@ -11,18 +11,25 @@ read_db $::env(TOP_ECO_BASE)/5_route.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The project's SDC as the repair after the tree reads it
-set ::clock_tree_built 1
-if {[info exists ::env(TOP_FLOW_SDC)]} {
-  read_sdc $::env(TOP_FLOW_SDC)
-} else {
-  read_sdc [file dirname [info script]]/../../constraints/saola_dps.sdc
-}
 source $::env(LAYER_PARASITICS_FILE)
 
 # The flow extracts once, so both corners read the same SPEF
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(TOP_ECO_BASE)/6_final.spef
+}
+
+# The project's SDC as the repair after the tree reads it. The SDC sets the
+# port budgets against the register at the clock's mean arrival, which it
+# finds when it is read. Sign-off reads its SPEF first, so the ECO does too.
+# Read before the SPEF, the SDC took another register: on the routed top
+# before the ECO, src_data[70] met hold at FF by 12.6 ps so and by 6.7 ps with
+# the SPEF read first, and on an ECO result that read 1.2 ps at worst in the
+# ECO, sign-off found src_data[70] 6.6 ps short at FF.
+set ::clock_tree_built 1
+if {[info exists ::env(TOP_FLOW_SDC)]} {
+  read_sdc $::env(TOP_FLOW_SDC)
+} else {
+  read_sdc $::eco_scripts/../../constraints/saola_dps.sdc
 }
 
 proc report_corners {} {
