@@ -514,3 +514,90 @@ copy after each round and extracts it in a session of its own
 A routing row is back in signoff/pending. The timing figures above stand,
 since sign-off extracts its own parasitics, but the patches will change them
 slightly.
+
+Long wires round the tiles
+--------------------------
+
+The two slew pins of the ECO result sat at the far end of nets that run from
+one band to the next across a row of tiles. A scratch session on that result
+(its 6_final.odb and SPEF, the project's SDC) compared the extracted net with
+the estimate that repair_design plans on::
+
+    Net u_broadcast/net2209              extracted    placement estimate
+     Wire capacitance (fF)                 42.07         15.09
+     u_broadcast/wire2209/A slew, SS      338.30 ps      92.66 ps
+    Net net1283
+     Wire capacitance (fF)                 40.06         21.20
+     wire1283/A slew, SS                  323.18 ps      89.45 ps
+
+The estimate's capacitance per micron is right (0.17 fF/um in the platform's
+set_wire_rc against 0.22 fF/um extracted); its length is not. The pins of
+u_broadcast/net2209 are 87 um apart straight across tile 5, which blocks the
+layers below M7, and the route in the DEF goes 42 um west to the channel at
+x = 199.5 um, 98 um north, and back east: about 195 um. net1283 goes round
+tile 6 the same way (about 185 um). repair_design finds such a pin over its
+target from the extracted parasitics, plans the repair on the estimate, sees
+none needed and leaves the net: a BUFx3 drove the first net and a BUFx16f
+the second.
+
+Each ECO round now first reads the 500 worst pins by slew slack at SS and
+splits each load pin over 288 ps (90% of the library's 320 ps) whose driver
+is more than 40 um away: a BUFx12f goes halfway between driver and load, or,
+where a tile covers that point, 1.5 um into the channel beside the tile
+across the wire's run (flow/scripts/top_eco_split.tcl). insert_buffer stopped
+on signal 11 in makeNewInstName on this database, so the script makes the
+buffer with the database's own calls; the round then legalizes and routes it
+with the other new cells. Tried on the ECO result in a scratch session, it
+placed 7 buffers, all legal after detailed placement (0.3 um largest move).
+
+make signoff of commit 112bd7c ran the ECO with it. Its first round split
+20 long wires and left 13 pins over 288 ps to repair_design (output pins and
+loads within 40 um of their driver), which then resized 9 cells and added 55
+slew buffers and 178 hold buffers (253 new cells). Every net was routed again
+from its guide: 11,345, 1,235, 628, 10, 3, 3 and 0 violations in seven
+passes, 48 minutes on twelve threads. Extracted in its own session::
+
+    [INFO FLW-0960] Corner slow: 0 pins over the slew limit.
+    worst slack max 8.23
+    worst slack min 1.24
+    [INFO FLW-0968] 0 slew, setup or hold misses after the ECO.
+
+So the ECO ended after one round. The sign-off run of that make signoff was
+stopped after 27 of its checks had reported (drc, lvs, levels and others had
+not); these are its results on the ECO result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - 6 of 7 items pass; the one fail is the pending row, with nothing under
+       it: the router's patches are kept, 0 markers (27,874 before)
+   * - electrical
+     - 13 of 14 items pass; the one fail is the pending row, with nothing
+       under it: no pin over the slew limit (2 before)
+   * - ir
+     - PASS (2 of 2)
+   * - record, lock, placement, size, design, structure, grid, macros,
+       bench, parasitics, power, mutants, rtl, gatesim, equiv, clocks, sdc, constrained,
+       exceptions, frozen, corners, coverage, crossings
+     - PASS
+   * - slack
+     - FAIL: hold at FF -6.6 ps, src_data[70] to
+       u_src_buffer/g_word[19].value[70]$_DFF_P_/D, 7 of 22,470 endpoints,
+       19.2 ps in all, in func and shift; setup +22.5 ps at SS, +157.1 ps at
+       TT, +216.7 ps at FF; hold +20.7 ps at SS, +4.2 ps at TT
+
+The seven misses are all src_data inputs. The SDC gives the stream ports
+their budget against the register at clk's mean arrival, which the sign-off
+helper picks when the SDC is read. Sign-off reads its SPEF first; the ECO
+read the SDC first and its SPEF after. A scratch session on the routed top
+before the ECO read both ways: the SDC first took
+u_src_buffer/g_word[19].value[101]$_DFF_P_/CLK as the reference and gave
+src_data[70] 12.56 ps of hold at FF, the SPEF first took
+u_src_buffer/g_word[1].value[46]$_DFF_P_/CLK and gave 6.74 ps. The ECO so
+saw the stream inputs' hold some 6 ps better than sign-off did, and its
+repair stopped short of them. The ECO now reads its SPEF before the SDC
+(commit f944728). The run was stopped there, and make signoff started again
+at that commit.

@@ -25,12 +25,18 @@ foreach corner $::env(CORNERS) {
 # before the ECO, src_data[70] met hold at FF by 12.6 ps so and by 6.7 ps with
 # the SPEF read first, and on an ECO result that read 1.2 ps at worst in the
 # ECO, sign-off found src_data[70] 6.6 ps short at FF.
-set ::clock_tree_built 1
-if {[info exists ::env(TOP_FLOW_SDC)]} {
-  read_sdc $::env(TOP_FLOW_SDC)
-} else {
-  read_sdc $::eco_scripts/../../constraints/saola_dps.sdc
+# Each round reads it again after its extraction, as the routes move the
+# clock arrivals and with them the register at the mean (read again, the SDC
+# replaces the port delays; it does not add to them).
+proc read_project_sdc {} {
+  set ::clock_tree_built 1
+  if {[info exists ::env(TOP_FLOW_SDC)]} {
+    read_sdc $::env(TOP_FLOW_SDC)
+  } else {
+    read_sdc $::eco_scripts/../../constraints/saola_dps.sdc
+  }
 }
+read_project_sdc
 
 proc report_corners {} {
   foreach corner $::env(CORNERS) {
@@ -252,6 +258,7 @@ proc eco_round {round hold_margin} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
   }
+  read_project_sdc
   report_corners
 }
 
@@ -310,7 +317,10 @@ proc misses {} {
   if {[sta::worst_slack_cmd max] < 0} {
     incr count
   }
-  if {[sta::worst_slack_cmd min] < 0} {
+  # Hold counts as a miss below the guard: sign-off extracts again, and on
+  # the ECO result of commit f944728 it read src_data[97]'s hold 0.4 ps lower
+  # than the ECO's own SPEF with the SDC read after it (-0.64 against -0.23).
+  if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $::hold_guard]} {
     incr count
   }
   return $count
@@ -320,6 +330,7 @@ define_process_corner -ext_model_index 0 X
 # The hold margin covers what the new routes take back. In an earlier ECO
 # round with 10 ps, two endpoints came out of routing 14.5 and 18.0 ps short,
 # which the second round sees extracted.
+set ::hold_guard 2.0
 eco_round 1 10
 if {[misses] > 0} {
   eco_round 2 10
