@@ -298,3 +298,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router; 27,874 in sign-off's routing check
      - -
      - top_closure
+   * - ECO with long wires split (commit 112bd7c), one round; sign-off stopped after 27 checks
+     - saola_dps
+     - routed; routing and slew clean; hold at FF fails in sign-off
+     - +22.5 (sign-off, SS)
+     - 0
+     - -6.6 (sign-off, FF; 7 endpoints, src_data)
+     - -
+     - 0 in the router and in sign-off's routing check
+     - -
+     - top_closure

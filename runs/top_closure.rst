@@ -601,3 +601,84 @@ saw the stream inputs' hold some 6 ps better than sign-off did, and its
 repair stopped short of them. The ECO now reads its SPEF before the SDC
 (commit f944728). The run was stopped there, and make signoff started again
 at that commit.
+
+Sign-off of the ECO of commit f944728
+-------------------------------------
+
+make signoff of commit f944728 (started 09:09, tile sign-off at three jobs
+beside the top's build) reused every tile stage and the top's base stages by
+their content keys, ran the ECO (one round: 20 long wires split, 55 slew and
+110 hold buffers, 322 new cells; every net routed again from its guide, 11,447,
+1,209, 641, 10, 2, 2 and 0 violations), and ended it with::
+
+    [INFO FLW-0960] Corner slow: 0 pins over the slew limit.
+    worst slack max 20.16
+    worst slack min 0.88
+    [INFO FLW-0968] 0 slew, setup or hold misses after the ECO.
+
+The tile's run passed again (SIGNOFF PASS dps_tile: 29 passed). The top's
+whole sign-off run, at twelve jobs, ended::
+
+    FAIL  slack        28 of 30 items passed, 184 s
+            fail hold/func/FF: -0.00064 ns (at least 0), src_data[97] to u_src_buffer/g_word[10].value[97]$_DFF_P_/D; 1 of 22470 endpoints miss, by 0.00064 ns in all
+            fail hold/shift/FF: -0.00064 ns (at least 0), src_data[97] to u_src_buffer/g_word[10].value[97]$_DFF_P_/D; 1 of 22470 endpoints miss, by 0.00064 ns in all
+    FAIL  routing      6 of 7 items passed, 743 s
+            fail pending/*: nothing fails under the pending row saola_dps:routing: remove the row
+    PASS  ir           2 of 2 items passed, 814 s
+    PASS  lvs          7 of 7 items passed, 1100 s
+    FAIL  drc          3 of 4 items passed, 4758 s
+            fail pending/*: nothing fails under the pending row saola_dps:drc: remove the row
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 213483 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       18 of 21 items passed, 0 s
+            fail cell_area_um2: 6878.3, recorded as 6625.4 (within 133)
+            fail power_mw: 129.45, recorded as 23.452 (within 0.469)
+            fail setup_slack_ns: 0.021781, recorded as -0.012774 (within 0.0189)
+    SIGNOFF FAIL saola_dps (not signed off): 26 passed; failed: routing, drc, slack, electrical, record; not applicable: antenna, rebuilt, faults
+
+electrical failed, like routing and drc, only on its pending row, with
+nothing under it. So routing, drc (the first whole drc run on a rebuilt top:
+nothing judged beyond the classes that stock blocks break), electrical and
+lvs are clean, and the drop is 1.41% VDD and 1.38% VSS. The record check
+compares the figures with runs/signoff.csv, which still held those of the
+first routed top. Worst slack in the run's timing reports (sta.tsv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - +21.8
+     - +21.8
+   * - func, TT
+     - +156.6
+     - +11.6
+   * - func, FF
+     - +216.3
+     - -0.64
+   * - shift, SS
+     - +7,352.8
+     - +21.8
+   * - shift, FF
+     - +7,615.2
+     - -0.64
+
+The one hold miss is again a stream input. The ECO read the SDC once, after
+the routed top's SPEF, and its round then moved every route; sign-off took
+u_src_buffer/g_word[9].value[62]$_DFF_P_/CLK as the reference (352.0 ps at
+FF, early). A scratch session on the ECO's own database and SPEF with the
+SDC read after the SPEF took u_src_buffer/g_word[22].value[46]$_DFF_P_/CLK
+and gave -0.23 ps for the same endpoint. The ECO now reads the SDC again
+after each round's extraction, and runs its second round when hold is under
+2 ps, which covers the 0.4 ps between its view and sign-off's (commit
+d9aa429).
+
+The project's own checks in the same make signoff passed, but for
+flat-timing-bad: flat timing gave setup +1.1 ps at SS and hold +2.8 ps at FF
+(func) on the final databases of both levels, and also passed the bad input.
+The tile's SPEF gives its capacitance in pF, and the bad input swapped an
+fF unit line for pF, which left this file as it was. The bad input now
+scales the unit line by a thousand as it stands.

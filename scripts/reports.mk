@@ -141,17 +141,20 @@ flat-timing:
 	$(foreach mode,$(REPORT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,final,$(FLAT_TILE_SPEF),$(mode),$(corner)))) \
 	exit $$status
 
-# Flat timing must fail when the tile's SPEF gives its capacitances in pF
-# instead of fF, which multiplies every wire load by a thousand.
+# Flat timing must fail when the tile's SPEF states its capacitance unit a
+# thousand times too large, which multiplies every wire load by a thousand.
+# The unit line is scaled as it stands. The tile's SPEF gives pF, so a swap
+# of fF for pF left it as it was, and in make signoff of commit f944728 the
+# check passed it.
 flat-timing-bad:
 	@mkdir -p $(REPORT_OUT)
-	sed 's/^\*C_UNIT 1 FF$$/*C_UNIT 1 PF/' $(FLAT_TILE_SPEF) > $(REPORT_OUT)/tile_pf.spef
-	grep -q '^\*C_UNIT 1 PF$$' $(REPORT_OUT)/tile_pf.spef
+	sed 's/^\*C_UNIT 1 \([FP]F\)$$/*C_UNIT 1000 \1/' $(FLAT_TILE_SPEF) > $(REPORT_OUT)/tile_cap1000.spef
+	grep -q '^\*C_UNIT 1000 [FP]F$$' $(REPORT_OUT)/tile_cap1000.spef
 	@status=0; \
-	$(call flat_run,bad,$(REPORT_OUT)/tile_pf.spef,func,slow) \
-	if [ $$status -eq 0 ]; then echo "flat_timing passed a tile SPEF in the wrong unit"; exit 1; fi
+	$(call flat_run,bad,$(REPORT_OUT)/tile_cap1000.spef,func,slow) \
+	if [ $$status -eq 0 ]; then echo "flat_timing passed a tile SPEF with its capacitances scaled a thousandfold"; exit 1; fi
 	grep -q '^FAIL setup' $(REPORT_OUT)/flat_bad_func_slow.log
-	@echo "flat_timing failed on the tile SPEF in pF, as it must"
+	@echo "flat_timing failed on the tile SPEF with a thousandfold capacitance unit, as it must"
 
 # ALL REPORTS
 .PHONY: reports reports-bad
