@@ -641,19 +641,11 @@ The block is not signed off. The tile is (SIGNOFF PASS, also with
 --release). These items stand open in the project's pending list for the
 top, as it reads for the build described here:
 
-- saola_dps electrical: on the top's ECO result, sign-off's timing checks
-  pass setup and hold in func and shift at SS, TT and FF (setup +22.6 ps at
-  SS, hold +2.8 ps at FF) and find two pins over the 320 ps slew limit at
-  SS, u_broadcast/wire2209/A at 338.3 ps and wire1283/A at 323.2 ps. The top
-  has had no whole sign-off run on that result.
-- saola_dps routing: 27,874 router markers on the ECO result, mostly minimum
-  area, because the ECO's extraction dropped the router's patches before the
-  database was written. The routed top before its ECO had none.
-- saola_dps drc: the first routed top had 38,057 V6 spacing markers in its
-  grid's via stacks. The rebuilt grid has no such stacks, and the deck found
-  no V6 spacing marker on the 59 windows that it finished on the rebuilt
-  top, but no drc check has run to its end on it.
-- flat_timing: not yet run on the rebuilt top.
+- saola_dps slack: the top's whole sign-off run in make signoff of commit
+  f944728 misses hold at FF by 0.64 ps on one endpoint, src_data[97] to a
+  register of the source buffer, in func and shift. Every other timing
+  figure is met (setup +21.8 ps at SS, hold +11.6 ps at TT and +21.8 ps at
+  SS), and routing, drc, lvs, slew, drop and levels pass in the same run.
 
 The hand-off views add two items of their own, both described above: the
 abstract LEF obstructs the notch, and the Liberty clock tree path of clk

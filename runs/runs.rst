@@ -308,3 +308,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router and in sign-off's routing check
      - -
      - top_closure
+   * - make signoff of commit f944728: ECO (SPEF before SDC), one round; whole sign-off of both levels and own checks
+     - saola_dps
+     - routed; SIGNOFF FAIL (hold at FF on one endpoint; record; stale pending rows); routing, drc, lvs, slew, ir, levels pass
+     - +21.8 (sign-off, SS)
+     - 0
+     - -0.64 (sign-off, FF; 1 endpoint, src_data[97])
+     - -
+     - 0 in the router, in routing and beyond the stock classes in drc
+     - 6,878.3
+     - top_closure

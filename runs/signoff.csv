@@ -19,18 +19,18 @@ saola_dps,bench_nodes,8
 saola_dps,bench_steady_end_ns,12670
 saola_dps,bench_steady_start_ns,11826
 saola_dps,bench_step_cycles,108
-saola_dps,cell_area_um2,6625.39
+saola_dps,cell_area_um2,6878.29
 saola_dps,core_area_um2,147769
 saola_dps,die_area_um2,148516
 saola_dps,excepted_endpoints,468
 saola_dps,exceptions,5
-saola_dps,hold_slack_ns,-0.012761
+saola_dps,hold_slack_ns,-0.00064
 saola_dps,max_delays_ns,10.943
 saola_dps,period_ns,0.943
-saola_dps,power_mw,23.4519
-saola_dps,setup_slack_ns,-0.012774
+saola_dps,power_mw,129.449
+saola_dps,setup_slack_ns,0.021781
 saola_dps,step_cycle_margin,20
 saola_dps,subsystem_nodes,8
-saola_dps,synth_cells,30392
-saola_dps,timed_endpoints,45264
+saola_dps,synth_cells,30246
+saola_dps,timed_endpoints,45296
 saola_dps,wire_length_um,518783

@@ -24,37 +24,38 @@ The tile is signed off: its whole `signoff run` in both modes at every
 corner ends SIGNOFF PASS (29 checks) on the ECO result of its routed
 database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
 0.93% (runs/tile_route.rst; run again on the rebuilt ECO result at commit
-222d74c, whose database is the same byte for byte). The `make signoff` of
-commit aade384 ran it again with the same result, and
+222d74c, whose database is the same byte for byte). The `make signoff` runs
+of commits aade384 and f944728 ran it again with the same result, and
 `signoff run --release` on the tile passed as well (runs/release.rst).
 
-The top is not signed off. Its first routed build (commit 630c0d6) failed
-sign-off on drc, routing, drop, setup, hold, slew and levels
+The top is not signed off: its last whole sign-off run fails on one hold
+endpoint, 0.64 ps short at FF. Its first routed build (commit 630c0d6)
+failed sign-off on drc, routing, drop, setup, hold, slew and levels
 (runs/top_route.rst). Each class has been fixed at its cause: the grid is
-designed from the tiles' current, the bands' supply stacks are gone, the
-voltage buffer's shift enable has a register for each node, the clock tree
-allows for what routing does to each branch, and slew and hold are repaired
-with margins (runs/top_closure.rst). The last cause found, the bands'
-outermost rails left without vias by the tile halo of the grid, is fixed
-too. `make signoff` of commit aade384 rebuilt the top from its floorplan
-in 81 minutes; it routed with no violation, and sign-off's power and drop
-checks passed on it (129.4 mW, 1.42% VDD and 1.38% VSS with every tile at
-its own run's power). Before its ECO the top reads setup +12.4 ps and hold
--5.4 ps with ten slew pins on its extracted SPEF. The ECO's route with the
-wires of untouched nets kept stopped twice on DRT-1231 and then left 355
-violations; the ECO now routes every net again from its guide after a large
-round and stops on any violation that the router leaves. Run so (commit
-36af975, `make top-eco`), both rounds routed clean, and sign-off's timing
-checks on the result pass setup and hold in func and shift at SS, TT and FF
-(setup +22.6 ps at SS, hold +2.8 ps at FF) with two pins over the slew limit
-(338.3 and 323.2 ps at SS). Its routing check fails, though: the ECO
-extracted parasitics in the same session before it wrote its database, and
-extract_parasitics drops the router's patches (27,874 markers, most of them
-minimum area). The ECO now extracts a copy in a session of its own; that has
-not yet run. The top has had no whole sign-off run on the ECO result, and no
-release run (see Open below).
+designed from the tiles' current and feeds every band rail, the bands'
+supply stacks are gone, the voltage buffer's shift enable has a register
+for each node, the clock tree allows for what routing does to each branch,
+and slew and hold are repaired with margins, then by a scripted ECO on the
+routed database (runs/top_closure.rst). The ECO splits the long wires that
+run round the tiles, which repair_design planned on a route length it never
+got, routes every net again from its guide, and extracts in a session of its
+own so that the router's patches stay. `make signoff` of commit f944728
+reused every tile stage and the top's base stages by their content keys,
+ran the ECO, and ran both sign-off runs and the own checks: the tile passes
+(SIGNOFF PASS, 29 checks), and on the top routing, drc (its first whole drc
+run since the grid was rebuilt), lvs, slew, drop (1.41% VDD, 1.38% VSS),
+power, levels and setup (+21.8 ps at SS) pass. It fails on hold at FF,
+-0.64 ps at src_data[97] (one endpoint), and on the record of figures,
+which still held the first routed top's. The ECO read its SDC once, so its
+reference register for the port budgets was not the one sign-off took after
+the routes moved (runs/top_closure.rst). The ECO now reads the SDC again
+after each round and runs a second round below 2 ps of hold; that run has
+not yet been signed off. The own checks pass on the same databases, flat
+timing included (setup +1.1 ps at SS, hold +2.8 ps at FF); only
+flat-timing-bad failed there, since its bad input had become the good file
+(fixed since, runs/top_closure.rst). The top has no release run.
 
-![saola_dps, the top rebuilt with the new grid and routed, before its ECO and not signed off, commit aade384](doc/images/saola_dps_final.png)
+![saola_dps, the ECO result of make signoff at commit f944728, not signed off (one hold endpoint 0.64 ps short at FF); picture by flow/scripts/top_image.tcl](doc/images/saola_dps_final.png)
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
@@ -65,19 +66,19 @@ release run (see Open below).
 | Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +3.1 ps, hold +10.0 ps after its repair | make signoff of commit aade384 (runs/top_closure.rst) |
 | Top detailed route | no violation | 0 after seven passes, router uncapped (45 min on ten threads, 17.3 GB) | same run |
 | Top timing before its ECO, extracted | met | setup +12.4 ps at SS, hold -5.4 ps (TNS -15.5 ps), ten pins over the slew limit at SS, read by the ECO | same run |
-| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +22.6 ps setup (SS), +2.8 ps hold (FF) | tile sign-off run, commit 9ae2c92; top's ECO result, `signoff run --only timing,routing,frozen`, ECO script of commit 36af975 (runs/top_closure.rst) |
-| Slew | at most 320 ps | tile 299.5 ps worst; top 2 pins over at SS (338.3 and 323.2 ps) | same runs |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top rebuilt with the new grid: 0 router violations, drc stopped after 59 of 304 windows with no V6 marker, lvs not run; first routed top: lvs passed, drc failed (38,057 V6 markers in the old grid's stacks) | tile sign-off and release runs; top of commit aade384 before its ECO; first routed top, commit 630c0d6 |
-| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 57.1 ps, port skew 22.4 ps, worst pin 49.1 ps | same runs (signoff clocks) |
-| Top clock tree, own report | reported | clk insertion 585.5 to 642.6 ps at SS (357.7 to 393.4 at FF), skew 57.1 ps, 41.2 ps among 3,227 port-path registers, gated 11.9 ps after free; ring_clk skew 12.7 ps; worst clock pin 55.4 ps at SS, 49.1 ps at TT | make clock-report-top on the routed top, commit 630c0d6 |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.42% VDD, 1.38% VSS with every tile at its own run's power | tile sign-off run; top rebuilt with the new grid, before its ECO, `signoff run --only power,ir,drc`, commit aade384 (runs/top_closure.rst) |
+| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +21.8 ps setup (SS), hold -0.64 ps at FF on one endpoint (src_data[97]), +11.6 ps at TT, +21.8 ps at SS | tile sign-off run, commit 9ae2c92; top sign-off run in make signoff of commit f944728 (runs/top_closure.rst) |
+| Slew | at most 320 ps | tile 299.5 ps worst; top 301.1 ps worst (wire1333/A, SS) | same runs |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: 0 router violations, routing 0 markers, drc 0 beyond the classes that stock blocks break (304 of 1,520 windows), lvs passes | tile sign-off and release runs; top sign-off run in make signoff of commit f944728 |
+| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 45.1 ps, port skew 19.7 ps, worst pin 46.3 ps | same runs (signoff clocks) |
+| Top clock tree, own report | reported | clk insertion 592.8 to 637.9 ps at SS (361.7 to 389.9 at FF), skew 45.1 ps, 33.6 ps among 3,235 port-path registers; ring_clk skew 12.9 ps; worst clock pin 50.2 ps at SS, 46.3 ps at TT | make clock-report in make signoff of commit f944728 |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.41% VDD, 1.38% VSS with every tile at its own run's power | tile sign-off run; top sign-off run in make signoff of commit f944728 |
 | Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.4 mW with the twelve tiles (23.9 mW its own cells) | tile sign-off run; same top run |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check on the routed top, commit 630c0d6 |
-| Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | make top-floorplan-check on the routed top, commit 630c0d6 |
-| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count on the routed levels, commit 630c0d6 |
-| Register file share of tile cell area | at most 40% | 28.3% routed | make cell-count, commit 630c0d6 |
-| Scan shift through every chain | passes | tile 4 chains (also on the ECO result); top 16 chains: 12 through the tiles (4,310 flops each) and 4 of 682 to 3,223 flops | make scan-shift-tile, scan-shift-top on the routed levels, commit 630c0d6 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commit f944728 |
+| Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | same check |
+| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commit f944728 |
+| Register file share of tile cell area | at most 40% | 28.3% routed | same check |
+| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,664 clk and 682 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commit f944728 |
 | Line and branch coverage | 90% | top 100% lines, 99.5% branches; tile 100%, 98.0% | top and tile sign-off runs |
 | Mutants caught | 26 of 30, 14 of 20 | top 100%, 95% of control; tile 90%, 75% | top and tile sign-off runs |
 
@@ -106,9 +107,8 @@ Closed:
   (`make xreset`), scan shift through every chain (`make scan-shift-tile`,
   `scan-shift-top`), cell shares, clock insertion and skew, flat timing
   (`make reports`), and the floorplan checks. Each has a `-bad` target that
-  was seen to fail. On the routed levels (commit 630c0d6) the scan shift of
-  both levels, the top's floorplan check, the cell shares and the four-state
-  reset simulation pass; flat timing fails as sign-off does (below).
+  was seen to fail. In make signoff of commit f944728 each of them passes on
+  the final databases of both levels, flat timing included.
 - The tile routed to GDS with no DRC violation, mended by a scripted ECO on
   its routed database (`make tile-eco`), and signed off (SIGNOFF PASS) with
   its hand-off views written one corner a session; its `--release` run
@@ -138,30 +138,21 @@ Closed:
 
 Open:
 
-- The top has had no whole sign-off run since its first routed build. On
-  its ECO result sign-off's timing checks pass slack, clocks, sdc,
-  constraints and exceptions, fail slew (two long-wire buffer inputs at 338.3
-  and 323.2 ps at SS, signoff/pending, saola_dps:electrical) and fail routing
-  (27,874 markers from patches that the ECO's extraction dropped before the
-  database was written, saola_dps:routing). drc,
-  lvs, power, ir and levels have not run on the ECO result; power and ir
-  passed on the routed top before its ECO.
-- `make signoff` has not run end to end in one invocation. Its run of commit
-  aade384 reused from content-keyed results the top's synthesis and every
-  stage of the tile, passed the tile's sign-off, and rebuilt the top to GDS.
-  Its top ECO routed with the wires of untouched nets kept, met DRT-1231 on
-  scan flop pins twice, and then left 355 violations that the round did not
-  notice; that run was stopped. The ECO script now routes every net again
-  from its guide in a large round and stops on any violation left
-  (runs/top_closure.rst). Run so by `make top-eco` on the same routed top,
-  both rounds routed clean; the top's whole sign-off run and the own checks
-  on the ECO result have not run.
+- The top's last whole sign-off run (make signoff of commit f944728) fails
+  on hold at FF: src_data[97] to u_src_buffer/g_word[10].value[97], 0.64 ps
+  short, one of 22,470 endpoints (signoff/pending, saola_dps:slack). The ECO
+  now reads the SDC again after each round's extraction and runs a second
+  round when hold is under 2 ps; that ECO has not yet been signed off.
+- `make signoff` of commit f944728 ran in one invocation, reusing every tile
+  stage and the top's stages up to the routed base database by their
+  content keys; the top's ECO, its views and both sign-off runs were made
+  anew in it. It has not yet run from a clean build folder.
 - No release run of the top. The tile's release run passed
   (runs/release.rst).
 - The hand-off views (`make handoff`) have been built and checked only on the
   first routed top, where the GDS check failed because that top held the
-  tile before its ECO. The integration notes' layout figures are those of
-  that top.
+  tile before its ECO. The integration notes' clock, port and scan figures
+  are those of that top.
 - The abstract LEF of the top is the L's bounding box with every layer
   blocked, notch included, since the kit's technology LEF has no overlap
   layer; the chip team must treat the notch as free by agreement
