@@ -682,3 +682,56 @@ flat-timing-bad: flat timing gave setup +1.1 ps at SS and hold +2.8 ps at FF
 The tile's SPEF gives its capacitance in pF, and the bad input swapped an
 fF unit line for pF, which left this file as it was. The bad input now
 scales the unit line by a thousand as it stands.
+
+The ECO with its second round
+-----------------------------
+
+The ECO of commit d9aa429 ran by its own target (the ECO stage of `make
+top-eco`) beside the sign-off run above, on twelve threads. Its first round
+made the same repairs and the same route as that of commit f944728 (11,447,
+1,209, 641, 10, 2, 2 and 0 violations; 73 minutes, the machine shared with
+the sign-off run's drc). With the SDC read again after its extraction it
+read::
+
+    worst slack max 22.03
+    worst slack min -0.23
+
+which is the scratch session's figure above. Its second round split four
+more long wires (wire1333/A at 301.1 ps, wire1527/A, u_sequencer/_0898_/A,
+wire1299/A), added 7 slew buffers and 31 hold buffers at the 10 ps margin
+(42 new cells, 305 nets touched) and, being small, routed with the other
+wires kept: 902, 18, 5 and 0 violations in four passes, 32 minutes. No
+DRT-1231 stop this time. Extracted in its own session, with the SDC read
+after it::
+
+    [INFO FLW-0960] Corner slow: 0 pins over the slew limit.
+    [INFO FLW-0960] Corner fast: 0 pins over the slew limit.
+    worst slack max 22.04
+    worst slack min 9.98
+    [INFO FLW-0968] 0 slew, setup or hold misses after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure, extracted, SDC read after the SPEF
+     - Before the ECO
+     - After round 1
+     - After round 2
+   * - setup, SS (ps)
+     - +22.7
+     - +22.0
+     - +22.0
+   * - hold (ps)
+     - -5.4
+     - -0.2
+     - +10.0
+   * - pins over the slew limit, SS
+     - 10
+     - 0
+     - 0
+
+With the SDC read after the SPEF the routed top before the ECO reads setup
++22.7 ps where the ECOs before commit f944728 read +12.4 ps: the reference
+register moves the port paths' setup as well as their hold. make signoff of
+commit c80f0e3 then found the ECO's inputs unchanged by their content and
+kept its result.
