@@ -12,10 +12,10 @@ saola-dps specification.
 
 Figures name the run they come from. The run records are kept in the
 repository's runs folder and are cited by title. The pin and supply tables
-and the drop come from the rebuilt top (the Top closure record). The clock,
-port and scan figures of the top come from its first routed build and that
-build's first sign-off run (the Top routing record), and have not been
-measured again on the rebuilt top.
+come from the rebuilt top (the Top closure record), whose outline and pins
+the ECO keeps. The clock, port-arrival, scan, drop and power figures come
+from the signed-off databases of make signoff of commit c80f0e3 (Top
+closure, last section) and from make handoff on them.
 
 Hand-off views
 --------------
@@ -70,8 +70,9 @@ integrator cannot name in the abstract view. Each file therefore moves every
 port delay onto the clock port by the arrival at the register nearest that
 mean, at its corner (late for maximum delays, early for minimum ones), and
 says so in a comment. That is why there is one file for each mode and corner.
-At SS in func the clk arrival is 580.3 ps early and 660.1 ps late, so a
-330 ps input budget reads 990.1 ps and a 330 ps output budget -330.1 ps.
+At SS in func the clk arrival is 578.3 ps early and 657.5 ps late, so a
+330 ps input budget reads 987.5 ps and a 330 ps output budget -327.5 ps
+(make handoff on the final databases of make signoff of commit c80f0e3).
 
 The integrator's load check (``make handoff-check``) opens a fresh OpenROAD
 session for each corner and mode. It reads the platform's technology and
@@ -369,15 +370,16 @@ the chip's grid, its bumps or its package.
        the routed tile)
    * - saola_dps, with each tile's 8.79 mW
      - 2%
-     - 1.42%
+     - 1.41%
      - 1.38%
-     - sign-off power and ir of the rebuilt top's routed database, before
-       its ECO (Top closure, Drop at the bands' outer rails)
+     - sign-off of the top in make signoff of commit c80f0e3 (Top closure,
+       last section)
 
 Both rails are within the top's share, and with the tile's own drop within
-the 3% (1.42% + 0.93% at most). The worst VDD point is a clock trunk buffer
-in the horizontal band, and the worst VSS point lies over tile 8. The ECO
-adds about 250 small buffers to the top and was not judged for drop.
+the 3% (1.41% + 0.93% at most). The worst VDD point is a clock buffer in the
+horizontal band (clk_pad_349 at 136.6, 210.3 um), and the worst VSS point a
+clock buffer at the north end of the vertical band beside tile 8 (190.6,
+383.4 um).
 
 Clocks
 ------
@@ -409,9 +411,10 @@ in two-flop synchronizers or in data that one of them qualifies. They are
 bounded to one clk period with the clock latencies left out, and their hold
 checks are false paths. The chip needs no relation between the two clocks.
 
-The top's clock tree was measured on the routed top with its extracted SPEF
-(Top routing, Clock report). Insertion is the arrival of the rising edge at a
-register's clock pin, midway between early and late.
+The top's clock tree was measured on the final database of make signoff of
+commit c80f0e3 with its extracted SPEF (make clock-report). Insertion is the
+arrival of the rising edge at a register's clock pin, midway between early
+and late.
 
 .. list-table::
    :header-rows: 1
@@ -421,31 +424,31 @@ register's clock pin, midway between early and late.
      - skew, all / port-path registers (ps)
      - ring_clk insertion (ps)
    * - SS
-     - 585.5 to 642.6, mean 620.2
-     - 57.1 / 41.2
-     - 184.8 to 197.5
+     - 592.8 to 638.0, mean 617.9
+     - 45.2 / 33.5
+     - 183.2 to 196.0
    * - FF
-     - 357.7 to 393.4, mean 376.6
-     - 35.7 / 30.8
-     - 105.2 to 114.1
+     - 361.7 to 390.0, mean 375.7
+     - 28.3 / 24.2
+     - 104.5 to 114.2
 
-The Liberty files give clk a clock tree path of 377.5 to 416.6 ps at SS and
-233.4 to 262.4 ps at FF (rise). Those figures match the arrival at the tile
-clock pins (382.7 to 412.1 ps at SS and 236.2 to 259.7 ps at FF in the log of
+The Liberty files give clk a clock tree path of 371.3 to 415.6 ps at SS and
+232.9 to 256.8 ps at FF (rise; make handoff of the same build). Those figures match the arrival at the tile
+clock pins (382.7 to 418.3 ps at SS and 238.3 to 257.2 ps at FF in the log of
 the same clock report), not at the registers. A chip tree that balances the
 macro by its Liberty clock tree path will therefore clock its own registers
 about 200 ps earlier than ours at SS.
 
 The boundary-exchange block's registers on the stream paths must instead
 assume our registers' mean arrival. The hand-off SDC gives it for each
-corner: at SS in func, clk reaches the reference register 580.3 ps early and
-660.1 ps late, and at FF 353.3 ps early and 400.0 ps late. A neighbour's
+corner: at SS in func, clk reaches the reference register 578.3 ps early and
+657.5 ps late, and at FF 352.1 ps early and 399.3 ps late. A neighbour's
 register clocked earlier than that gains the difference in setup on our
 inputs and loses it in hold, and on our outputs it loses the difference in
-setup. Our own port-path registers spread over 41.2 ps at SS. Sign-off timed
+setup. Our own port-path registers spread over 33.5 ps at SS. Sign-off timed
 each port path with its own register's arrival, so that spread is covered
-inside the block, and its clocks check passed with a port skew of 22.4 ps
-(Top routing, Sign-off, first run).
+inside the block, and its clocks check passed with a port skew of 19.5 ps
+(make signoff of commit c80f0e3).
 
 Port budgets
 ------------
@@ -622,8 +625,8 @@ Power
 
 At the workload with clk at 943 ps, sign-off read 8.79 mW for one tile (Tile
 clock tree and routing, Sign-off of the routed tile) and 129.4 mW for the
-block, of which 23.9 mW in the top's own cells (Top closure, sign-off of the
-rebuilt top before its ECO). That is 185 mA a rail at 0.7 V.
+block, of which 23.9 mW in the top's own cells (129.45 mW in make signoff
+of commit c80f0e3). That is 185 mA a rail at 0.7 V.
 
 We analysed static IR drop only. There was no dynamic IR drop or simultaneous
 switching analysis, no electromigration or current density check, no crosstalk
@@ -637,15 +640,11 @@ compares them with the LEF's supply pins and reports them.
 Open items
 ----------
 
-The block is not signed off. The tile is (SIGNOFF PASS, also with
---release). These items stand open in the project's pending list for the
-top, as it reads for the build described here:
-
-- saola_dps slack: the top's whole sign-off run in make signoff of commit
-  f944728 misses hold at FF by 0.64 ps on one endpoint, src_data[97] to a
-  register of the source buffer, in func and shift. Every other timing
-  figure is met (setup +21.8 ps at SS, hold +11.6 ps at TT and +21.8 ps at
-  SS), and routing, drc, lvs, slew, drop and levels pass in the same run.
+Both levels are signed off (SIGNOFF PASS in make signoff of commit
+c80f0e3), and the project's pending list is empty at that commit. No
+release run has passed yet on these databases. The top's drc was judged on
+the 304 windows that sign-off draws of its 1,520; markers in the 17 rule
+classes that stock blocks break too are not judged there.
 
 The hand-off views add two items of their own, both described above: the
 abstract LEF obstructs the notch, and the Liberty clock tree path of clk

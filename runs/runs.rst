@@ -318,3 +318,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router, in routing and beyond the stock classes in drc
      - 6,878.3
      - top_closure
+   * - make signoff of commit c80f0e3: ECO of commit d9aa429 (second round, SDC read after each extraction); whole sign-off of both levels and own checks
+     - saola_dps
+     - SIGNOFF PASS (31 checks); tile SIGNOFF PASS (29)
+     - +21.5 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, FF)
+     - -
+     - 0 in the router, in routing and beyond the stock classes in drc
+     - 6,882.1
+     - top_closure

@@ -735,3 +735,91 @@ With the SDC read after the SPEF the routed top before the ECO reads setup
 register moves the port paths' setup as well as their hold. make signoff of
 commit c80f0e3 then found the ECO's inputs unchanged by their content and
 kept its result.
+
+Sign-off: make signoff of commit c80f0e3
+----------------------------------------
+
+`make signoff SIGNOFF_TILE_JOBS=3` of commit c80f0e3, one invocation started
+at 12:19 with build/ linked to the build folder of the runs above. Reused
+from their content keys: every stage of the tile (synthesis to its ECO and
+views) and of the top up to its ECO (the ECO of commit d9aa429 above, whose
+inputs are unchanged at c80f0e3). Made anew: the top's fill, final stage,
+GDS merge and views (12:19 to 12:26), the tile's sign-off run (12:19 to
+12:51, three jobs), the top's sign-off run (12:51 to 13:54, twelve jobs, the
+machine shared with a release run at low priority) and the own checks
+beside it. The tools' closing lines::
+
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+    PASS  electrical   13 of 13 items passed, 262 s
+    PASS  slack        30 of 30 items passed, 286 s
+    PASS  routing      6 of 6 items passed, 1068 s
+    PASS  ir           2 of 2 items passed, 1134 s
+    PASS  lvs          7 of 7 items passed, 1404 s
+    PASS  drc          3 of 3 items passed, 3762 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 213469 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS saola_dps: 31 passed; not applicable: antenna, rebuilt, faults
+
+Worst slack in the run's report (report.json):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - +21.5
+     - +21.9
+   * - func, TT
+     - +155.9
+     - +16.6
+   * - func, FF
+     - +216.1
+     - +9.8
+   * - shift, SS
+     - +7,352.6
+     - +21.9
+   * - shift, FF
+     - +7,615.0
+     - +9.8
+
+Other figures of the same run: worst slew 279.8 ps at SS
+(u_broadcast/tile_cfg_data[1]$_DFF_P_/D), clock skew 45.2 ps, port skew
+19.5 ps, worst clock pin 46.4 ps; drop 1.41% VDD and 1.38% VSS with every
+tile at its own run's 8.793 mW; power 129.45 mW, of which 23.9 mW in the
+top's own cells; 364 cells added and 9 resized against the routed base
+database, 19,030 nets rerouted; 0 router violations; 518,515 um of wire.
+
+Against the first routed top (commit 630c0d6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - First routed top
+     - Signed-off top
+   * - routing (sign-off markers)
+     - 24 router violations left after six passes (router capped)
+     - 0
+   * - drc (judged markers)
+     - 38,057 V6 spacing, 1 M3 corner spacing
+     - 0
+   * - drop with the tiles' power
+     - 5.34% VDD, 4.30% VSS (scratch)
+     - 1.41% VDD, 1.38% VSS
+   * - setup, SS
+     - -12.8 ps
+     - +21.5 ps
+   * - hold, SS / FF
+     - -12.8 ps / -9.4 ps
+     - +21.9 ps / +9.8 ps
+   * - pins over the slew limit, SS
+     - 386 (worst 420.7 ps)
+     - 0 (worst 279.8 ps)
+   * - levels
+     - tile before its ECO
+     - tile's signed-off views

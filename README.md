@@ -16,69 +16,63 @@ are in runs/.
 
 ## Status
 
+Both levels are signed off. One `make signoff` of commit c80f0e3 ended
+SIGNOFF PASS at dps_tile (29 checks) and at saola_dps (31 checks), and
+every project check in it passed (runs/top_closure.rst, last section). It
+reused from their content keys every stage of the tile and the top's stages
+up to its ECO, which ran at commit d9aa429 with the same inputs; the top's
+final stage, views and both sign-off runs were made in it. It has not run
+from an empty build folder.
+
 The RTL of both levels is complete at N = 8 and frozen at commit f734247,
 with one change since from a sign-off report (design review, LR2). The
 testbench passes with coverage and mutants in CI.
 
-The tile is signed off: its whole `signoff run` in both modes at every
-corner ends SIGNOFF PASS (29 checks) on the ECO result of its routed
-database, with setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of
-0.93% (runs/tile_route.rst; run again on the rebuilt ECO result at commit
-222d74c, whose database is the same byte for byte). The `make signoff` runs
-of commits aade384 and f944728 ran it again with the same result, and
-`signoff run --release` on the tile passed as well (runs/release.rst).
+The tile's sign-off passes on the ECO result of its routed database, with
+setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of 0.93%
+(runs/tile_route.rst); its databases are the same byte for byte since
+commit 222d74c.
 
-The top is not signed off: its last whole sign-off run fails on one hold
-endpoint, 0.64 ps short at FF. Its first routed build (commit 630c0d6)
-failed sign-off on drc, routing, drop, setup, hold, slew and levels
-(runs/top_route.rst). Each class has been fixed at its cause: the grid is
-designed from the tiles' current and feeds every band rail, the bands'
-supply stacks are gone, the voltage buffer's shift enable has a register
-for each node, the clock tree allows for what routing does to each branch,
-and slew and hold are repaired with margins, then by a scripted ECO on the
-routed database (runs/top_closure.rst). The ECO splits the long wires that
-run round the tiles, which repair_design planned on a route length it never
-got, routes every net again from its guide, and extracts in a session of its
-own so that the router's patches stay. `make signoff` of commit f944728
-reused every tile stage and the top's base stages by their content keys,
-ran the ECO, and ran both sign-off runs and the own checks: the tile passes
-(SIGNOFF PASS, 29 checks), and on the top routing, drc (its first whole drc
-run since the grid was rebuilt), lvs, slew, drop (1.41% VDD, 1.38% VSS),
-power, levels and setup (+21.8 ps at SS) pass. It fails on hold at FF,
--0.64 ps at src_data[97] (one endpoint), and on the record of figures,
-which still held the first routed top's. The ECO read its SDC once, so its
-reference register for the port budgets was not the one sign-off took after
-the routes moved (runs/top_closure.rst). The ECO now reads the SDC again
-after each round and runs a second round below 2 ps of hold; that run has
-not yet been signed off. The own checks pass on the same databases, flat
-timing included (setup +1.1 ps at SS, hold +2.8 ps at FF); only
-flat-timing-bad failed there, since its bad input had become the good file
-(fixed since, runs/top_closure.rst). The top has no release run.
+The top's first routed build (commit 630c0d6) failed sign-off on drc,
+routing, drop, setup, hold, slew and levels (runs/top_route.rst). Each class
+was fixed at its cause (runs/top_closure.rst): the grid is designed from the
+tiles' current and feeds every band rail; the bands' supply stacks are gone;
+the voltage buffer's shift enable has a register for each node; the clock
+tree allows for what routing does to each branch; the top is built on the
+tile's signed-off views; and a scripted ECO on the routed database splits
+the long wires that run round the tiles, repairs slew and hold on extracted
+parasitics with the SDC read as sign-off reads it, routes every net again
+from its guide when a round is large, and extracts in a session of its own
+so that the router's patches stay. Signed off: setup +21.5 ps at SS, hold
++9.8 ps at FF, worst slew 279.8 ps, 0 routing and drc markers beyond the
+stock classes, lvs clean, drop 1.41% VDD and 1.38% VSS with every tile at
+its own run's power.
 
-![saola_dps, the ECO result of make signoff at commit f944728, not signed off (one hold endpoint 0.64 ps short at FF); picture by flow/scripts/top_image.tcl](doc/images/saola_dps_final.png)
+![saola_dps, signed off, the ECO result of make signoff at commit c80f0e3; picture by flow/scripts/top_image.tcl](doc/images/saola_dps_final.png)
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
 | Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c; top sign-off run, commit 630c0d6 |
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
 | Tile cells | about 27,000 | 25,257 synthesized, 25,843 routed with the ECO | runs/trial_synthesis.rst, tile sign-off run, commit 9ae2c92 |
-| Top cells | about 14,000 (corrected to about 27,000) | 30,392 synthesized, 36,751 routed, tiles aside | top sign-off run, commit 630c0d6 (runs/top_route.rst) |
+| Top cells | about 14,000 (corrected to about 27,000) | 30,246 synthesized; 39,238 placed in the signed-off top, tiles aside | top sign-off run in make signoff of commit c80f0e3 (size and placement checks) |
 | Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +3.1 ps, hold +10.0 ps after its repair | make signoff of commit aade384 (runs/top_closure.rst) |
 | Top detailed route | no violation | 0 after seven passes, router uncapped (45 min on ten threads, 17.3 GB) | same run |
-| Top timing before its ECO, extracted | met | setup +12.4 ps at SS, hold -5.4 ps (TNS -15.5 ps), ten pins over the slew limit at SS, read by the ECO | same run |
-| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +21.8 ps setup (SS), hold -0.64 ps at FF on one endpoint (src_data[97]), +11.6 ps at TT, +21.8 ps at SS | tile sign-off run, commit 9ae2c92; top sign-off run in make signoff of commit f944728 (runs/top_closure.rst) |
-| Slew | at most 320 ps | tile 299.5 ps worst; top 301.1 ps worst (wire1333/A, SS) | same runs |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass; top: 0 router violations, routing 0 markers, drc 0 beyond the classes that stock blocks break (304 of 1,520 windows), lvs passes | tile sign-off and release runs; top sign-off run in make signoff of commit f944728 |
-| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 45.1 ps, port skew 19.7 ps, worst pin 46.3 ps | same runs (signoff clocks) |
-| Top clock tree, own report | reported | clk insertion 592.8 to 637.9 ps at SS (361.7 to 389.9 at FF), skew 45.1 ps, 33.6 ps among 3,235 port-path registers; ring_clk skew 12.9 ps; worst clock pin 50.2 ps at SS, 46.3 ps at TT | make clock-report in make signoff of commit f944728 |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.41% VDD, 1.38% VSS with every tile at its own run's power | tile sign-off run; top sign-off run in make signoff of commit f944728 |
-| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.4 mW with the twelve tiles (23.9 mW its own cells) | tile sign-off run; same top run |
+| Top timing before its ECO, extracted | met | setup +22.7 ps at SS, hold -5.4 ps, ten pins over the slew limit at SS, read by the ECO with the SDC after the SPEF | ECO of commit d9aa429 on that routed top |
+| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +21.5 ps setup (SS), +9.8 ps hold (FF), +16.6 ps at TT, +21.9 ps at SS | tile and top sign-off runs in make signoff of commit c80f0e3 (runs/top_closure.rst) |
+| Slew | at most 320 ps | tile 299.5 ps worst; top 279.8 ps worst (SS) | same runs |
+| DRC and LVS | clean | both levels: 0 router violations, routing check clean, drc 0 beyond the classes that stock blocks break (the top on 304 of 1,520 windows), lvs passes | same runs |
+| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 45.2 ps, port skew 19.5 ps, worst pin 46.4 ps | same runs (signoff clocks) |
+| Top clock tree, own report | reported | clk insertion 592.8 to 638.0 ps at SS (361.7 to 390.0 at FF), skew 45.2 ps, 33.5 ps among 3,235 port-path registers; ring_clk skew 12.9 ps; worst clock pin 50.2 ps at SS, 46.4 ps at TT | make clock-report in make signoff of commit c80f0e3 |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.41% VDD, 1.38% VSS with every tile at its own run's power | tile and top sign-off runs in make signoff of commit c80f0e3 |
+| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.5 mW with the twelve tiles (23.9 mW its own cells) | same runs |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commit f944728 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commit c80f0e3 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | same check |
-| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commit f944728 |
+| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commit c80f0e3 |
 | Register file share of tile cell area | at most 40% | 28.3% routed | same check |
-| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,664 clk and 682 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commit f944728 |
+| Flat timing of both levels' netlists and SPEF | met | setup +1.1 ps at SS, hold +6.2 ps at FF, func and shift | make flat-timing in make signoff of commit c80f0e3 |
+| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,664 clk and 682 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commit c80f0e3 |
 | Line and branch coverage | 90% | top 100% lines, 99.5% branches; tile 100%, 98.0% | top and tile sign-off runs |
 | Mutants caught | 26 of 30, 14 of 20 | top 100%, 95% of control; tile 90%, 75% | top and tile sign-off runs |
 
@@ -123,12 +117,18 @@ Closed:
   on every via array that the deck limits, and its drop within the top's 2%
   on both rails in sign-off (commit aade384).
 - The top rebuilt on the tile's ECO views and routed with no violation
-  (commits 1f2f279 and aade384).
+  (commits 1f2f279 and aade384), mended by a scripted ECO on its routed
+  database (`make top-eco`), and signed off (SIGNOFF PASS, 31 checks) in
+  `make signoff` of commit c80f0e3, with every own check passing on the
+  same databases.
 - The top's timing views are written from an SDC without the clock ports'
   driving cell, which the model would add to every arc.
 - Hand-off target `make handoff` with a manifest and an integrator's load
   check that fails on a LEF without a pin (`make handoff-check-bad`), and the
-  integration notes (doc/integration.rst).
+  integration notes (doc/integration.rst). `make handoff` on the final
+  databases of make signoff of commit c80f0e3 wrote every view, found the
+  tile in the top's GDS to be the tile handed over, and passed the load
+  check at every corner and mode.
 - The surviving mutant proved unobservable and the add unit's operand-b
   forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
   `-bad` target, in CI).
@@ -138,21 +138,16 @@ Closed:
 
 Open:
 
-- The top's last whole sign-off run (make signoff of commit f944728) fails
-  on hold at FF: src_data[97] to u_src_buffer/g_word[10].value[97], 0.64 ps
-  short, one of 22,470 endpoints (signoff/pending, saola_dps:slack). The ECO
-  now reads the SDC again after each round's extraction and runs a second
-  round when hold is under 2 ps; that ECO has not yet been signed off.
-- `make signoff` of commit f944728 ran in one invocation, reusing every tile
-  stage and the top's stages up to the routed base database by their
-  content keys; the top's ECO, its views and both sign-off runs were made
-  anew in it. It has not yet run from a clean build folder.
-- No release run of the top. The tile's release run passed
-  (runs/release.rst).
-- The hand-off views (`make handoff`) have been built and checked only on the
-  first routed top, where the GDS check failed because that top held the
-  tile before its ECO. The integration notes' clock, port and scan figures
-  are those of that top.
+- `make signoff` has not run from an empty build folder in one invocation:
+  its run of commit c80f0e3 reused every tile stage and the top's stages up
+  to its ECO from their content keys (runs/top_closure.rst). The top's
+  stages from synthesis to routing last ran in make signoff of commit
+  aade384, its ECO at commit d9aa429.
+- Release runs (`signoff run --release`) of both levels on the signed-off
+  databases: see Release 1.0 below.
+- The top's drc was judged on 304 of its 1,520 windows, as sign-off draws
+  them; 213,469 markers lie in the 17 rule classes that stock blocks break
+  too and are not judged.
 - The abstract LEF of the top is the L's bounding box with every layer
   blocked, notch included, since the kit's technology LEF has no overlap
   layer; the chip team must treat the notch as free by agreement
@@ -169,13 +164,42 @@ Open:
 - The tile's GDS is rewritten with a new date at each build, so its hash
   changes although its database is the same byte for byte; the top's levels
   check then needs the tile's sign-off run again, which `make signoff` does.
-- CI took 23 minutes in this session's dry run on a clean clone of commit
-  d3f18bc, run at low priority beside the top's placement (aim 20).
+- CI took 23 minutes in a dry run on a clean clone of commit c80f0e3 with
+  an empty HOME, beside the top's final stage and the tile's sign-off run
+  (aim 20).
 - The locked `cells` limit (54,000 for the tile, 28,000 for the top) is a
   ceiling on growth at twice each level's planned size, and both levels are
   within it. The planned sizes are the specification's (about 27,000 cells a
   tile and, corrected after the trial synthesis, about 27,000 at the top);
   the table above gives the measured counts.
+
+## Release 1.0
+
+Release 1.0 is to be made from the databases that `make signoff` of commit
+c80f0e3 signed off, once `signoff run signoff/NAME.toml --release` passes
+at both levels on them. No release run has passed on these databases yet
+(runs/release.rst), so there is no release commit.
+
+The hand-off views, which `make handoff` writes again from those databases
+into build/handoff with a manifest (MANIFEST.tsv: file, level, corner or
+mode, source, SHA-256, commit):
+
+- saola_dps.gds with the twelve tiles merged, and dps_tile.gds;
+- abstract LEF of both levels (supply pins on M9 for saola_dps, on M6 for
+  dps_tile);
+- Liberty of both levels at SS, TT and FF, each written in a session of its
+  own;
+- Verilog netlists of both levels, with and without physical-only cells;
+- SPEF of both levels from the kit's one extraction rule set;
+- SDC of each level, mode (func, shift) and corner, with the port budgets
+  moved onto the clock ports and each exception's reason above it.
+
+To rebuild them from a clean checkout: link build/ to a folder of its own,
+then `make signoff` (both levels to GDS, both sign-off runs and the own
+checks) and `make handoff` (the views, the GDS check and the integrator's
+load check). Nothing built is committed. What is closed and what is open is
+listed above; the integration notes (doc/integration.rst) give the chip
+team the outline, pins, supplies, clocks, budgets, reset, scan and power.
 
 ## Tools
 
