@@ -602,7 +602,7 @@ scan_out[15:0] (saola-dps specification, Scan).
      - 4,310 each
    * - 12 to 14
      - clk
-     - 9,656 in all, at most 3,223 in one
+     - 3,346, 3,096 and 3,222 (9,664 in all)
    * - 15
      - ring_clk
      - 682
@@ -616,9 +616,9 @@ scan and the RTL timing fixes, measured at placement), so it must settle
 that long before the capture edge. There is no test mode beyond scan_en. A
 capture cycle is functional operation with scan_en at 0, which the
 functional timing covers at any period of 943 ps or longer. The scan shift
-simulation passed every pattern through every chain of the routed top and
-of the tile (make scan-shift-top and make scan-shift-tile, on the build of the
-Top routing record).
+simulation passed every pattern through every chain of the signed-off top and
+tile (make scan-shift-top and make scan-shift-tile in make signoff of commit
+c80f0e3).
 
 Power
 -----

@@ -26,6 +26,9 @@ Its figures are those of the tile's sign-off run: setup +1.1 ps, hold
 saola_dps
 ---------
 
-No release run. The top's ECO on its rebuilt database did not route clean in
-this session (runs/top_closure.rst), so the top has no final database to
-sign off, and `make signoff` has not run to its end in one invocation.
+`make signoff` of commit c80f0e3 signed off the top (SIGNOFF PASS, 31
+checks; Top closure, last section) and the tile again (SIGNOFF PASS, 29
+checks). `signoff run signoff/saola_dps.toml --release` and a new
+`signoff run signoff/dps_tile.toml --release` were started on those
+databases at commit d8a6000. No release run of the top has passed at the
+commit of this record.

@@ -823,3 +823,18 @@ Against the first routed top (commit 630c0d6):
    * - levels
      - tile before its ECO
      - tile's signed-off views
+
+The own checks in the same invocation, on the final databases of both
+levels, each passed and each -bad target failed as it must: cell shares
+(top 0% SLVT; tile 20.7% SLVT, 28.3% register file), clock report (top clk
+skew 45.2 ps at SS), flat timing (setup +1.1 ps at SS, hold +6.2 ps at FF,
+func and shift), floorplan checks of both levels, four-state reset, and
+scan shift through all 16 chains of the top (12 of 4,310 flops, then 3,346,
+3,096, 3,222 and 682) and the 4 of the tile. The invocation ended::
+
+    make signoff: every part passed
+
+`make handoff` on the same databases (started when the top's views were
+written, beside the sign-off runs) wrote every view and ended::
+
+    make handoff: every view written and checked
