@@ -30,5 +30,6 @@ saola_dps
 checks; Top closure, last section) and the tile again (SIGNOFF PASS, 29
 checks). `signoff run signoff/saola_dps.toml --release` and a new
 `signoff run signoff/dps_tile.toml --release` were started on those
-databases at commit d8a6000. No release run of the top has passed at the
+databases at commit 98e2c2d, with documentation changes not yet committed
+in the checkout. No release run of the top has passed at the
 commit of this record.
