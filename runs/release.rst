@@ -33,3 +33,41 @@ checks). `signoff run signoff/saola_dps.toml --release` and a new
 databases at commit 98e2c2d, with documentation changes not yet committed
 in the checkout. No release run of the top has passed at the
 commit of this record.
+
+Stage times of the sign-off build
+---------------------------------
+
+make signoff of commit c80f0e3 (build/ linked to the build folder kept from
+the earlier runs; times from its log and the files' times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - tile, synthesis to ECO and views
+     - reused (content keys unchanged)
+     - kept
+   * - top, synthesis to routed base database
+     - reused (content keys unchanged; built in make signoff of commit aade384)
+     - kept
+   * - top ECO (make top-eco's ECO stage at commit d9aa429, same inputs)
+     - 10:23 to 12:14, 111 min on twelve threads, the machine shared with a
+       sign-off run
+     - two rounds, 0 router violations, 0 misses in its own view
+   * - top fill, final stage, GDS merge, views (three corners)
+     - 12:19 to 12:27, 8 min
+     - written
+   * - dps_tile sign-off, three jobs
+     - 12:19 to 12:51, 32 min
+     - SIGNOFF PASS, 29 checks
+   * - saola_dps sign-off, twelve jobs
+     - 12:51 to 13:54, 63 min (drc 3,762 s)
+     - SIGNOFF PASS, 31 checks
+   * - own checks, one after another beside the top's sign-off
+     - 12:51 to 14:09, 78 min (flat timing 39 min, top scan shift 9 min)
+     - every check passed, every -bad target failed as it must
+   * - make handoff, three jobs, beside the tile's sign-off
+     - 12:35 to 12:45, 10 min
+     - every view written and checked
