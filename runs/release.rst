@@ -69,5 +69,5 @@ the earlier runs; times from its log and the files' times):
      - 12:51 to 14:09, 78 min (flat timing 39 min, top scan shift 9 min)
      - every check passed, every -bad target failed as it must
    * - make handoff, three jobs, beside the tile's sign-off
-     - 12:35 to 12:45, 10 min
+     - 12:35 to 12:39, 4 min
      - every view written and checked
