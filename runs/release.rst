@@ -31,8 +31,20 @@ checks; Top closure, last section) and the tile again (SIGNOFF PASS, 29
 checks). `signoff run signoff/saola_dps.toml --release` and a new
 `signoff run signoff/dps_tile.toml --release` were started on those
 databases at commit 98e2c2d, with documentation changes not yet committed
-in the checkout. No release run of the top has passed at the
-commit of this record.
+in the checkout.
+
+The tile's release run (three jobs, beside the top's) passed in 35 minutes::
+
+    PASS  lvs          7 of 7 items passed, 213 s
+    PASS  routing      6 of 6 items passed, 534 s
+    PASS  slack        30 of 30 items passed, 833 s
+    PASS  ir           2 of 2 items passed, 1623 s
+    PASS  drc          3 of 3 items passed, 2054 s
+    PASS  mutants      2 of 2 items passed, 2081 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+No release run of the top has passed at the commit of this record.
 
 Stage times of the sign-off build
 ---------------------------------
