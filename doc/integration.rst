@@ -641,8 +641,9 @@ Open items
 ----------
 
 Both levels are signed off (SIGNOFF PASS in make signoff of commit
-c80f0e3), and the project's pending list is empty at that commit. No
-release run has passed yet on these databases. The top's drc was judged on
+c80f0e3), and the project's pending list is empty at that commit. The
+release runs (`signoff run --release`) of both levels passed on the same
+databases. The top's drc was judged on
 the 304 windows that sign-off draws of its 1,520; markers in the 17 rule
 classes that stock blocks break too are not judged there.
 

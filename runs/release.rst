@@ -2,7 +2,8 @@ Release runs
 ============
 
 Release 1.0 needs `signoff run --release` to pass at both levels after one
-`make signoff`. Only the tile has reached it.
+`make signoff`. Both passed on the databases that make signoff of commit
+c80f0e3 signed off (below).
 
 dps_tile
 --------
@@ -44,7 +45,24 @@ The tile's release run (three jobs, beside the top's) passed in 35 minutes::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
-No release run of the top has passed at the commit of this record.
+The top's release run (eleven jobs) passed in 56 minutes::
+
+    PASS  electrical   13 of 13 items passed, 194 s
+    PASS  slack        30 of 30 items passed, 203 s
+    PASS  routing      6 of 6 items passed, 835 s
+    PASS  ir           2 of 2 items passed, 912 s
+    PASS  lvs          7 of 7 items passed, 1098 s
+    PASS  mutants      2 of 2 items passed, 1150 s
+    PASS  drc          3 of 3 items passed, 3351 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS saola_dps: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures are those of the top's sign-off run in make signoff of commit
+c80f0e3: setup +21.5 ps at SS, hold +9.8 ps at FF, 129.45 mW, drop 1.41%
+VDD and 1.38% VSS. Every project script's result in that make signoff is in
+the Top closure record (last section): all passed, and each -bad target
+failed as it must.
 
 Stage times of the sign-off build
 ---------------------------------

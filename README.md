@@ -143,8 +143,6 @@ Open:
   to its ECO from their content keys (runs/top_closure.rst). The top's
   stages from synthesis to routing last ran in make signoff of commit
   aade384, its ECO at commit d9aa429.
-- Release runs (`signoff run --release`) of both levels on the signed-off
-  databases: see Release 1.0 below.
 - The top's drc was judged on 304 of its 1,520 windows, as sign-off draws
   them; 213,469 markers lie in the 17 rule classes that stock blocks break
   too and are not judged.
@@ -175,10 +173,12 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is to be made from the databases that `make signoff` of commit
-c80f0e3 signed off, once `signoff run signoff/NAME.toml --release` passes
-at both levels on them. No release run has passed on these databases yet
-(runs/release.rst), so there is no release commit.
+Release 1.0 is made from the databases that `make signoff` of commit
+c80f0e3 signed off: `signoff run signoff/NAME.toml --release` passed on them
+at both levels (SIGNOFF PASS dps_tile, 29 checks; SIGNOFF PASS saola_dps, 31
+checks; runs/release.rst). The release runs started from commit 98e2c2d
+(documentation changes only since c80f0e3); this record is the release
+commit's.
 
 The hand-off views, which `make handoff` writes again from those databases
 into build/handoff with a manifest (MANIFEST.tsv: file, level, corner or
