@@ -129,6 +129,8 @@ Closed:
   databases of make signoff of commit c80f0e3 wrote every view, found the
   tile in the top's GDS to be the tile handed over, and passed the load
   check at every corner and mode.
+- Release 1.0: `signoff run --release` passed at both levels on the
+  signed-off databases (runs/release.rst).
 - The surviving mutant proved unobservable and the add unit's operand-b
   forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
   `-bad` target, in CI).
@@ -177,8 +179,8 @@ Release 1.0 is made from the databases that `make signoff` of commit
 c80f0e3 signed off: `signoff run signoff/NAME.toml --release` passed on them
 at both levels (SIGNOFF PASS dps_tile, 29 checks; SIGNOFF PASS saola_dps, 31
 checks; runs/release.rst). The release runs started from commit 98e2c2d
-(documentation changes only since c80f0e3); this record is the release
-commit's.
+(documentation changes only since c80f0e3). The release commit is the one
+whose message begins "Release 1.0", which records both runs.
 
 The hand-off views, which `make handoff` writes again from those databases
 into build/handoff with a manifest (MANIFEST.tsv: file, level, corner or
