@@ -58,7 +58,9 @@ ci: model-test signoff-function signoff-coverage signoff-mutants cadd-forward ca
 # WHOLE SIGN-OFF
 # Outside CI. Every level is built to GDS, then the sign-off command runs on the
 # tile and on the top, and then the project's own checks. Each part runs even
-# when one before it fails, and the target fails if any did.
+# when one before it fails, and the target fails if any did. The tile's views
+# are built here, since the top is built on them; the top's views are written
+# by make handoff from the signed-off databases.
 SIGNOFF_FULL_JOBS ?= 12
 # Both levels are signed off on their ECO results, and the top integrates the
 # tile's ECO views.
@@ -71,7 +73,6 @@ SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timin
 signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-final
 	$(MAKE) top-eco
-	$(MAKE) top-eco-abstract
 
 # The tile's sign-off run needs nothing of the top, so it runs beside the top's
 # build on threads of its own. The top's run reads the tile's passing report, so
@@ -86,7 +87,7 @@ signoff: tile-abstract tile-eco
 	    > build/logs/signoff_dps_tile.log 2>&1 ) & \
 	tile=$$!; \
 	failed=""; \
-	$(MAKE) top-final && $(MAKE) top-eco && $(MAKE) top-eco-abstract || failed="$$failed levels"; \
+	$(MAKE) top-final && $(MAKE) top-eco || failed="$$failed levels"; \
 	echo "$$(date +%T) top built"; \
 	wait $$tile || failed="$$failed dps_tile"; \
 	tail -n 3 build/logs/signoff_dps_tile.log; \

@@ -39,12 +39,17 @@ TILE_FLOORPLAN_FILES = $(call TILE_HOOK,die pins scan_twin scan_swap pdn rc)
 TILE_PLACE_FILES     = $(TILE_FLOW_DIR)/scripts/scan_stitch.tcl $(call TILE_HOOK,scan_twin supply rc)
 TILE_CTS_FILES       = $(call TILE_HOOK,cts rc)
 TILE_ROUTE_FILES     = $(call TILE_HOOK,grt rc)
+# KLayout writes the time of writing into the GDS; it is cleared, so that two
+# builds of one database give the same bytes.
+TILE_GDS_FILES       = $(TILE_PROJECT)/scripts/gds_nodate.py
+TILE_GDS_DATE        = python3 $(TILE_PROJECT)/scripts/gds_nodate.py $(TILE_RESULTS)/6_final.gds
 
 # A stage runs again only when the content of what it reads has changed: its
 # own files, the settings above and the key of the stage before it. File dates
 # are never consulted, and ORFS is called through its do- targets, which skip
 # its own date checks.
 #   $(1) stage  $(2) files it reads  $(3) stage before it  $(4) ORFS targets  $(5) result
+#   $(6) a command run on the result after ORFS, if any
 define tile_stage
 	@mkdir -p $(TILE_STAMPS)
 	@key=$$( { echo '$(TILE_SETTINGS)'; cat $(if $(3),$(TILE_STAMPS)/$(3).key) $(2); } | sha256sum | cut -d' ' -f1 ); \
@@ -54,6 +59,7 @@ define tile_stage
 	  rm -f $(TILE_STAMPS)/$(1).key; \
 	  start=$$(date +%s); \
 	  $(TILE_ORFS) $(4) || exit 1; \
+	  $(if $(6),$(6) || exit 1;) \
 	  echo $$key > $(TILE_STAMPS)/$(1).key; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
@@ -85,8 +91,8 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(call tile_stage,final,,route,\
 	  do-finish,$(TILE_RESULTS)/6_final.odb)
-	$(call tile_stage,gds,,final,\
-	  do-gds,$(TILE_RESULTS)/6_final.gds)
+	$(call tile_stage,gds,$(TILE_GDS_FILES),final,\
+	  do-gds,$(TILE_RESULTS)/6_final.gds,$(TILE_GDS_DATE))
 
 # One corner a session: with both loaded, the fast view gets the slow
 # clock-to-output and hides hold misses at the top.

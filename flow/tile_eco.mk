@@ -27,8 +27,8 @@ tile-eco-stages:
 	  run RUN_SCRIPT=$(TILE_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco TILE_ECO_BASE=$(TILE_ECO_BASE),$(TILE_RESULTS)/5_route.odb)
 	$(call tile_stage,final,,eco,\
 	  do-finish,$(TILE_RESULTS)/6_final.odb)
-	$(call tile_stage,gds,,final,\
-	  do-gds,$(TILE_RESULTS)/6_final.gds)
+	$(call tile_stage,gds,$(TILE_GDS_FILES),final,\
+	  do-gds,$(TILE_RESULTS)/6_final.gds,$(TILE_GDS_DATE))
 	$(call tile_stage,abstract_slow,,final,\
 	  do-generate_abstract CORNERS=slow,$(TILE_RESULTS)/dps_tile_slow.lib)
 	$(call tile_stage,abstract_fast,,final,\

@@ -31,7 +31,7 @@ TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place
 TOP_GRT_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix flow/scripts/,top_layer_rc.tcl top_grt.tcl)
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_layer_rc.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-  $(addprefix flow/scripts/,top_layer_rc.tcl top_final.tcl) \
+  $(addprefix flow/scripts/,top_layer_rc.tcl top_final.tcl) scripts/gds_nodate.py \
   $(TOP_TILE_VIEWS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-clean FORCE
@@ -102,8 +102,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.md5
 
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
 
+# KLayout writes the time of writing into the GDS; it is cleared, so that two
+# builds of one database give the same bytes.
 $(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/final.md5
 	$(TOP_ORFS) do-finish do-gds
+	python3 scripts/gds_nodate.py $(TOP_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # One corner a session: with several loaded, the fast view gets the slow

@@ -37,8 +37,14 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_WORK)/eco.md5
 	cp $(TOP_ECO_BASE)/5_route.sdc $(@D)/5_route.sdc
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco TOP_ECO_BASE=$(TOP_ECO_BASE)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+# The final stage is redone when the routed database or the date clearing
+# changes in content. KLayout writes the time of writing into the GDS; it is
+# cleared, so that two builds of one database give the same bytes.
+$(eval $(call top_checksums,eco_final,$(TOP_ECO_RESULTS)/5_route.odb scripts/gds_nodate.py))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_WORK)/eco_final.md5
 	$(TOP_ECO_ORFS) do-finish do-gds
+	python3 scripts/gds_nodate.py $@
 
 top-eco-always:
 

@@ -337,6 +337,22 @@ foreach clock_name $clocks {
   }
 }
 
+# PORT-PATH INSERTION
+# The insertion that the top's timing model gives as its clock tree path:
+# from the clock's port to the registers that the ports are timed with, tile
+# registers counted through the tile's own clock tree path. The port's own
+# arrival (its driving cell) is taken off.
+source [file join [file dirname [info script]] port_insertion.tcl]
+foreach clock_name $clocks {
+  if { [catch { port_insertion $clock_name $liberty_files } insertion] } {
+    verdict port_insertion 0 "$clock_name: $insertion"
+    continue
+  }
+  verdict port_insertion 1 [format "%s from the port: rise early %.1f ps, late %.1f ps; fall early %.1f ps, late %.1f ps;\
+ %d port-path registers, %d of them block clock pins; port arrival %.1f to %.1f ps" $clock_name \
+    {*}[lmap key {early_rise late_rise early_fall late_fall registers blocks port_early port_late} { dict get $insertion $key }]]
+}
+
 # SLEW
 # Every pin of the tree is read. The limit binds at the clock pins of cells
 # (registers, gates, macros) and only at the typical corner.
