@@ -13,7 +13,27 @@ set lef_file $view_dir/$design.lef
 if { [info exists ::env(HANDOFF_LEF)] } {
   set lef_file $::env(HANDOFF_LEF)
 }
-set liberty_file $view_dir/${design}_$corner.lib
+# The model is a pair: one Liberty for late (setup) and one for early (hold)
+# analysis. HANDOFF_LIB stands in for both unless HANDOFF_LIB_MIN is given.
+set liberty_max $view_dir/${design}_${corner}_max.lib
+set liberty_min $view_dir/${design}_${corner}_min.lib
+if { [info exists ::env(HANDOFF_LIB)] } {
+  set liberty_max $::env(HANDOFF_LIB)
+  set liberty_min $::env(HANDOFF_LIB)
+}
+if { [info exists ::env(HANDOFF_LIB_MIN)] } {
+  set liberty_min $::env(HANDOFF_LIB_MIN)
+}
+set liberty_files [lsort -unique [list $liberty_max $liberty_min]]
+set overlap_lef $view_dir/${design}_overlap.lef
+# The notch as the outline of the specification gives it, in um from the
+# block's origin: x0 y0 x1 y1.
+set notch $::env(HANDOFF_NOTCH)
+# The clock report of the signed-off database, same corner, func mode
+set clock_report $::env(HANDOFF_CLOCK_REPORT)
+# Where the model's slack at each port is written, for the comparison with
+# the block
+set slack_file $::env(HANDOFF_SLACKS)
 set netlist_file $view_dir/$design.v
 set sdc_file $view_dir/${design}_${mode}_$corner.sdc
 set wrapper_name ${design}_wrapper
@@ -60,7 +80,7 @@ proc problems { text } {
 }
 
 set missing {}
-foreach file [list $tech_lef {*}$cell_lefs {*}$cell_libs $lef_file $liberty_file $netlist_file $sdc_file] {
+foreach file [list $tech_lef {*}$cell_lefs {*}$cell_libs $overlap_lef $lef_file {*}$liberty_files $netlist_file $sdc_file $clock_report] {
   if { ![file exists $file] } {
     lappend missing $file
   }
@@ -79,6 +99,27 @@ set error [catch {
   }
 } message]
 verdict platform_lef [expr { !$error }] "[llength $cell_lefs] cell LEFs[expr { $error ? ": $message" : "" }]"
+
+# TECHNOLOGY ADDITION
+# The hand-off's small technology LEF defines the OVERLAP layer that the
+# abstract's outline is on. OpenROAD keeps one technology a database and reads
+# no layer from a second LEF (read_lef -tech makes a second technology), so
+# each layer that file defines is created in the kit's technology here, as a
+# chip flow on OpenROAD would have to. Without it OpenROAD warns (ODB-0176)
+# and drops the outline.
+set added {}
+set handle [open $overlap_lef]
+set text [read $handle]
+close $handle
+foreach {-> name type} [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+(\S+)\s*;} $text] {
+  set tech [[ord::get_db] getTech]
+  if { [$tech findLayer $name] eq "NULL" } {
+    odb::dbTechLayer_create $tech $name $type
+  }
+  lappend added "$name ([[$tech findLayer $name] getType])"
+}
+verdict overlap_layer [expr { [lsearch -glob $added "OVERLAP (OVERLAP)"] >= 0 }] \
+  "[file tail $overlap_lef] defines [expr { [llength $added] ? [join $added {, }] : "no layer" }]"
 set text [captured read_lef -library $lef_file]
 set master [[ord::get_db] findMaster $design]
 set dbu [expr { double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
@@ -96,10 +137,15 @@ set error [catch {
   }
 } message]
 verdict platform_liberty [expr { !$error }] "[llength $cell_libs] cell Liberty files[expr { $error ? ": $message" : "" }]"
-set text [captured read_liberty $liberty_file]
+if { [llength $liberty_files] == 1 } {
+  set text [captured read_liberty $liberty_max]
+} else {
+  set text [captured read_liberty -max $liberty_max]
+  append text [captured read_liberty -min $liberty_min]
+}
 set cell [lindex [get_lib_cells -quiet */$design] 0]
 verdict liberty [expr { $cell ne "" && [llength [problems $text]] == 0 }] \
-  "[file tail $liberty_file][expr { $cell ne "" ? "" : ", no cell $design" }][some [problems $text]]"
+  "[join [lmap file $liberty_files { file tail $file }] { and }][expr { $cell ne "" ? "" : ", no cell $design" }][some [problems $text]]"
 if { $cell eq "" } {
   finish
 }
@@ -239,6 +285,82 @@ if { !$linked } {
   finish
 }
 
+# OUTLINE AND NOTCH
+# One saola_dps is placed at the origin and a block of the notch's size in
+# the notch. No obstruction of saola_dps may overlap it on any layer (a
+# shared edge is no overlap), no pin may lie inside it, and the OVERLAP shapes
+# must cover the L: the bounding box less the notch.
+set um [expr { double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+lassign [lmap value $notch { expr { round($value * $um) } }] nx0 ny0 nx1 ny1
+proc overlap_area { box x0 y0 x1 y1 } {
+  set dx [expr { min([$box xMax], $x1) - max([$box xMin], $x0) }]
+  set dy [expr { min([$box yMax], $y1) - max([$box yMin], $y0) }]
+  return [expr { $dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0 }]
+}
+set notch_ok [expr { $nx0 > 0 && $ny0 > 0 && $nx1 == [$master getWidth] && $ny1 == [$master getHeight] }]
+if { $notch_ok } {
+  # The neighbouring block, as the chip would place it
+  set block_lib [[ord::get_db] findLib notch_check]
+  if { $block_lib eq "NULL" } {
+    set block_lib [odb::dbLib_create [ord::get_db] notch_check [ord::get_db_tech]]
+  }
+  set notch_master [odb::dbMaster_create $block_lib notch_block]
+  $notch_master setType BLOCK
+  $notch_master setWidth [expr { $nx1 - $nx0 }]
+  $notch_master setHeight [expr { $ny1 - $ny0 }]
+  $notch_master setFrozen
+}
+set placed_block [$block findInst u_block]
+$placed_block setOrigin 0 0
+$placed_block setPlacementStatus PLACED
+if { $notch_ok } {
+  set neighbour [odb::dbInst_create $block $notch_master u_notch]
+  $neighbour setOrigin $nx0 $ny0
+  $neighbour setPlacementStatus PLACED
+  set bbox [$neighbour getBBox]
+  lassign [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] nx0 ny0 nx1 ny1
+}
+set intruding [dict create]
+set outline_area 0.0
+set outline_boxes 0
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  set area [overlap_area $box $nx0 $ny0 $nx1 $ny1]
+  if { $area > 0 } {
+    dict incr intruding $layer
+  }
+  if { $layer eq "OVERLAP" } {
+    incr outline_boxes
+    set outline_area [expr { $outline_area + double([$box getDX]) * [$box getDY] }]
+  }
+}
+set pins_inside {}
+foreach term [$master getMTerms] {
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      if { [overlap_area $box $nx0 $ny0 $nx1 $ny1] > 0 } {
+        lappend pins_inside [$term getName]
+      }
+    }
+  }
+}
+set pins_inside [lsort -unique $pins_inside]
+set l_area [expr { (double([$master getWidth]) * [$master getHeight] - double($nx1 - $nx0) * ($ny1 - $ny0)) / ($um * $um) }]
+set outline_area [expr { $outline_area / ($um * $um) }]
+verdict notch [expr { $notch_ok && [dict size $intruding] == 0 && [llength $pins_inside] == 0 }] \
+  [format "notch (%s) %s; obstructions of %s inside it on %d layers%s; pins inside it: %d%s" $notch \
+    [expr { $notch_ok ? "at the block's north-east corner" : "not at the block's north-east corner" }] $design \
+    [dict size $intruding] [some [dict keys $intruding]] [llength $pins_inside] [some $pins_inside]]
+verdict outline [expr { $outline_boxes > 0 && abs($outline_area - $l_area) < 0.01 && ![dict exists $intruding OVERLAP] }] \
+  [format "OVERLAP shapes: %d, %.3f um2, the L (bounding box less the notch) %.3f um2" $outline_boxes $outline_area $l_area]
+
+# The timer cannot build its graph with a cell that has no Liberty view, so the
+# neighbouring block goes once its place has been checked.
+if { $notch_ok } {
+  odb::dbInst_destroy $neighbour
+}
+
+
 # CONSTRAINTS
 # The wrapper stands in for the block, so the SDC's current_design names a
 # cell below the top, and the timer says so. That one warning is expected.
@@ -272,5 +394,61 @@ set excepted [lsearch -all -inline -exact -not [lmap name $bare { expr { [dict e
 set bare [lmap name $bare { expr { [dict exists $unconstrained_ports $name] ? [continue] : $name } }]
 verdict port_delays [expr { [llength $bare] == 0 }] \
   "[llength [get_ports *]] ports, [llength $bare] with no input or output delay[some $bare], [llength $excepted] excepted"
+
+# CLOCK TREE PATH
+# Each clock port's clock tree path in the Liberty must be the port-path
+# register insertion that the clock report measured on the signed-off
+# database at this corner (its line port_insertion, func mode). The report
+# prints tenths of a picosecond.
+source [file join [file dirname [info script]] port_insertion.tcl]
+set tolerance 0.1
+set measured [dict create]
+set handle [open $clock_report]
+foreach line [split [read $handle] "\n"] {
+  if { [regexp {^PASS port_insertion: (\S+) from the port: rise early ([-0-9.]+) ps, late ([-0-9.]+) ps; fall early ([-0-9.]+) ps, late ([-0-9.]+) ps;} \
+      $line -> clock_name min_rise max_rise min_fall max_fall] } {
+    dict set measured $clock_name [dict create min_rise $min_rise max_rise $max_rise min_fall $min_fall max_fall $max_fall]
+  }
+}
+close $handle
+set compared {}
+set differing {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  if { ![dict exists $measured $clock_name] } {
+    lappend differing "$clock_name not in the clock report"
+    continue
+  }
+  foreach file $liberty_files {
+    set model_paths [block_tree_paths [list $file]]
+    if { ![dict exists $model_paths $design $port] } {
+      lappend differing "$port has no clock tree path in [file tail $file]"
+      continue
+    }
+    set values {}
+    foreach key {min_rise max_rise min_fall max_fall} {
+      if { ![dict exists $model_paths $design $port $key] } {
+        lappend differing "$port has no $key clock tree path in [file tail $file]"
+        continue
+      }
+      set model [dict get $model_paths $design $port $key]
+      set report [dict get $measured $clock_name $key]
+      lappend values [format "%s %.1f/%.1f" $key $model $report]
+      if { abs($model - $report) > $tolerance } {
+        lappend differing [format "%s %s %.1f ps in %s, %.1f ps measured" $port $key $model [file tail $file] $report]
+      }
+    }
+    lappend compared "$port in [file tail $file]: [join $values {, }]"
+  }
+}
+verdict clock_tree_path [expr { [llength $compared] > 0 && [llength $differing] == 0 }] \
+  "Liberty/clock report (ps): [join $compared {; }]; [llength $differing] differ by more than $tolerance ps[some $differing]"
+
+# SLACK AT EACH PORT
+# For the comparison with the block timed from its netlist and SPEF
+source [file join [file dirname [info script]] port_slacks.tcl]
+set counted [write_port_slacks $slack_file $sdc_file]
+verdict port_slacks [expr { $counted > 0 }] "$counted signal ports written to [file tail $slack_file]"
 
 finish

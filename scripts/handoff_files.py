@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import shutil
+import struct
 import subprocess
 import sys
 from pathlib import Path
@@ -12,18 +13,42 @@ MODES = ("func", "shift")
 SPEF_CORNER = "SS, TT and FF (rcx_patterns.rules, the kit's one RC set)"
 
 
+# The top's timing models and abstract are written by make handoff from the
+# signed-off database; the tile's are built with the tile, since the top is
+# built on them.
+TOP_VIEWS = "flow/scripts/top_abstract.tcl"
+CALIBRATION = "scripts/model_calibrate.py"
+
+
 def views(level, results):
     """Rows of (file, level, corner or mode, kind, source, copied)."""
     final = results / "6_final"
+    top = level == "saola_dps"
     rows = [
         (f"{level}.gds", level, "-",
-         "GDS, the 12 dps_tile cells merged" if level == "saola_dps" else "GDS",
+         "GDS without build date, the 12 dps_tile cells merged" if top else "GDS without build date",
          f"{final}.gds", True),
-        (f"{level}.lef", level, "-", "abstract LEF", results / f"{level}.lef", True),
     ]
+    if top:
+        rows += [
+            (f"{level}.lef", level, "-",
+             "abstract LEF: the L obstructed on each layer, the L as OVERLAP polygon",
+             f"{final}.odb by {TOP_VIEWS}", False),
+            (f"{level}_overlap.lef", level, "-", "technology LEF addition: the OVERLAP layer",
+             "flow/saola_dps/overlap.lef", False),
+        ]
+    else:
+        rows.append((f"{level}.lef", level, "-", "abstract LEF", results / f"{level}.lef", True))
     for suffix, corner in CORNERS:
-        rows.append((f"{level}_{suffix}.lib", level, corner, "Liberty timing model",
-                     results / f"{level}_{suffix}.lib", True))
+        if top:
+            for bound, analysis in (("max", "late (setup)"), ("min", "early (hold)")):
+                rows.append((f"{level}_{suffix}_{bound}.lib", level, corner,
+                             f"Liberty timing model for {analysis} analysis,"
+                             " clock tree path to the port-path registers",
+                             f"{final}.odb by {TOP_VIEWS} and {CALIBRATION}", False))
+        else:
+            rows.append((f"{level}_{suffix}.lib", level, corner, "Liberty timing model",
+                         results / f"{level}_{suffix}.lib", True))
     rows += [
         (f"{level}.v", level, "-", "netlist without fill, tap and decap cells",
          f"{final}.v", True),
@@ -44,9 +69,12 @@ def views(level, results):
 def sources(level, results):
     """Every file the views are made from."""
     final = results / "6_final"
-    names = [f"{final}.{ext}" for ext in ("gds", "v", "odb", "spef")]
-    names.append(results / f"{level}.lef")
-    names += [results / f"{level}_{suffix}.lib" for suffix, _ in CORNERS]
+    names = [f"{final}.{ext}" for ext in ("gds", "v", "odb", "spef", "sdc")]
+    if level == "saola_dps":
+        names += [TOP_VIEWS, CALIBRATION, "flow/saola_dps/overlap.lef"]
+    else:
+        names.append(results / f"{level}.lef")
+        names += [results / f"{level}_{suffix}.lib" for suffix, _ in CORNERS]
     names.append(Path("constraints") / f"{level}.sdc")
     return [Path(name) for name in names]
 
@@ -65,11 +93,31 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def gds_dates(path):
+    """'zero' when the library and every structure header carry no date."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    offset = 0
+    headers = 0
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, offset)
+        if length < 4:
+            break
+        if kind in (0x0102, 0x0502):
+            headers += 1
+            if any(data[offset + 4:offset + length]):
+                return "dated"
+        offset += length
+    return "zero" if headers else "unread"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", type=Path, required=True, help="results folder of saola_dps")
     parser.add_argument("--tile", type=Path, required=True, help="results folder of dps_tile")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--reference", type=Path,
+                        help="folder with another build's saola_dps.gds and dps_tile.gds")
     parser.add_argument("step", choices=("copy", "manifest"))
     args = parser.parse_args()
     levels = (("saola_dps", args.top), ("dps_tile", args.tile))
@@ -95,12 +143,36 @@ def main():
     if absent:
         sys.exit(1)
     revision = commit()
+    failed = []
     with open(args.out / "MANIFEST.tsv", "w") as manifest:
-        manifest.write("file\tlevel\tcorner or mode\tkind\tsource\tsha256\tcommit\n")
+        manifest.write("file\tlevel\tcorner or mode\tkind\tsource\tsha256\tcommit\tGDS dates\t"
+                       "another build\n")
         for name, level, corner, kind, source, _ in rows:
+            digest = sha256(args.out / name)
+            dates = other = "-"
+            if name.endswith(".gds"):
+                dates = gds_dates(args.out / name)
+                if dates != "zero":
+                    failed.append(f"{name}: dates {dates}")
+                if args.reference:
+                    reference = args.reference / name
+                    if not reference.is_file():
+                        other = "absent"
+                    else:
+                        other = "same bytes" if sha256(reference) == digest else "differs"
+                    other += f" ({reference})"
+                    if not other.startswith("same"):
+                        failed.append(f"{name}: {other}")
             manifest.write(f"{name}\t{level}\t{corner}\t{kind}\t{source}\t"
-                           f"{sha256(args.out / name)}\t{revision}\n")
+                           f"{digest}\t{revision}\t{dates}\t{other}\n")
     print(f"MANIFEST.tsv: {len(rows)} views, commit {revision}")
+    for line in failed:
+        print(f"FAIL {line}")
+    if failed:
+        sys.exit(1)
+    gds = [row[0] for row in rows if row[0].endswith(".gds")]
+    print(f"GDS without build date: {', '.join(gds)}"
+          + (f"; same bytes as in {args.reference}" if args.reference else "; no other build given"))
 
 
 if __name__ == "__main__":
