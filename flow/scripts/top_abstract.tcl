@@ -1,15 +1,22 @@
 # THE TOP'S HAND-OFF VIEWS
 # One corner a session (CORNERS=slow, CORNERS=fast, or CORNER=TC alone): with
 # several loaded, the fast view gets the slow clock-to-output. The abstract
-# goes to ABSTRACT_OUT. The timing model goes to ABSTRACT_WORK as
+# goes to ABSTRACT_OUT (by default the results folder). The timing model goes
+# to ABSTRACT_WORK (the same by default) as
 # NAME_CORNER_written.lib, from which scripts/model_calibrate.py makes the
 # hand-off pair. The views as the tools write them stay in ABSTRACT_WORK with
 # the suffix _stock; they are the views of release 1.0.
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set design $::env(DESIGN_NAME)
-set out_dir $::env(ABSTRACT_OUT)
-set work_dir $::env(ABSTRACT_WORK)
+set out_dir $results
+set work_dir $results
+if {[info exists ::env(ABSTRACT_OUT)]} {
+  set out_dir $::env(ABSTRACT_OUT)
+}
+if {[info exists ::env(ABSTRACT_WORK)]} {
+  set work_dir $::env(ABSTRACT_WORK)
+}
 file mkdir $out_dir $work_dir
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 if {[env_var_exists_and_non_empty CORNERS]} {
