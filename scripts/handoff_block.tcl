@@ -1,8 +1,4 @@
-# THE BLOCK AT ITS PORTS
-# saola_dps timed from its hand-off netlist and SPEF, with the tiles from
-# their hand-off Liberty, under the hand-off SDC of one mode and corner. The
-# worst setup and hold slack through each signal port is written for the
-# comparison with the timing model (scripts/handoff_model.py).
+# INPUTS
 set design $::env(HANDOFF_DESIGN)
 set view_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the timing model of saola_dps with the block at each port.
-
-Reads the slack tables that scripts/handoff_check.tcl (one instance from the
-Liberty) and scripts/handoff_block.tcl (the block from its netlist and SPEF)
-wrote for one corner and mode. For each port and each of setup and hold, the
-model's slack less the block's, for each edge of the data at the port, is its
-optimism. Ports held by case analysis are left out. The check fails where the
-model is optimistic by more than the tolerance, where the block times a port
-that the model leaves untimed, or where a table is missing, empty or has an
-unparsed line. Elsewhere it reports how pessimistic the model is, by group.
-"""
 import argparse
 import sys
 
@@ -63,6 +52,8 @@ def read_table(path):
     return table
 
 
+# The model's slack less the block's, at each port and edge, is its optimism.
+# Ports held by case analysis are left out.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True)

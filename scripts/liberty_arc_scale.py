@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-"""Write a copy of a Liberty file with one timing arc's delays scaled.
-
-A bad input for the model accuracy check: the cell_rise and cell_fall values
-of the timing group of the given timing_type on the given pin are multiplied
-by the factor. Fails unless exactly one such group is found and changed.
-"""
 import argparse
 import re
 import sys
 
 
+# A bad input for the model check: one timing group's delays scaled.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pin", required=True)

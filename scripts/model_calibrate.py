@@ -1,25 +1,4 @@
 #!/usr/bin/env python3
-"""Write the top's late and early timing models from the tool's model.
-
-write_timing_model leaves out the SDC's on-chip variation derates and gives
-each output one delay table for both setup and hold, so its model reads
-setup and hold more optimistically than the block itself. Each port and
-edge is therefore timed twice under the hand-off SDC of every mode, once on
-an instance of the tool's model and once on the block from its netlist and
-SPEF (scripts/handoff_check.tcl and scripts/handoff_block.tcl). Where the
-model's slack is the greater, its arcs at that port are shifted by the
-largest difference over the modes:
-
-  input setup and hold constraints   raised, in both files
-  output delays, late file (-max)     raised by the setup difference
-  output delays, early file (-min)    lowered by the hold difference
-
-Output delays are shifted by the difference over the SDC's cell derate,
-since the chip's timer derates the model's delay arcs.
-
-A port where the model is pessimistic is left as written. The table slopes
-stay the tool's, so the shift holds at the SDC's drive and load.
-"""
 import argparse
 import re
 import sys
@@ -56,6 +35,12 @@ def read_table(path):
     return table
 
 
+# The flow's model writer leaves out the SDC's derates and gives each output
+# one delay table for setup and hold alike, so it reads more slack than the
+# block. Where it does, the arcs at that port are shifted by the largest
+# difference over the modes: input constraints up in both files, output
+# delays up in the late file and down in the early one. Ports where the model
+# reads less slack keep the tool's arcs.
 def offsets(pairs):
     """port -> [setup_rise, setup_fall, hold_rise, hold_fall] shift in ps, 0 where none."""
     shift = {}

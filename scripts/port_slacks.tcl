@@ -1,7 +1,6 @@
 # SLACK AT EACH PORT
-# write_port_slacks FILE writes the worst setup and hold slack through each
-# signal port, for each edge of the data at the port. Clock ports are left
-# out; a port that the SDC holds by case analysis is written as held.
+# A port that the SDC holds by case analysis is written as held, since the
+# timer still gives it a slack.
 proc write_port_slacks { slack_file sdc_file } {
   set clock_ports {}
   foreach clock [all_clocks] {

@@ -1,11 +1,8 @@
-# THE TOP'S HAND-OFF VIEWS
-# One corner a session (CORNERS=slow, CORNERS=fast, or CORNER=TC alone): with
-# several loaded, the fast view gets the slow clock-to-output. The abstract
-# goes to ABSTRACT_OUT (by default the results folder). The timing model goes
-# to ABSTRACT_WORK (the same by default) as
-# NAME_CORNER_written.lib, from which scripts/model_calibrate.py makes the
-# hand-off pair. The views as the tools write them stay in ABSTRACT_WORK with
-# the suffix _stock; they are the views of release 1.0.
+# OUTPUTS
+# One corner a session: with several loaded, the fast view gets the slow
+# clock-to-output. The tool's own views stay in the work folder with the
+# suffix _stock; scripts/model_calibrate.py makes the hand-off models from
+# NAME_CORNER_written.lib.
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set design $::env(DESIGN_NAME)
