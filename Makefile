@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 3
 
-.PHONY: all test ci signoff signoff-levels signoff-own cases model-test signoff-function signoff-coverage signoff-mutants signoff-early tile-checks
+.PHONY: all test ci signoff signoff-levels signoff-own cases model-test signoff-function signoff-coverage signoff-mutants signoff-early \
+  signoff-early-tile signoff-early-top tile-checks
 
 all: test
 
@@ -36,9 +37,13 @@ signoff-mutants:
 
 # EARLY SIGN-OFF
 # The tile on its placed database, the top on its synthesized netlist.
-signoff-early: tile-place top-synth
+signoff-early: signoff-early-tile signoff-early-top
+
+signoff-early-tile: tile-place
 	signoff run signoff/dps_tile.toml --early build/flow/dps_tile/results/asap7/dps_tile/base/3_place.odb \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/early_dps_tile
+
+signoff-early-top: top-synth
 	signoff run signoff/saola_dps.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile=$(TOP_TILE_VIEWS) \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/early_saola_dps
 
