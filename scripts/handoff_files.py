@@ -55,7 +55,7 @@ def views(level, results):
         (f"{level}_physical.v", level, "-",
          "netlist with fill, tap and decap cells and supply pins",
          f"{final}.odb by scripts/handoff_netlist.tcl", False),
-        (f"{level}.spef", level, SPEF_CORNER, "SPEF", f"{final}.spef", True),
+        (f"{level}.spef", level, SPEF_CORNER, "SPEF, its *DATE left empty", f"{final}.spef", True),
     ]
     for mode in MODES:
         for suffix, corner in CORNERS:
@@ -91,6 +91,20 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def copy_spef(source, target):
+    """The extractor dates its SPEF; the copy's *DATE is left empty so that
+    two builds of one database give the same file."""
+    with open(source) as reading, open(target, "w") as writing:
+        dated = False
+        for line in reading:
+            if not dated and line.startswith("*DATE "):
+                line = '*DATE ""\n'
+                dated = True
+            writing.write(line)
+    if not dated:
+        sys.exit(f"FAIL {source}: no *DATE line in the SPEF header")
 
 
 def gds_dates(path):
@@ -132,7 +146,9 @@ def main():
             sys.exit(1)
         args.out.mkdir(parents=True, exist_ok=True)
         for name, _, _, _, source, copied in rows:
-            if copied:
+            if copied and name.endswith(".spef"):
+                copy_spef(source, args.out / name)
+            elif copied:
                 shutil.copyfile(source, args.out / name)
         print(f"copied {sum(row[5] for row in rows)} views into {args.out}")
         return
