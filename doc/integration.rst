@@ -15,7 +15,10 @@ repository's runs folder and are cited by title. The pin and supply tables
 come from the rebuilt top (the Top closure record), whose outline and pins
 the ECO keeps. The clock, port-arrival, scan, drop and power figures come
 from the signed-off databases of make signoff of commit c80f0e3 (Top
-closure, last section) and from make handoff on them.
+closure, last section) and from make handoff on them. Release 1.0.1 rebuilt
+those databases the same from an empty build folder (Release runs, 1.0.1),
+and its make handoff gives the figures of the top's timing models, clock
+tree paths and abstract.
 
 Hand-off views
 --------------
@@ -23,9 +26,11 @@ Hand-off views
 ``make handoff`` writes every view again from the final databases that
 ``make signoff`` signs off, into build/handoff, and lists them in
 build/handoff/MANIFEST.tsv with their source, SHA-256 and the git commit of
-the checkout (marked -dirty when the tree had changes). It then checks that
-the top's GDS holds twelve copies of the tile and that the tile inside is the
-tile handed over, and runs the integrator's load check below.
+the checkout (marked -dirty when the tree had changes). The tile's views are
+copied as the tile's build wrote them, since the top is built on them. The
+top's timing models and abstract are written by make handoff itself. It then
+checks that the top's GDS holds twelve copies of the tile and that the tile
+inside is the tile handed over, and runs the integrator's load check below.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +38,16 @@ tile handed over, and runs the integrator's load check below.
    * - View
      - saola_dps
      - dps_tile
-   * - GDS
+   * - GDS, without build date
      - saola_dps.gds, the twelve tiles merged
      - dps_tile.gds
    * - abstract LEF
-     - saola_dps.lef, supply pins on M9
+     - saola_dps.lef, the L obstructed, supply pins on M9;
+       saola_dps_overlap.lef, the OVERLAP layer for the technology
      - dps_tile.lef, supply pins on M6
    * - Liberty at SS, TT and FF
-     - saola_dps_slow.lib, _typ.lib, _fast.lib
+     - saola_dps_CORNER_max.lib (late) and saola_dps_CORNER_min.lib (early)
+       for slow, typ and fast
      - dps_tile_slow.lib, _typ.lib, _fast.lib
    * - netlist
      - saola_dps.v, with dps_tile as a module; saola_dps_physical.v with
@@ -53,6 +60,13 @@ tile handed over, and runs the integrator's load check below.
      - saola_dps_MODE_CORNER.sdc
      - dps_tile_MODE_CORNER.sdc
 
+KLayout writes the time of writing into every GDS library and structure
+header. The flow clears those dates after each GDS stage
+(scripts/gds_nodate.py), so that two builds of one database give the same
+bytes. The manifest says for each GDS that its dates are zero and, when make
+handoff is given another build's GDS (HANDOFF_REFERENCE), whether the bytes
+are the same.
+
 The Liberty files are timing models written one corner a session, so that
 each holds its own corner's clock-to-output. They are written with ideal
 clock ports: sign-off drives clk and ring_clk from a BUFx4, and a model
@@ -61,6 +75,22 @@ ring_clk arcs at FF). The SPEF comes from the kit's
 one extraction rule set (rcx_patterns.rules), which sign-off uses at every
 corner. Sign-off extracts again with the kit's via resistances, so its own
 figures can differ slightly from a run on this SPEF.
+
+The top's model is a pair at each corner, to be read together: the _max
+file for late (setup) analysis and the _min file for early (hold) analysis
+(in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``). The flow's
+model writer leaves the SDC's 5% on-chip variation out of its arcs and gives
+each output one delay table for setup and hold alike. Its model therefore
+read more slack than the block at nearly every port: up to 42.7 ps of setup
+at src_data[13] and 156.9 ps of hold at step_done, at SS (make handoff of
+release 1.0.1). make handoff times
+every port and edge twice under the hand-off SDC of each mode, once on an
+instance of that model and once on the block from its netlist and SPEF, and
+shifts the model's arcs at each port by the largest difference over the
+modes (scripts/model_calibrate.py): input setup and hold constraints up,
+output delays up in the late file and down in the early one. A port where
+the model reads less slack than the block keeps the tool's arcs. The shift
+holds at the SDC's drive and load; the table slopes are the tool's.
 
 The SDC files are written by OpenROAD from the project's constraints with
 the mode set, and need nothing of ours to load. Each exception carries the
@@ -76,13 +106,40 @@ At SS in func the clk arrival is 578.3 ps early and 657.5 ps late, so a
 
 The integrator's load check (``make handoff-check``) opens a fresh OpenROAD
 session for each corner and mode. It reads the platform's technology and
-cell LEFs, saola_dps.lef, the corner's Liberty and a generated wrapper with
-one saola_dps whose every pin goes to a port of the same name, links it and
+cell LEFs, adds the layers of saola_dps_overlap.lef to the technology, reads
+saola_dps.lef, the corner's Liberty pair and a generated wrapper with one
+saola_dps whose every pin goes to a port of the same name, links it and
 reads the SDC. It fails on a pin that is missing or has another direction in
 the LEF, the Liberty or the netlist, on a view that does not load or warns,
-and on a port with neither a clock nor an input or output delay.
-``make handoff-check-bad`` runs it on a copy of the LEF without step_done and
-passes only if the check fails.
+and on a port with neither a clock nor an input or output delay. It places
+a block of the notch's size in the notch and fails if an obstruction or a
+pin of saola_dps overlaps it, or if the OVERLAP shapes do not cover the L.
+It fails if a clock tree path in either Liberty file differs by more than
+0.1 ps from the port-path register insertion of the clock report at that
+corner (see Clocks). Last, it compares the instance's setup and hold slack
+at every port and edge with the block's own, and fails where the model is
+optimistic by more than 1 ps (scripts/handoff_model.py). Each item has a bad
+input on which the check must fail, run by make handoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Must fail on
+   * - ``make handoff-check-bad``
+     - the LEF without step_done
+     - pins
+   * - ``make handoff-check-bad-notch``
+     - the LEF as the flow writes it (release 1.0), the bounding box
+       obstructed
+     - notch
+   * - ``make handoff-check-bad-clock``
+     - the Liberty as the flow writes it (release 1.0)
+     - clock tree path
+   * - ``make handoff-check-bad-model``
+     - the late model with step_done's clock-to-output at 80%
+     - model accuracy
 
 Outline and placement
 ---------------------
@@ -108,16 +165,25 @@ The outline was frozen with the RTL (saola-dps specification, RTL freeze).
    * - orientation
      - R0 (N), the only one we placed and checked
 
-The GDS holds nothing in the notch but the edge of the boundary polygon. The
-abstract LEF cannot show the L. LEF gives a rectilinear block by
-obstructions on an OVERLAP layer, which the platform's technology LEF leaves
-out, and the flow's abstract writer gives the bounding rectangle with every
-layer from M1 to M9 obstructed over all of it, the notch included. A tool
-that reads this LEF sees the boundary-exchange block overlap saola_dps. The
-chip floorplan must therefore open the notch by its own means, such as an
-edited copy of the LEF whose obstructions cover only the L, and an overlap
-check that allows the boundary-exchange block in the notch. We have tried
-neither.
+The GDS holds nothing in the notch but the edge of the boundary polygon.
+The abstract LEF obstructs the L, not its bounding box, on each of the 20
+layers that the flow's abstract writer blocks (the implant and well layers,
+Active, Gate, M1 to M9 and Pad). It gives the L once more as a POLYGON on
+the OVERLAP layer, which LEF uses for a rectilinear block's outline. The
+kit's technology LEF has no OVERLAP layer, so the hand-off carries
+saola_dps_overlap.lef, which defines it and nothing else. A tool that merges
+technology LEFs reads it after the kit's technology LEF and before
+saola_dps.lef. OpenROAD keeps one technology a database: a second
+``read_lef -tech`` makes a second technology, and a layer in a library LEF is
+ignored. The load check therefore creates each layer of that file in the
+kit's technology (``odb::dbTechLayer_create``) before it reads saola_dps.lef,
+and a chip flow on OpenROAD must do the same. Without the layer OpenROAD
+warns (ODB-0176, undefined layer OVERLAP) and drops the rest of the block's
+obstructions from that point, so the OVERLAP shape stands last and only the
+outline is lost. KLayout's LEF reader (its Python module on our machine)
+reads the L on every layer and the OVERLAP polygon with or without
+saola_dps_overlap.lef; its own cell outline stays the SIZE rectangle. We have
+read the abstract with these two tools only.
 
 The block's core keeps one placement grid step from the die on every side
 (saola-dps specification, Floorplan). We ask for no halo of our own. The
@@ -432,23 +498,57 @@ and late.
      - 28.3 / 24.2
      - 104.5 to 114.2
 
-The Liberty files give clk a clock tree path of 371.3 to 415.6 ps at SS and
-232.9 to 256.8 ps at FF (rise; make handoff of the same build). Those figures match the arrival at the tile
-clock pins (382.7 to 418.3 ps at SS and 238.3 to 257.2 ps at FF in the log of
-the same clock report), not at the registers. A chip tree that balances the
-macro by its Liberty clock tree path will therefore clock its own registers
-about 200 ps earlier than ours at SS.
+The chip balances saola_dps by the clock tree path of its Liberty files.
+That path runs from the clock port to the registers that the ports are
+timed with (the port-path registers: those whose data comes from an input
+or reaches an output, with scan_en held at 0 as in func). A tile on such a
+path counts through the tile's own clock tree path, from its views. The
+flow's model writer stops at the tile clock pins, about 200 ps short at SS,
+so make handoff sets the path from the same measurement that the clock
+report makes (scripts/port_insertion.tcl): the early arrival of the earliest
+such register is the minimum and the late arrival of the latest the maximum,
+with the clock ports driven by their BUFx4 as in sign-off.
 
-The boundary-exchange block's registers on the stream paths must instead
-assume our registers' mean arrival. The hand-off SDC gives it for each
-corner: at SS in func, clk reaches the reference register 578.3 ps early and
-657.5 ps late, and at FF 352.1 ps early and 399.3 ps late. A neighbour's
-register clocked earlier than that gains the difference in setup on our
-inputs and loses it in hold, and on our outputs it loses the difference in
-setup. Our own port-path registers spread over 33.5 ps at SS. Sign-off timed
-each port path with its own register's arrival, so that spread is covered
-inside the block, and its clocks check passed with a port skew of 19.5 ps
-(make signoff of commit c80f0e3).
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk rise (ps)
+     - clk fall (ps)
+     - ring_clk rise (ps)
+     - ring_clk fall (ps)
+   * - SS
+     - 547.3 to 690.6
+     - 602.4 to 752.9
+     - 170.5 to 200.8
+     - 190.4 to 222.2
+   * - TT
+     - 416.4 to 523.3
+     - 442.4 to 554.6
+     - 123.4 to 145.6
+     - 132.0 to 155.0
+   * - FF
+     - 340.4 to 429.2
+     - 352.1 to 448.1
+     - 97.7 to 115.6
+     - 100.6 to 119.0
+
+These are the values of make handoff at commit 39bdae0 on the databases of
+make signoff of commit 807f7f5 (release 1.0.1). clk reaches 3,247 port-path
+registers, twelve of them tile clock pins, and ring_clk 82. The load check compares each value in both files of each
+corner with the clock report's port_insertion line of that corner and fails
+beyond 0.1 ps. On the release 1.0 Liberty (371.3 to 415.6 ps rise at SS) it
+fails, as it must (``make handoff-check-bad-clock``).
+
+The hand-off SDC gives the same arrivals at one reference register for each
+corner: at SS in func, clk reaches it 578.3 ps early and 657.5 ps late, and
+at FF 352.1 ps early and 399.3 ps late. A neighbour's register clocked
+earlier than ours gains the difference in setup on our inputs and loses it
+in hold, and on our outputs it loses the difference in setup. Our own
+port-path registers spread over 33.5 ps at SS. Sign-off timed each port path
+with its own register's arrival, so that spread is covered inside the block,
+and its clocks check passed with a port skew of 19.5 ps (make signoff of
+commit c80f0e3).
 
 Port budgets
 ------------
@@ -630,10 +730,11 @@ of commit c80f0e3). That is 185 mA a rail at 0.7 V.
 
 We analysed static IR drop only. There was no dynamic IR drop or simultaneous
 switching analysis, no electromigration or current density check, no crosstalk
-or signal integrity analysis, and no check of the Liberty models against the
-layout. Our own flat timing of both levels' netlists with their SPEF agrees
-with sign-off's timing through the models (Top routing, Flat timing), to
-within 1.4 ps. The Liberty files list VDD and VSS as plain inputs without
+or signal integrity analysis. The top's timing models are checked against
+the block timed from its netlist and SPEF at every port (Hand-off views),
+and the tile's only through the top: our own flat timing of both levels'
+netlists with their SPEF agrees with sign-off's timing through the tile
+models (Top routing, Flat timing), to within 1.4 ps. The Liberty files list VDD and VSS as plain inputs without
 pg_pin groups, since the flow's model writer gives them so. The load check
 compares them with the LEF's supply pins and reports them.
 
@@ -641,12 +742,22 @@ Open items
 ----------
 
 Both levels are signed off (SIGNOFF PASS in make signoff of commit
-c80f0e3), and the project's pending list is empty at that commit. The
-release runs (`signoff run --release`) of both levels passed on the same
-databases. The top's drc was judged on
+c80f0e3, and again in make signoff of commit 807f7f5 from an empty build
+folder), and the project's pending list is empty. The release runs
+(`signoff run --release`) of both levels passed on the databases of release
+1.0; those of release 1.0.1 are in the Release runs record. The top's drc was judged on
 the 304 windows that sign-off draws of its 1,520; markers in the 17 rule
 classes that stock blocks break too are not judged there.
 
-The hand-off views add two items of their own, both described above: the
-abstract LEF obstructs the notch, and the Liberty clock tree path of clk
-gives the tile clock pins rather than the registers.
+The views of release 1.0.1 leave these open:
+
+- The top's timing models are shifted to the block's timing at the hand-off
+  SDC's drive and load. Their table slopes are the model writer's, so a port
+  driven or loaded far from that SDC is timed with the shift as measured.
+- The models must be read as a pair (-max and -min). Read alone, the late
+  file is optimistic in hold at the outputs by more than the 156.9 ps found
+  at step_done at SS.
+- A chip flow on OpenROAD must create the OVERLAP layer itself before it
+  reads the abstract, as the load check does.
+- scan_en reaches every scan flop through a chain of repeaters of about
+  2.5 ns at SS, which fits the 10 ns shift period but is no tree.

@@ -3,7 +3,8 @@ Release runs
 
 Release 1.0 needs `signoff run --release` to pass at both levels after one
 `make signoff`. Both passed on the databases that make signoff of commit
-c80f0e3 signed off (below).
+c80f0e3 signed off (below). Release 1.0.1 repeats that from an empty build
+folder and corrects the top's hand-off views (last section).
 
 dps_tile
 --------
@@ -101,3 +102,163 @@ the earlier runs; times from its log and the files' times):
    * - make handoff, three jobs, beside the tile's sign-off
      - 12:35 to 12:39, 4 min
      - every view written and checked
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 needs one `make signoff` of its commit from an empty build
+folder, then `make handoff` and `signoff run --release` at both levels on
+those databases.
+
+We cloned main at commit 807f7f5 next to the locked limits, linked build/ to
+an empty folder and ran `make signoff` once, with the default thread counts,
+from 18:58. Every stage ran; nothing was reused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - tile, synthesis to routed base and its views
+     - 18:58 to 19:41, 43 min (route 1,718 s on ten threads)
+     - built
+   * - tile ECO, final stage, GDS and views
+     - 19:41 to 20:00, 19 min (ECO 894 s)
+     - built
+   * - dps_tile sign-off, five jobs, beside the top's build
+     - 20:00 to 20:19, 19 min (drc 1,096 s)
+     - SIGNOFF PASS, 29 checks
+   * - top, synthesis to routed base database and GDS
+     - 20:00 to 21:25, 85 min (placement 6 min, global route 15 min,
+       detailed route 52 min on ten threads)
+     - built
+   * - top ECO, two rounds, twelve threads
+     - 21:25 to 22:54, 89 min (whole route 2,931 s, kept-wire route
+       2,099 s)
+     - 0 router violations, 0 slew, setup or hold misses in its own view
+   * - top fill, final stage and GDS merge
+     - 22:54 to 23:00, 6 min
+     - built
+   * - saola_dps sign-off, twelve jobs
+     - 23:00 to 23:57, 58 min (drc 3,445 s)
+     - SIGNOFF PASS, 31 checks
+   * - own checks, one after another beside the top's sign-off
+     - 23:00 to 00:11, 71 min (flat timing 36 min, top scan shift
+       9 min)
+     - every check passed, every -bad target failed as it must
+   * - whole make signoff
+     - 18:58 to 00:11, 5 h 12 min (user 2,470 min)
+     - make signoff: every part passed
+
+The databases are those of release 1.0. The routed tile (6_final.odb) is the
+same byte for byte as release 1.0's, and the top's placed and routed
+databases write the same DEF. The final DEF and netlist of both levels are
+the same byte for byte, and so are their SPEF files beyond the extractor's
+*DATE line. The top's floorplan database differs from release 1.0's only in
+the order of the step-logic group's members (flow/scripts/top_regions.tcl
+sorts the cells by handle). Both GDS files are the same byte for byte as
+release 1.0's once its dates are cleared.
+
+The run shared the machine for parts of its length with two dry runs of CI
+(one on an older script), the tile's release run, make handoff and short
+checks of the hand-off scripts, so its time is longer than the stages need
+alone. Its closing lines::
+
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saola_dps: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: every part passed
+
+The top's figures are release 1.0's: setup +21.5 ps (0.021539 ns), hold
++9.8 ps (0.009845 ns), 129.45 mW, 6,882.1 um^2 of cells, drop 1.41%, clock
+skew 45.2 ps, port skew 19.5 ps, worst slew 279.8 ps at SS. The tile's are
+setup +1.1 ps, hold +6.4 ps and 8.79 mW. Both record checks passed against
+runs/signoff.csv, so it was not recorded again. The own checks in the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - cell shares (make cell-count)
+     - SLVT 20.7% tile, 0% top; register file 28.3% of tile cell area;
+       -bad failed as it must
+   * - clock report, both levels, func and shift, three corners
+     - passed; top clk insertion 592.8 to 638.0 ps at SS, port-path
+       insertion 547.3 to 690.6 ps (rise); -bad failed as it must
+   * - flat timing, both netlists with every SPEF
+     - setup +1.1 ps at SS, hold +6.2 ps at FF; -bad failed as it must
+   * - floorplan checks, tile and top
+     - passed (outline 116,364.5 um^2, channels 11.664 and 11.880 um);
+       each -bad failed as it must
+   * - four-state reset (make xreset)
+     - passed; -bad failed as it must
+   * - scan shift, tile (4 chains) and top (16 chains)
+     - passed; -bad failed as it must
+
+make handoff (commit 39bdae0, in a second clone on the same build folder,
+three jobs, beside the top's sign-off run) passed in 7 min 12 s::
+
+    GDS without build date: saola_dps.gds, dps_tile.gds; same bytes as in <release 1.0's GDS, dates cleared>
+    PASS model_accuracy slow func: no port where the model is optimistic by more than 1.0 ps
+    PASS model_accuracy slow shift: no port where the model is optimistic by more than 1.0 ps
+    PASS model_accuracy typ func: no port where the model is optimistic by more than 1.0 ps
+    PASS model_accuracy typ shift: no port where the model is optimistic by more than 1.0 ps
+    PASS model_accuracy fast func: no port where the model is optimistic by more than 1.0 ps
+    PASS model_accuracy fast shift: no port where the model is optimistic by more than 1.0 ps
+    handoff_check failed on the LEF without step_done, as it must
+    handoff_check failed on the LEF of release 1.0 at the notch, as it must
+    handoff_check failed on the Liberty of release 1.0 at the clock tree path, as it must
+    the model check failed on the model with step_done made faster, as it must
+    make handoff: every view written and checked
+
+Every load check item passed at every corner and mode: pins, the OVERLAP
+layer, the notch (no obstruction of saola_dps on any of the 20 layers), the
+outline (116,364.525 um^2 on OVERLAP, the L's area), the clock tree paths
+(equal to the clock report's to 0.1 ps in both files), the port delays and
+the model's accuracy. The model's calibration shifted, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Ports
+     - Shift (ps)
+     - Largest at
+   * - setup, rising data
+     - 326
+     - 0.6 to 41.9
+     - src_data[13]
+   * - setup, falling data
+     - 330
+     - 0.1 to 42.7
+     - src_data[13]
+   * - hold, rising data
+     - 324
+     - 0.1 to 155.7
+     - step_done
+   * - hold, falling data
+     - 323
+     - 0.5 to 156.9
+     - step_done
+
+After it, the model's worst slack equals the block's in every port group at
+every corner and mode, and it is pessimistic by 0 to 8.0 ps (scan hold at
+FF) elsewhere.
+
+The tile's release run (three jobs, beside the top's ECO, on the tile's
+final databases of this make signoff) passed in 38 minutes::
+
+    PASS  lvs          7 of 7 items passed, 336 s
+    PASS  slack        30 of 30 items passed, 603 s
+    PASS  routing      6 of 6 items passed, 729 s
+    PASS  ir           2 of 2 items passed, 1749 s
+    PASS  drc          3 of 3 items passed, 2212 s
+    PASS  mutants      2 of 2 items passed, 2262 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's release run (twelve jobs) was started at 23:59 from commit 39bdae0
+(a second clone on the same build folder), once the top's sign-off run in
+make signoff had ended.
+

@@ -328,3 +328,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router, in routing and beyond the stock classes in drc
      - 6,882.1
      - top_closure
+   * - make signoff of commit 807f7f5 from an empty build folder (release 1.0.1): every stage of both levels, both sign-off runs and own checks
+     - saola_dps
+     - SIGNOFF PASS (31 checks); tile SIGNOFF PASS (29); final DEF, netlist and GDS the same as release 1.0's
+     - +21.5 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, FF)
+     - -
+     - 0 in the router, in routing and beyond the stock classes in drc
+     - 6,882.1
+     - release

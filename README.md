@@ -16,13 +16,14 @@ are in runs/.
 
 ## Status
 
-Both levels are signed off. One `make signoff` of commit c80f0e3 ended
-SIGNOFF PASS at dps_tile (29 checks) and at saola_dps (31 checks), and
-every project check in it passed (runs/top_closure.rst, last section). It
-reused from their content keys every stage of the tile and the top's stages
-up to its ECO, which ran at commit d9aa429 with the same inputs; the top's
-final stage, views and both sign-off runs were made in it. It has not run
-from an empty build folder.
+Both levels are signed off. Release 1.0.1 was built by one `make signoff`
+of commit 807f7f5 from an empty build folder, in a clean clone: both levels
+from synthesis to GDS with their ECOs, then SIGNOFF PASS at dps_tile
+(29 checks) and at saola_dps (31 checks), and every project check passed,
+in 5 h 12 min on 15 cores shared in part with other runs (runs/release.rst).
+Both levels came out with the same final DEF, netlist and GDS as the
+databases that make signoff of commit c80f0e3 signed off for release 1.0, and
+with the same sign-off figures (see Release 1.0.1).
 
 The RTL of both levels is complete at N = 8 and frozen at commit f734247,
 with one change since from a sign-off report (design review, LR2). The
@@ -55,24 +56,25 @@ its own run's power.
 | Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c; top sign-off run, commit 630c0d6 |
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
 | Tile cells | about 27,000 | 25,257 synthesized, 25,843 routed with the ECO | runs/trial_synthesis.rst, tile sign-off run, commit 9ae2c92 |
-| Top cells | about 14,000 (corrected to about 27,000) | 30,246 synthesized; 39,238 placed in the signed-off top, tiles aside | top sign-off run in make signoff of commit c80f0e3 (size and placement checks) |
+| Top cells | about 14,000 (corrected to about 27,000) | 30,246 synthesized; 39,238 placed in the signed-off top, tiles aside | top sign-off run in make signoff of commits c80f0e3 and 807f7f5 (size and placement checks) |
 | Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +3.1 ps, hold +10.0 ps after its repair | make signoff of commit aade384 (runs/top_closure.rst) |
 | Top detailed route | no violation | 0 after seven passes, router uncapped (45 min on ten threads, 17.3 GB) | same run |
 | Top timing before its ECO, extracted | met | setup +22.7 ps at SS, hold -5.4 ps, ten pins over the slew limit at SS, read by the ECO with the SDC after the SPEF | ECO of commit d9aa429 on that routed top |
-| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +21.5 ps setup (SS), +9.8 ps hold (FF), +16.6 ps at TT, +21.9 ps at SS | tile and top sign-off runs in make signoff of commit c80f0e3 (runs/top_closure.rst) |
+| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +21.5 ps setup (SS), +9.8 ps hold (FF), +16.6 ps at TT, +21.9 ps at SS | tile and top sign-off runs in make signoff of commits c80f0e3 and 807f7f5 (runs/top_closure.rst) |
 | Slew | at most 320 ps | tile 299.5 ps worst; top 279.8 ps worst (SS) | same runs |
 | DRC and LVS | clean | both levels: 0 router violations, routing check clean, drc 0 beyond the classes that stock blocks break (the top on 304 of 1,520 windows), lvs passes | same runs |
 | Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 45.2 ps, port skew 19.5 ps, worst pin 46.4 ps | same runs (signoff clocks) |
-| Top clock tree, own report | reported | clk insertion 592.8 to 638.0 ps at SS (361.7 to 390.0 at FF), skew 45.2 ps, 33.5 ps among 3,235 port-path registers; ring_clk skew 12.9 ps; worst clock pin 50.2 ps at SS, 46.4 ps at TT | make clock-report in make signoff of commit c80f0e3 |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.41% VDD, 1.38% VSS with every tile at its own run's power | tile and top sign-off runs in make signoff of commit c80f0e3 |
+| Top clock tree, own report | reported | clk insertion 592.8 to 638.0 ps at SS (361.7 to 390.0 at FF), skew 45.2 ps, 33.5 ps among 3,235 port-path registers, port-path insertion 547.3 to 690.6 ps at SS with the tiles' registers; ring_clk skew 12.9 ps; worst clock pin 50.2 ps at SS, 46.4 ps at TT | make clock-report in make signoff of commits c80f0e3 and 807f7f5 |
+| Top timing model against the block at every port | at most 1 ps optimistic | equal to the block's worst slack in every port group, 0 to 8.0 ps pessimistic elsewhere, every corner and mode; clock tree path equal to the port-path insertion to 0.1 ps | make handoff of release 1.0.1 (commit 39bdae0) |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.41% VDD, 1.38% VSS with every tile at its own run's power | tile and top sign-off runs in make signoff of commits c80f0e3 and 807f7f5 |
 | Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.5 mW with the twelve tiles (23.9 mW its own cells) | same runs |
 | Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commit c80f0e3 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commits c80f0e3 and 807f7f5 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | same check |
-| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commit c80f0e3 |
+| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commits c80f0e3 and 807f7f5 |
 | Register file share of tile cell area | at most 40% | 28.3% routed | same check |
-| Flat timing of both levels' netlists and SPEF | met | setup +1.1 ps at SS, hold +6.2 ps at FF, func and shift | make flat-timing in make signoff of commit c80f0e3 |
-| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,664 clk and 682 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commit c80f0e3 |
+| Flat timing of both levels' netlists and SPEF | met | setup +1.1 ps at SS, hold +6.2 ps at FF, func and shift | make flat-timing in make signoff of commits c80f0e3 and 807f7f5 |
+| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,664 clk and 682 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commits c80f0e3 and 807f7f5 |
 | Line and branch coverage | 90% | top 100% lines, 99.5% branches; tile 100%, 98.0% | top and tile sign-off runs |
 | Mutants caught | 26 of 30, 14 of 20 | top 100%, 95% of control; tile 90%, 75% | top and tile sign-off runs |
 
@@ -123,6 +125,9 @@ Closed:
   same databases.
 - The top's timing views are written from an SDC without the clock ports'
   driving cell, which the model would add to every arc.
+- CI runs its parts side by side: 20 min 20 s in a dry run on a clean clone
+  beside a make signoff (26 min 27 s for the old script in the same
+  conditions).
 - Hand-off target `make handoff` with a manifest and an integrator's load
   check that fails on a LEF without a pin (`make handoff-check-bad`), and the
   integration notes (doc/integration.rst). `make handoff` on the final
@@ -131,6 +136,12 @@ Closed:
   check at every corner and mode.
 - Release 1.0: `signoff run --release` passed at both levels on the
   signed-off databases (runs/release.rst).
+- Release 1.0.1: `make signoff` from an empty build folder in one
+  invocation, hand-off views that chip integration can use as delivered
+  (the top's clock tree path to its port-path registers, an abstract that
+  obstructs only the L with the L on OVERLAP, a late and an early timing
+  model checked against the block at every port, GDS without build date),
+  and the release runs at both levels (Release 1.0.1 below).
 - The surviving mutant proved unobservable and the add unit's operand-b
   forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
   `-bad` target, in CI).
@@ -140,18 +151,17 @@ Closed:
 
 Open:
 
-- `make signoff` has not run from an empty build folder in one invocation:
-  its run of commit c80f0e3 reused every tile stage and the top's stages up
-  to its ECO from their content keys (runs/top_closure.rst). The top's
-  stages from synthesis to routing last ran in make signoff of commit
-  aade384, its ECO at commit d9aa429.
 - The top's drc was judged on 304 of its 1,520 windows, as sign-off draws
   them; 213,469 markers lie in the 17 rule classes that stock blocks break
   too and are not judged.
-- The abstract LEF of the top is the L's bounding box with every layer
-  blocked, notch included, since the kit's technology LEF has no overlap
-  layer; the chip team must treat the notch as free by agreement
-  (doc/integration.rst).
+- The top's timing model is shifted to the block's own timing at each port
+  at the hand-off SDC's drive and load; the table slopes are the model
+  writer's, and a chip that drives or loads a port much harder than that SDC
+  reads the shift as it was measured (doc/integration.rst).
+- The top's floorplan database is not the same byte for byte from build to
+  build: the step-logic group takes its cells in the order of their handles
+  (flow/scripts/top_regions.tcl). Placement and everything after it came out
+  the same in the release build.
 - The horizontal band stays at 32 um: with 20 um the top's global route left
   4,244 gcells overflowing even with the shifting voltage buffer.
 - scan_en reaches every scan flop of the top through a chain of repeaters of
@@ -161,12 +171,6 @@ Open:
   the step from the MAC's write port to the tile's outputs is argued, not
   proved (design review, TW1). The add unit's operand-b forward is reached
   only by a tile testbench, never by the sequencer's program (TW2).
-- The tile's GDS is rewritten with a new date at each build, so its hash
-  changes although its database is the same byte for byte; the top's levels
-  check then needs the tile's sign-off run again, which `make signoff` does.
-- CI took 23 minutes in a dry run on a clean clone of commit c80f0e3 with
-  an empty HOME, beside the top's final stage and the tile's sign-off run
-  (aim 20).
 - The locked `cells` limit (54,000 for the tile, 28,000 for the top) is a
   ceiling on growth at twice each level's planned size, and both levels are
   within it. The planned sizes are the specification's (about 27,000 cells a
@@ -203,6 +207,50 @@ load check). Nothing built is committed. What is closed and what is open is
 listed above; the integration notes (doc/integration.rst) give the chip
 team the outline, pins, supplies, clocks, budgets, reset, scan and power.
 
+## Release 1.0.1
+
+Release 1.0.1 corrects the top's hand-off views so that chip integration
+can use them as delivered, and shows that the build repeats. The RTL, the
+constraints, every stage of the flow up to the final databases and the
+signed-off figures are those of release 1.0.
+
+What changed in the views:
+
+- The top's Liberty gives each clock port the clock tree path to the
+  registers that the ports are timed with, tile registers counted through
+  the tile's clock tree path: clk 547.3 to 690.6 ps (rise) at SS, against
+  the 371.3 to 415.6 ps of release 1.0, which ended at the tile clock pins.
+- The top's timing model is a pair at each corner, saola_dps_CORNER_max.lib
+  for setup and saola_dps_CORNER_min.lib for hold. The flow's model had
+  left out the 5% on-chip variation and had one delay table per output, so
+  it read up to 42.7 ps more setup slack and 156.9 ps more hold slack than
+  the block at SS; the arcs are now shifted to the block's own timing at
+  each port.
+- The top's abstract LEF obstructs the L on each of its 20 layers instead of
+  the bounding box, and gives the L as a POLYGON on the OVERLAP layer, which
+  saola_dps_overlap.lef adds to the technology.
+- Every GDS is written without build date, and the manifest says so for
+  each. The GDS files of both levels are the same byte for byte as those of
+  the release 1.0 build with their dates cleared (make handoff of release 1.0.1, whose manifest records it).
+- make handoff writes the top's views from the signed-off database; make
+  signoff no longer does.
+- The integrator's load check places a block in the notch, compares the
+  clock tree paths with the clock report, and compares the model's slack at
+  every port and edge with the block's, each with a bad input on which it
+  was seen to fail.
+
+What did not change: the RTL (frozen at commit f734247), the constraints,
+the tile's views, the netlists, the SPEF and the SDC files, and the
+sign-off figures in the table above.
+
+Release 1.0.1 is made from one `make signoff` of commit 807f7f5 from an
+empty build folder, then `make handoff` and `signoff run
+signoff/NAME.toml --release` at both levels on those databases (the
+tile's passed, SIGNOFF PASS with 29 checks, and the top's was started from
+commit 39bdae0; runs/release.rst). Commits after 807f7f5 change only the hand-off scripts,
+CI and the documents, none of which make signoff reads. The release commit
+is the one whose message begins "Release 1.0.1".
+
 ## Tools
 
 The project needs the `signoff` command of this machine: it is the project's
@@ -224,8 +272,9 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make tile-place`, `make top-place`, `make tile-final`, `make top-final` | the flow of each level through placement or to GDS |
 | `make tile-eco` | the ECO on the routed tile, written as the variant eco with its GDS and views; the tile's sign-off reads it |
 | `make top-abstract` | the LEF and Liberty views of the routed top before its ECO, one corner a session |
-| `make top-eco`, `make top-eco-abstract` | the ECO on the routed top in rounds on extracted parasitics, written as the variant eco with its GDS, and the top's views from it; the top's sign-off reads it |
-| `make handoff`, `make handoff-check-bad` | every hand-off view of both levels from the signed-off databases, with a manifest and the integrator's load check |
+| `make top-eco` | the ECO on the routed top in rounds on extracted parasitics, written as the variant eco with its GDS; the top's sign-off reads it |
+| `make top-eco-abstract` | the top's timing model and abstract from the ECO result into its results folder, one corner a session |
+| `make handoff` | every hand-off view of both levels from the signed-off databases, with a manifest, the GDS check, the integrator's load check and its four `handoff-check-bad*` targets |
 | `make cadd-forward`, `make mac-valid-proof` | the add unit's forward test and the proof of the surviving mutant, each with a `-bad` target |
 
 The test command is `make test`; CI runs `.ci/run`, which runs the parts of
