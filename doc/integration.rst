@@ -744,8 +744,8 @@ Open items
 Both levels are signed off (SIGNOFF PASS in make signoff of commit
 c80f0e3, and again in make signoff of commit 807f7f5 from an empty build
 folder), and the project's pending list is empty. The release runs
-(`signoff run --release`) of both levels passed on the databases of release
-1.0; those of release 1.0.1 are in the Release runs record. The top's drc was judged on
+(`signoff run --release`) of both levels passed on the databases of each
+release (Release runs). The top's drc was judged on
 the 304 windows that sign-off draws of its 1,520; markers in the 17 rule
 classes that stock blocks break too are not judged there.
 

@@ -258,7 +258,24 @@ final databases of this make signoff) passed in 38 minutes::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
-The top's release run (twelve jobs) was started at 23:59 from commit 39bdae0
-(a second clone on the same build folder), once the top's sign-off run in
-make signoff had ended.
+The top's release run (twelve jobs, from commit 39bdae0 in a second clone on
+the same build folder, started once the top's sign-off run in make signoff
+had ended, beside its last own checks) passed in 58 minutes::
+
+    PASS  electrical   13 of 13 items passed, 164 s
+    PASS  slack        30 of 30 items passed, 177 s
+    PASS  routing      6 of 6 items passed, 859 s
+    PASS  ir           2 of 2 items passed, 886 s
+    PASS  mutants      2 of 2 items passed, 1063 s
+    PASS  lvs          7 of 7 items passed, 1144 s
+    PASS  drc          3 of 3 items passed, 3468 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS saola_dps: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its drc ran on the same 304 of 1,520 windows as every earlier run of the top.
+The tile's release run began before make signoff had ended, on the tile's
+final databases, which had passed sign-off in it; make handoff and the top's
+release run ran from commit 39bdae0. The commits after 807f7f5 change no file
+that make signoff reads.
 

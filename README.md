@@ -231,7 +231,9 @@ What changed in the views:
   saola_dps_overlap.lef adds to the technology.
 - Every GDS is written without build date, and the manifest says so for
   each. The GDS files of both levels are the same byte for byte as those of
-  the release 1.0 build with their dates cleared (make handoff of release 1.0.1, whose manifest records it).
+  the release 1.0 build with their dates cleared (make handoff of release
+  1.0.1, whose manifest records it). The hand-off SPEF's *DATE line is left
+  empty, since it was the only difference between the two builds' SPEF.
 - make handoff writes the top's views from the signed-off database; make
   signoff no longer does.
 - The integrator's load check places a block in the notch, compares the
@@ -240,15 +242,18 @@ What changed in the views:
   was seen to fail.
 
 What did not change: the RTL (frozen at commit f734247), the constraints,
-the tile's views, the netlists, the SPEF and the SDC files, and the
-sign-off figures in the table above.
+the tile's LEF and Liberty, the netlists, the SDC files, the SPEF beyond its
+date line, and the sign-off figures in the table above.
 
 Release 1.0.1 is made from one `make signoff` of commit 807f7f5 from an
 empty build folder, then `make handoff` and `signoff run
-signoff/NAME.toml --release` at both levels on those databases (the
-tile's passed, SIGNOFF PASS with 29 checks, and the top's was started from
-commit 39bdae0; runs/release.rst). Commits after 807f7f5 change only the hand-off scripts,
-CI and the documents, none of which make signoff reads. The release commit
+signoff/NAME.toml --release` at both levels on those databases: SIGNOFF
+PASS dps_tile (29 checks) and SIGNOFF PASS saola_dps (31 checks), the top's
+run from commit 39bdae0 (runs/release.rst). Commits after 807f7f5 change only the
+hand-off files (flow/handoff.mk, flow/saola_dps/overlap.lef, flow/scripts/top_abstract.tcl,
+scripts/handoff_*, model_calibrate.py, liberty_arc_scale.py and
+port_slacks.tcl), the CI script with its targets in the Makefile, and the
+documents; make signoff reads none of them. The release commit
 is the one whose message begins "Release 1.0.1".
 
 ## Tools
