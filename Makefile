@@ -21,6 +21,7 @@ include flow/top.mk
 include flow/top_eco.mk
 include flow/top_checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 include scripts/reports.mk
 
 # FUNCTION SIGN-OFF
