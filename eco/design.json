@@ -67,7 +67,13 @@
       "+test=coupling",
       "+test=race",
       "+test=overflow",
-      "+test=replay"
+      "+test=replay",
+      "+test=sat_harmonic",
+      "+test=sat_clear",
+      "+test=hold_sequence",
+      "+test=reset_core_read",
+      "+test=reset_ring_read",
+      "+test=mirror_age"
     ]
   },
   "spec": "doc/plan.rst",

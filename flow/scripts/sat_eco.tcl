@@ -1,0 +1,867 @@
+# DESIGN
+set ::eco_scripts [file dirname [file normalize [info script]]]
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(SAT_ECO_BASE)/6_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SAT_ECO_BASE)/6_final.spef
+}
+
+# Sign-off reads the SPEF before the SDC, so the port budgets take the same
+# register at the clock's mean arrival.
+proc read_project_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_FLOW_SDC)
+}
+read_project_sdc
+
+proc report_corners {} {
+  foreach corner $::env(CORNERS) {
+    puts "Corner $corner"
+    report_checks -corner $corner -path_delay max -format end -group_path_count 5
+    report_checks -corner $corner -path_delay min -format end -group_path_count 5
+    report_check_types -corner $corner -max_slew -max_count 5
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# TIMING BEFORE
+report_corners
+
+# START CELLS AND NETS
+# Every cell and every net's pins as the release left them, to find what the
+# change touches.
+proc is_fill {inst} {
+  return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# EXISTING REGISTERS
+# Registers are found by their names in the netlist, with the brackets of a
+# bit index escaped as the database keeps them.
+proc register {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "no register $name"
+  }
+  return $inst
+}
+
+proc register_net {name pin} {
+  set net [[[register $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$name/$pin is not connected"
+  }
+  return $net
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A port or register output that reaches the ECO through buffers is taken
+# from the copy with the wanted polarity whose driver lies nearest the given
+# point, so the new loads do not lengthen the long wires.
+proc nearest_copy {net polarity x y} {
+  set best ""
+  set best_distance 0
+  set todo [list [list $net 1]]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo item]
+    lassign $item current sign
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$sign == $polarity && $driver ne ""} {
+      lassign [center $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next_sign $sign
+      } elseif {[regexp {^INV} $master]} {
+        set next_sign [expr {!$sign}]
+      } else {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [list [$output getNet] $next_sign]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no copy of [$net getName] with polarity $polarity"
+  }
+  return $best
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# INPUTS OF THE ECO LOGIC
+# Register inputs are the QN nets of the scan flops. D inputs are the nets on
+# the D pins that the ECO's outputs take over.
+set inputs [dict create]
+set outputs [dict create]
+
+for {set t 0} {$t < 12} {incr t} {
+  dict set inputs "sat_first_n\[$t\]" [register_net "u_broadcast/sat_first\[$t\]\$_SDFF_PP0_" QN]
+  dict set inputs "apply_data_n\[$t\]" [register_net "u_cfg_regs/coef_data\[$t\]\$_DFFE_PP_" QN]
+}
+for {set i 0} {$i < 16} {incr i} {
+  dict set inputs "apply_address_n\[$i\]" [register_net "u_cfg_regs/apply_address\[$i\]\$_DFFE_PP_" QN]
+  dict set inputs "address_n\[$i\]" [register_net "u_ring_node/address\[$i\]\$_DFFE_PP_" QN]
+}
+dict set inputs apply_valid_n [register_net {u_cfg_regs/apply_pending$_SDFF_PP0_} QN]
+dict set inputs request_core_n [register_net {u_cfg_regs/u_request_sync/q$_DFF_P_} QN]
+dict set inputs acknowledge_n [register_net {u_cfg_regs/mirror_acknowledge$_SDFFE_PP0P_} QN]
+dict set inputs ring_reset_seen_n [register_net {u_cfg_cdc/u_ring_reset_sync/q$_DFF_P_} QN]
+dict set inputs ring_reset_n [register_net {ring_reset$_DFF_P_} QN]
+dict set inputs core_reset_seen_n [register_net {u_cfg_cdc/u_core_reset_sync/q$_DFF_P_} QN]
+dict set inputs acknowledge_ring_n [register_net {u_ring_node/u_acknowledge_sync/q$_DFF_P_} QN]
+dict set inputs request_n [register_net {u_ring_node/mirror_request$_SDFFE_PP1P_} QN]
+dict set inputs ring_active_n [register_net {u_ring_node/ring_active$_DFF_P_} QN]
+dict set inputs answer_n [register_net {u_ring_node/answer$_SDFFE_PP0P_} QN]
+for {set i 0} {$i < 2} {incr i} {
+  dict set inputs "word_count_n\[$i\]" [register_net "u_ring_node/word_count\[$i\]\$_SDFFE_PP0P_" QN]
+}
+
+# core_reset comes from the south end of the vertical band; its copy nearest
+# the configuration registers serves the new loads.
+lassign [center [register {u_cfg_regs/snapshot_hold$_DFFE_PP_}]] x y
+dict set inputs core_reset [nearest_copy [register_net {core_reset$_DFF_P_} QN] 0 $x $y]
+
+# Ring ports, as the ring node's input buffers pass them on.
+lassign [center [register {u_ring_node/answer$_SDFFE_PP0P_}]] x y
+foreach port {ring_in_strobe ring_rst_n} {
+  dict set inputs $port [nearest_copy [[$block findBTerm $port] getNet] 1 $x $y]
+}
+for {set i 0} {$i < 16} {incr i} {
+  dict set inputs "ring_in_data\[$i\]" [nearest_copy [[$block findBTerm "ring_in_data\[$i\]"] getNet] 1 $x $y]
+}
+
+# D pins that the ECO takes over, with the logic that feeds them now.
+set snapshot_registers {snapshot_hold$_DFFE_PP_ snapshot_saturation$_DFFE_PP_ snapshot_merged$_DFFE_PP_
+  snapshot_busy$_DFFE_PP_}
+for {set i 0} {$i < 3} {incr i} {
+  lappend snapshot_registers "snapshot_converter\[$i\]\$_DFFE_PP_"
+}
+for {set i 0} {$i < 64} {incr i} {
+  lappend snapshot_registers "snapshot_branch\[$i\]\$_DFFE_PP_"
+}
+set taken_over {}
+foreach name $snapshot_registers {
+  set k [llength $taken_over]
+  lappend taken_over [list "snapshot_next\[$k\]" "snapshot_next_reset\[$k\]" "u_cfg_regs/$name"]
+}
+lappend taken_over [list answer_next answer_next_valid {u_ring_node/answer$_SDFFE_PP0P_}]
+for {set t 0} {$t < 12} {incr t} {
+  lappend taken_over [list "ring_out_next\[$t\]" "ring_out_next_read\[$t\]" "u_ring_node/ring_out_data\[$t\]\$_DFF_P_"]
+}
+lappend taken_over [list accepted_next accepted_next_valid {u_ring_node/ring_out_data[14]$_DFF_P_}]
+foreach item $taken_over {
+  lassign $item input output name
+  dict set inputs $input [register_net $name D]
+  dict set outputs $output [[register $name] findITerm D]
+}
+
+# NEW CELLS
+# Flops become scan flops and take their registers' names in the patched
+# RTL's synthesis. The other cells are numbered.
+source $::env(SAT_ECO_CELLS)
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set new_cells {}
+set new_nets [dict create]
+set clock_pins {}
+set count 0
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "net $name exists"
+  }
+  return $net
+}
+
+foreach cell $sat_eco_cells {
+  lassign $cell logic_name master_name pins
+  if {[regexp {^(.*)\$_DFF_P_$} $logic_name -> register_name]} {
+    if {[string match mirror_* $register_name]} {
+      set name "u_ring_node/$register_name\$_SDFFE_PP0P_"
+      set domain ring_clk
+    } else {
+      set name "u_cfg_regs/$register_name\$_SDFFE_PP0P_"
+      set domain clk
+    }
+    set name [string map {[ \\[ ] \\]} $name]
+    set master $flop_master
+  } else {
+    set name "sat_eco_[incr count]"
+    set master [$db findMaster $master_name]
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name ($master_name)"
+  }
+  lappend new_cells $inst
+  foreach {pin reference} $pins {
+    set iterm [$inst findITerm $pin]
+    lassign [split $reference :] kind label
+    if {$kind eq "in" && $label in {clk ring_clk}} {
+      lappend clock_pins [list $iterm $label]
+      continue
+    }
+    if {$kind eq "in"} {
+      set net [dict get $inputs $label]
+    } elseif {$kind eq "out"} {
+      if {![dict exists $new_nets $reference]} {
+        dict set new_nets $reference [new_net "sat_eco_[string map {[ _ ] {}} $label]"]
+      }
+      set net [dict get $new_nets $reference]
+    } else {
+      if {![dict exists $new_nets $reference]} {
+        dict set new_nets $reference [new_net "sat_eco_net_$label"]
+      }
+      set net [dict get $new_nets $reference]
+    }
+    $iterm connect $net
+  }
+}
+
+# The taken-over D pins move to the ECO's outputs.
+dict for {output iterm} $outputs {
+  if {![dict exists $new_nets out:$output]} {
+    error "the ECO logic does not drive $output"
+  }
+  $iterm disconnect
+  $iterm connect [dict get $new_nets out:$output]
+}
+utl::info FLW 980 "[llength $new_cells] ECO cells, [dict size $new_nets] new nets, [dict size $outputs] D pins taken over."
+
+# PLACEMENT
+# Each new cell goes to the mean place of what it connects to, found by
+# relaxation for cells that join only other new cells, and then to the
+# nearest free span of a row. A span is free where only fill cells stand, and
+# it keeps two sites of fill on each side of the cell, so that no new cell
+# abuts a cell of the release and takes the access of its pins. The fill
+# cells in a span give way and are listed.
+proc anchor_points {inst new_set} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    # An input is drawn to its driver, an output to its loads.
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [dict exists $new_set [$other_inst getName]]} {
+        continue
+      }
+      if {[[$other_inst getMaster] isBlock]} {
+        continue
+      }
+      if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal])} {
+        lappend points [center $other_inst]
+      }
+    }
+  }
+  return $points
+}
+
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set [$inst getName] 1
+}
+
+set places [dict create]
+foreach inst $new_cells {
+  set points [anchor_points $inst $new_set]
+  dict set anchors [$inst getName] $points
+  if {[llength $points] > 0} {
+    set sx 0
+    set sy 0
+    foreach point $points {
+      lassign $point px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    dict set places [$inst getName] [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+  }
+}
+
+# Relaxation: a cell's place is the mean of its anchors and its new neighbors.
+proc new_neighbors {inst new_set} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {$name ne [$inst getName] && [dict exists $new_set $name]} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+foreach inst $new_cells {
+  dict set neighbors [$inst getName] [new_neighbors $inst $new_set]
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $new_cells {
+    set name [$inst getName]
+    set points [dict get $anchors $name]
+    foreach other [dict get $neighbors $name] {
+      if {[dict exists $places $other]} {
+        lappend points [dict get $places $other]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach point $points {
+      lassign $point px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    dict set places $name [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+  }
+}
+
+# Row occupancy: for each row, its extent and orientation, the stretches
+# that cells other than fill take, and the fill cells.
+set site_width 0
+set rows [dict create]
+set blocked [dict create]
+set fills [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  dict set blocked [$box yMin] {}
+  dict set fills [$box yMin] {}
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $new_set [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set fill [is_fill $inst]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    if {$fill} {
+      dict lappend fills $y [list [$box xMin] [$box xMax] [$inst getName]]
+    } else {
+      dict lappend blocked $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+}
+
+set padding [expr {2 * $site_width}]
+set given_way {}
+set reserved [dict create]
+
+# The free span nearest (x, y) for a cell of the given width, searched over
+# rows within 20 um.
+proc free_span {x y width} {
+  global rows blocked row_height padding site_width
+  set best ""
+  set best_cost 0
+  set need [expr {$width + 2 * $padding}]
+  set reach [um 20]
+  foreach row_y [dict keys $rows] {
+    set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    lassign [dict get $rows $row_y] row_x0 row_x1 orient
+    set stretches [lsort -integer -index 0 [dict get $blocked $row_y]]
+    lappend stretches [list $row_x1 $row_x1 end]
+    set start $row_x0
+    foreach stretch $stretches {
+      lassign $stretch b0 b1
+      if {$b0 - $start >= $need} {
+        # Inside the gap, the cell goes as near x as the gap allows.
+        set lo [expr {$start + $padding}]
+        set hi [expr {$b0 - $padding - $width}]
+        set cx [expr {$x - $width / 2}]
+        set cx [expr {$cx < $lo ? $lo : ($cx > $hi ? $hi : $cx)}]
+        set cx [expr {$row_x0 + (($cx - $row_x0) / $site_width) * $site_width}]
+        if {$cx < $lo} {
+          incr cx $site_width
+        }
+        if {$cx <= $hi} {
+          set cost [expr {abs($cx + $width / 2 - $x) + $dy}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $cx $row_y $orient]
+            set best_cost $cost
+          }
+        }
+      }
+      if {$b1 > $start} {
+        set start $b1
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free span for a cell of [expr {$width / double([um 1])}] um near $x $y"
+  }
+  return $best
+}
+
+proc place_new_cell {inst x y} {
+  global rows blocked fills padding given_way
+  set width [[$inst getMaster] getWidth]
+  lassign [free_span $x $y $width] cx row_y orient
+  set x0 [expr {$cx - $padding}]
+  set x1 [expr {$cx + $width + $padding}]
+  set kept {}
+  foreach cell [dict get $fills $row_y] {
+    lassign $cell c0 c1 other
+    if {$c1 > $x0 && $c0 < $x1} {
+      lappend given_way $other
+      set fill [[ord::get_db_block] findInst $other]
+      if {$fill ne "NULL"} {
+        odb::dbInst_destroy $fill
+      }
+      continue
+    }
+    lappend kept $cell
+  }
+  dict set fills $row_y $kept
+  dict lappend blocked $row_y [list $cx [expr {$cx + $width}] [$inst getName]]
+  $inst setOrient $orient
+  $inst setLocation $cx $row_y
+  $inst setPlacementStatus PLACED
+  dict set ::reserved [$inst getName] [list $row_y [[$inst getMaster] getName]]
+}
+
+proc release_span {name} {
+  global blocked
+  set row_y [lindex [dict get $::reserved $name] 0]
+  set kept {}
+  foreach cell [dict get $blocked $row_y] {
+    if {[lindex $cell 2] ne $name} {
+      lappend kept $cell
+    }
+  }
+  dict set blocked $row_y $kept
+  dict unset ::reserved $name
+}
+
+# Cells with most anchors first, so the ones tied to the release's registers
+# get the nearest spans.
+set order {}
+foreach inst $new_cells {
+  lappend order [list [llength [dict get $anchors [$inst getName]]] $inst]
+}
+foreach item [lsort -integer -decreasing -index 0 $order] {
+  set inst [lindex $item 1]
+  lassign [dict get $places [$inst getName]] x y
+  place_new_cell $inst $x $y
+}
+
+# CLOCKS
+# A new flop's clock pin joins the leaf net of the nearest flop of its
+# domain in the unit it belongs to, none of which is gated.
+set unit_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  foreach pattern {u_cfg_regs/* u_ring_node/*} {
+    if {[string match $pattern [$inst getName]]} {
+      dict lappend unit_flops $pattern $inst
+    }
+  }
+}
+
+proc nearest_flop {inst pattern} {
+  set best ""
+  set best_distance 0
+  lassign [center $inst] x y
+  foreach other [dict get $::unit_flops $pattern] {
+    lassign [center $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc nearest_leaf {inst pattern} {
+  return [[[nearest_flop $inst $pattern] findITerm CLK] getNet]
+}
+
+foreach item $clock_pins {
+  lassign $item iterm domain
+  if {$domain eq "clk"} {
+    set leaf [nearest_leaf [$iterm getInst] {u_cfg_regs/*}]
+  } else {
+    set leaf [nearest_leaf [$iterm getInst] {u_ring_node/*}]
+  }
+  $iterm connect $leaf
+  utl::info FLW 981 "[[$iterm getInst] getName] clocked from [$leaf getName]"
+}
+
+# SCAN
+# Each domain's new flops form one run, ordered by place, that enters the
+# chain just ahead of the nearest flop of that domain's chains: the run's
+# first flop takes that flop's scan input and its last flop feeds it. The
+# scan enable is that flop's.
+proc stitch {flops pattern} {
+  set block [ord::get_db_block]
+  set best [nearest_flop [lindex $flops 0] $pattern]
+
+  # Nearest-neighbor order from the flop nearest the entry.
+  set left $flops
+  set ordered {}
+  set current $best
+  while {[llength $left] > 0} {
+    lassign [center $current] cx cy
+    set pick ""
+    set pick_distance 0
+    foreach flop $left {
+      lassign [center $flop] fx fy
+      set distance [expr {abs($fx - $cx) + abs($fy - $cy)}]
+      if {$pick eq "" || $distance < $pick_distance} {
+        set pick $flop
+        set pick_distance $distance
+      }
+    }
+    lappend ordered $pick
+    set left [lsearch -all -inline -not -exact $left $pick]
+    set current $pick
+  }
+  set ordered [lreverse $ordered]
+
+  set scan_in [[$best findITerm SI] getNet]
+  set enable [[$best findITerm SE] getNet]
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $scan_in
+    [$flop findITerm SE] connect $enable
+    set scan_in [[$flop findITerm QN] getNet]
+  }
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect $scan_in
+  utl::info FLW 982 "[llength $ordered] flops enter the chain ahead of [$best getName]"
+}
+
+set clk_flops {}
+set ring_flops {}
+foreach inst $new_cells {
+  if {[$inst getMaster] eq $flop_master} {
+    if {[string match u_ring_node/* [$inst getName]]} {
+      lappend ring_flops $inst
+    } else {
+      lappend clk_flops $inst
+    }
+  }
+}
+stitch $clk_flops {u_cfg_regs/*}
+stitch $ring_flops {u_ring_node/*}
+
+# SUPPLIES
+global_connect
+
+# TOUCHED NETS
+# A net is touched when its pins differ from those of the given snapshot.
+proc changed_nets {pins_before} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+proc all_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
+# ROUTING OF A ROUND
+# Only the given nets lose their wires; every other net keeps its routes.
+proc route_nets {nets round} {
+  set destroyed 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 985 "Round $round: [llength $nets] nets routed afresh, $destroyed wires destroyed."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco_$round.rpt
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1
+  utl::info FLW 988 "Round $round: detailed routing took [expr {[clock seconds] - $start}] s."
+  set report [open $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
+  if {$violations > 0} {
+    error "detailed routing left $violations violations"
+  }
+}
+
+# EXTRACTION
+# In a session of its own, since extraction drops the router's patches.
+proc extract_round {} {
+  write_db $::env(RESULTS_DIR)/5_sat_eco_round.odb
+  set ::env(ECO_EXTRACT_DB) $::env(RESULTS_DIR)/5_sat_eco_round.odb
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_route.spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/top_eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $::env(RESULTS_DIR)/5_sat_eco_round.odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  }
+  read_project_sdc
+  report_corners
+}
+
+# A miss is a slew over the limit, a setup miss or hold under the guard.
+proc misses {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -corner $corner -max_slew -violators
+    set slews [sta::redirect_string_end]
+    incr count [regexp -all VIOLATED $slews]
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    incr count
+  }
+  if {[sta::worst_slack_cmd min] < [sta::time_ui_sta 2.0]} {
+    incr count
+  }
+  return $count
+}
+
+# FILL OUT DURING ROUTING
+# The release was routed before its fill went in. With the fill in place the
+# router took other access points on the release's own cells, and in the
+# first start it stopped on the scan enable of a voltage buffer flop that the
+# change does not touch (DRT-1231, u_volt_buffer/g_word[22].value[92]), so
+# the fill is taken out while the ECO routes and put back as it was after.
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+utl::info FLW 990 "[llength $fill_cells] fill cells out while the ECO routes."
+
+# ROUND 1
+# The change alone, routed and extracted.
+set touched [changed_nets $start_pins]
+utl::info FLW 983 "[llength $touched] nets touched by the change."
+check_placement -verbose
+route_nets $touched 1
+define_process_corner -ext_model_index 0 X
+extract_round
+
+# ROUND 2
+# Repair on the extracted routes, limited to the nets that the change
+# touched: cells of the release keep their size, and untouched nets get no
+# buffer. The hold margin covers what the new routes take back.
+if {[misses] > 0} {
+  global_route -start_incremental
+  set pins_before [all_net_pins]
+  set touched_set [dict create]
+  foreach net [changed_nets $start_pins] {
+    dict set touched_set [$net getName] 1
+  }
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched_set [$net getName]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![is_fill $inst]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  utl::info FLW 987 "$kept nets and cells kept from repair."
+  repair_design -slew_margin 20 -verbose
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+
+  # Cells that repair added, and new cells that it resized, are placed again
+  # like the ECO's cells.
+  set to_place {}
+  set repaired 0
+  set resized_new 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+      continue
+    }
+    if {[dict exists $::reserved $name]} {
+      if {[lindex [dict get $::reserved $name] 1] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      release_span $name
+      incr resized_new
+    } else {
+      incr repaired
+    }
+    lappend to_place $inst
+  }
+  set moved_cells [dict create]
+  foreach inst $to_place {
+    lassign [center $inst] x y
+    place_new_cell $inst $x $y
+    dict set new_set [$inst getName] 1
+    dict set moved_cells [$inst getName] 1
+  }
+  utl::info FLW 984 "$repaired cells added by repair, $resized_new new cells resized."
+  check_placement -verbose
+
+  set reroute [changed_nets $pins_before]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $reroute} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved_cells [[$iterm getInst] getName]]} {
+        lappend reroute $net
+        break
+      }
+    }
+  }
+  route_nets $reroute 2
+  extract_round
+}
+utl::info FLW 989 "[misses] slew, setup or hold misses after the ECO."
+
+# FILL
+# The release's fill goes back where it stood, but for the cells that gave
+# way to new ones. The sites left free around new cells get new fill.
+set given_set [dict create]
+foreach name $given_way {
+  dict set given_set $name 1
+}
+set restored 0
+foreach fill $fill_cells {
+  lassign $fill name master x y orient
+  if {[dict exists $given_set $name]} {
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+utl::info FLW 991 "$restored fill cells put back, [dict size $given_set] gave way."
+filler_placement -prefix SAT_ECO_FILLER_ $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# FIGURES
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    if {![is_fill $inst]} {
+      incr added
+    }
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+utl::info FLW 986 "$added cells added, $moved moved, $resized resized, [dict size $given_set] fill cells gave way."
+set out [open $::env(RESULTS_DIR)/sat_eco_fill.txt w]
+puts $out [join [lsort [dict keys $given_set]] \n]
+close $out
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+
