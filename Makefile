@@ -74,6 +74,8 @@ SIGNOFF_FULL_JOBS ?= 12
 SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/eco
 SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/sat
 SIGNOFF_TOP_CONFIG = signoff/saola_dps_sat.toml
+# SIGNOFF_TOP_ARGS=--record renews the top's figures in runs/signoff.csv.
+SIGNOFF_TOP_ARGS ?=
 SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
   tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \
   sat-xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
@@ -112,7 +114,7 @@ signoff: tile-abstract tile-eco
 	    echo "$$(date +%T) $$check done"; \
 	  done ) > build/logs/signoff_own.log 2>&1 & \
 	own=$$!; \
-	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps_sat || failed="$$failed saola_dps_sat"; \
+	signoff run $(SIGNOFF_TOP_CONFIG) $(SIGNOFF_TOP_ARGS) -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps_sat || failed="$$failed saola_dps_sat"; \
 	echo "$$(date +%T) saola_dps_sat sign-off done"; \
 	wait $$own; \
 	grep -E '^(PASS|FAIL) |as it must|passed,|^[0-9:]+ ' build/logs/signoff_own.log; \

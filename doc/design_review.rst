@@ -250,3 +250,121 @@ own, which has a bad case that must fail.
        address, and compares every result with saturating sums. make
        cadd-forward-bad runs it on a copy with the forward tied off, and
        four checks fail.
+
+Change after release
+--------------------
+
+The change after release, saturation status per harmonic (release 1.1), was
+reviewed in the same way against the requirements, the plan and the interface
+notes, and gave findings ER1 to ER5. Working the patched RTL cycle by cycle
+for the interface notes then showed two more faults, EW1 and EW2. EW2 is
+fixed in the RTL patch of release 1.1, and EW1 stays. A bench run named below
+is a run of the patched copy's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - The base's ECO removes every fill cell and legalizes each new and
+       resized cell with two free sites on either side. A registered tile
+       flag that now also drives a net of up to about 350 um to its sticky
+       bit is likely to be upsized, and in the dense lanes beside the tiles
+       the legalizer then moves it or a neighbour, so the frozen placement
+       check fails. The rounds of release 1.0.1 resized 9 to 26 cells a run.
+     - high
+     - The cells of release 1.0.1 are kept from repair, which adds buffers
+       and resizes nothing in place. Only fill cells give way to new cells,
+       and the frozen table lists them with that reason.
+     - the frozen check of the ECO's sign-off run, and the cells added,
+       moved and resized and the nets rerouted that the run records (none
+       moved or resized)
+   * - ER2
+     - The mirror can be 6 ring_clk cycles (about 32 clk cycles) old. The
+       host writes HOLD, a pending step starts just before the write reaches
+       the clk side, the host reads BUSY = 0 from an older snapshot, reads
+       SAT_HARMONIC and writes the clear. The clear is applied after that
+       step's step_done and erases the bits it set.
+     - medium
+     - The host reads CONTROL until HOLD reads 1, which only a snapshot taken
+       after the last step's flags have reached their bits can show (a bit
+       is set at the end of cycle d + 1, HOLD is applied at the end of d + 2
+       at the earliest). It then reads, clears and releases HOLD. Before it
+       sets HOLD again it must read HOLD as 0, because the mirror can still
+       show the previous HOLD.
+     - bench run hold_sequence, with a saturation in the last step before
+       HOLD and two sequences in a row
+   * - ER3
+     - After ring_rst_n alone, a read accepted before the mirror's first copy
+       returns the mirror's reset values (BRANCH 0x00FF, HOLD 0) while the
+       clk registers hold others. After rst_n alone, the snapshot keeps its
+       values from before the reset, and the ring side can copy them once it
+       stops seeing the reset, so for about 4 ring_clk cycles reads return
+       bits that the reset cleared. Release 1.0.1 does this for every clk
+       register.
+     - medium
+     - rst_n clears the snapshot, and the ring node refuses every read until
+       the mirror's first copy after either reset. Reads are accepted again
+       from ring_clk cycle 5 (cycle 0 being the first with ring_rst_n high),
+       and 15.9 ns after the first clk edge that samples rst_n high, one
+       ring_clk cycle later with a late synchronizer resolution.
+     - bench runs reset_core_read and reset_ring_read, which read every clk
+       register in the first cycle after each reset alone ends; both must
+       fail on the RTL of release 1.0.1
+   * - ER4
+     - A round of the base's ECO with more than 50 changed cells rips up
+       every signal wire and routes all nets again from their guides, and
+       the rounds add hold buffers at a 10 ps margin on a top whose worst
+       hold at FF is +9.8 ps. About 150 new cells would trigger it, so the
+       top's margins, its port timing and the published clock tree path of
+       release 1.0.1 would all have to be won again.
+     - medium
+     - Routing keeps every existing wire and routes only the nets that the
+       change touches, and repair works only on those nets.
+     - the frozen check of the ECO's sign-off run, and the cells added,
+       moved and resized and the nets rerouted that the run records
+   * - ER5
+     - The two clears are two ring writes about 21 clk cycles apart. A step
+       can start between them and saturate harmonic 4, and the later
+       SAT_HARMONIC write of 0x0FFF, applied after step_done, clears bit 4
+       while SAT stays 1.
+     - low
+     - A STATUS write with bit 0 set also clears all twelve bits, and the
+       interface notes state that a bit is set one cycle before SAT. EW2 is
+       the case this left open.
+     - bench run sat_clear
+   * - EW1
+     - At the start of rst_n the snapshot is cleared one clk cycle after the
+       reset is first sampled, but the ring side sees the reset only at its
+       second ring_clk edge after that, up to about 11 ns later (16 ns with
+       a late synchronizer resolution). A read
+       accepted in that window returns old values or reset values, and a
+       copy whose edge meets the clear can leave one register with some old
+       bits and some reset bits. Release 1.0.1 has the same window without
+       the mix.
+     - low
+     - None in release 1.1. The interface notes state what such a read
+       returns. Clearing the snapshot only once the ring side must see the
+       reset (about 20 clk cycles into rst_n, within its minimum of 32)
+       would close the mix.
+     - none: a zero-delay simulation cannot show the mix, and the window is
+       argued from the RTL
+   * - EW2
+     - A STATUS write with bit 0 set waits in the crossing during a step
+       whose last add saturates in tile t, so sat_flag is high in the cycle
+       of step_done (d). Bit t is set at the end of d + 1. The write is
+       applied at the end of d + 2 and clears bit t, while SAT's set from the
+       same flag arrives in that cycle and wins. SAT reads 1 with bit t
+       clear, and with no bit set if t was the only tile to saturate, which
+       ER5 was meant to prevent.
+     - low
+     - The STATUS write clears the bits only in a cycle where it also clears
+       SAT, that is, not while SAT's own set (the OR of the registered flags)
+       is high. SAT and bit t then both stay set.
+     - bench run sat_clear, with a STATUS clear written during a step whose
+       last add saturates

@@ -2,11 +2,13 @@ saola-dps interface
 ===================
 
 These notes give what is seen at the ports of saola_dps and of its tile,
-dps_tile, and what each register does. Cycle numbers refer to the step timing
-in the saola-dps specification (Step timing at the ports). Every output is
-driven from a register, except src_ready, volt_valid and step_done, which are
-each the AND of two registers (the output's own and a copy of the rst_n port
-register). All outputs change only at a rising edge of their clock.
+dps_tile, and what each register does, for release 1.1. Where release 1.0.1
+behaves differently, the section on it below says so. Cycle numbers refer to
+the step timing in the saola-dps specification (Step timing at the ports).
+Every output is driven from a register, except src_ready, volt_valid and
+step_done, which are each the AND of two registers (the output's own and a
+copy of the rst_n port register). All outputs change only at a rising edge of
+their clock.
 
 Top ports
 ---------
@@ -122,6 +124,8 @@ Reset at the ports
 - While ring_rst_n is low and in the cycle after it rises, ring_out_strobe is
   low and ring words are dropped. The first word taken is one that arrives in
   the second cycle after ring_rst_n rises.
+- Reads on the ring are refused for a few cycles more after either reset, as
+  given in Reads after a reset.
 
 Configuration ring
 ------------------
@@ -170,9 +174,11 @@ a burst of more than three words can still be dropped. A write refused because t
 is full sets STATUS.OVERFLOW. A write refused for a reset does not. The host
 repeats every write whose packet returns without ACCEPTED.
 
-The target of a read accepts it unless the ring side sees rst_n. It replaces
-the data word with the register's value (taken from the mirror for clk
-registers). A refused read passes its data word unchanged.
+The target of a read accepts it only while its mirror is valid, which is
+never while the ring side sees rst_n (Reads after a reset). The rule holds for
+every read, whatever its address. An accepted read replaces the data word
+with the register's value (taken from the mirror for clk registers). A
+refused read passes its data word unchanged and leaves OVERFLOW as it was.
 
 A burst with the strobe high for fewer or more than three cycles is not a
 packet. Nothing in it is applied and its words are forwarded, with the header
@@ -213,6 +219,12 @@ mirror, at most 6 ring_clk cycles old.
      - R
      - N
      - bits [3:0] N
+   * - 0x0004
+     - SAT_HARMONIC
+     - R, W1C
+     - 0x0000
+     - bits [11:0]: bit t is set when tile t (harmonic t) saturates, and held
+       until cleared
    * - 0x0010 + b, b < N
      - BRANCH[b]
      - RW
@@ -244,8 +256,9 @@ Status bits
      - Cleared by
    * - SAT
      - clk
-     - any tile's sat_flag
-     - rst_n, or a STATUS write with bit 0 set
+     - any tile's registered flag, one cycle after that tile's SAT_HARMONIC
+       bit
+     - rst_n, or an applied STATUS write with bit 0 set
    * - OVERFLOW
      - ring_clk
      - a write refused because the crossing is full
@@ -258,10 +271,133 @@ Status bits
      - clk
      - a step in progress
      -
+   * - SAT_HARMONIC bit t
+     - clk
+     - the registered flag of tile t
+     - rst_n, an applied SAT_HARMONIC write with bit t set, or an applied
+       STATUS write with bit 0 set (which clears all twelve bits, except in a
+       cycle where SAT's own set wins over it)
 
 Where a set and a clear meet in one cycle, the set wins. OVERFLOW is cleared
-when the accepted write enters the crossing, SAT and START_MERGED when the
-write is applied.
+when the accepted write enters the crossing, the clk bits when the write is
+applied. ring_rst_n alone leaves every clk bit as it was.
+
+The top registers each tile's sat_flag once, in the broadcast's first return
+stage (the registered flag), and ORs the twelve registered flags into one more
+register that sets SAT. If tile t drives sat_flag high in clk cycle n, bit t
+of SAT_HARMONIC reads 1 in the register from cycle n + 2 and SAT from cycle
+n + 3. SAT_HARMONIC therefore leads SAT by exactly one clk cycle. A STATUS
+clear applied at the end of cycle n + 2 meets the set of SAT, which wins, and
+it then leaves every SAT_HARMONIC bit as well, so that SAT is never left set
+with no bit (Where requests meet).
+
+Saturation record
+~~~~~~~~~~~~~~~~~
+
+A clear written during a step waits in the crossing and is applied after
+step_done, so it erases the bits that the step set. For a complete record the
+host uses HOLD:
+
+1. write CONTROL with HOLD set;
+2. read CONTROL until HOLD reads 1;
+3. read SAT_HARMONIC, and STATUS if SAT is wanted;
+4. write the bits read back to SAT_HARMONIC, or write STATUS with bit 0 set to
+   clear SAT and all twelve bits;
+5. write CONTROL with HOLD clear.
+
+The sequence is complete because of the cycle counts below, which we derived
+from the RTL and the step timing. Let d be the clk cycle in which step_done is
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - d
+     - sat_flag of the step's last add (the injection at t = N^2 + 2N + 19),
+       the last operation of the step that can saturate
+   * - d + 1
+     - busy low, so a write waiting in the crossing is popped; the registered
+       flag is high
+   * - d + 2
+     - the bit of that flag reads 1; the popped write (HOLD) is applied at the
+       end of this cycle
+   * - d + 3
+     - SAT and HOLD read 1; the earliest snapshot that shows HOLD = 1 is
+       loaded at the end of this cycle
+
+A write is popped only while no step runs, so HOLD is applied at the end of
+cycle d + 2 of the last step before it, or later. Each snapshot that shows
+HOLD = 1 therefore already holds every bit of the steps before it, with one
+cycle to spare, and SAT, with none. No step starts in the cycle in which a
+write is applied, nor while HOLD is set, so no bit can be set between the read
+in step 3 and the clear in step 4, and the sequence loses no bit.
+
+A read of HOLD = 1 counts only if HOLD has been read as 0 since the host last
+released it. The mirror can be 6 ring_clk cycles old, so soon after a release
+it can still show the HOLD of the previous sequence, while a step that started
+after the release is running.
+
+Reads after a reset
+~~~~~~~~~~~~~~~~~~~
+
+rst_n clears the snapshot to the registers' reset values. The ring node keeps
+a flag that marks its mirror valid. ring_rst_n clears the flag, and so does
+every cycle in which the ring side sees rst_n. The mirror's first copy after
+the reset sets it again, and reads are refused until then. Writes follow
+their own rule (Configuration ring).
+
+The first copy after ring_rst_n comes from a snapshot loaded after the reset.
+The first copy after rst_n holds the registers' reset values, or a snapshot
+loaded after the reset. From then on, reads follow the mirror's usual age. The
+longest refusal after each reset, for the clocks of the specification, is
+derived from the synchronizers and the request and acknowledge handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Reads accepted from
+     - With one late synchronizer resolution
+   * - ring_rst_n
+     - ring_clk cycle 5, counting the first cycle with ring_rst_n high as
+       cycle 0 (words are taken from cycle 2)
+     - cycle 6 (30 ns)
+   * - rst_n
+     - 15.9 ns after the clk edge that first samples rst_n high (one clk
+       cycle and three ring_clk cycles)
+     - 20.9 ns
+
+After ring_rst_n, the ring reset image falls at the end of cycle 1. The clk
+side's synchronizer stops showing it within two clk cycles (three with a late
+resolution). The snapshot is loaded and the acknowledge toggles at the end of
+the next clk cycle, at most 3.8 ns after the image fell, so before the end of
+cycle 2. The ring side's synchronizer shows the acknowledge in cycle 3, and
+the copy is taken at the end of cycle 4. A late resolution on the ring side
+adds one cycle.
+
+After rst_n, the clk reset image falls one clk cycle after the first edge
+that samples rst_n high. The ring side's synchronizer stops showing the reset
+at its second ring_clk edge after that, and the copy is taken at the next
+edge. If the ring side is waiting for a new snapshot, the clk side loads it in
+the first cycle out of reset, and its acknowledge passes the same kind of
+synchronizer in parallel. When both resets are asserted, each figure counts
+from the end of its own reset, and the later one applies.
+
+At the start of rst_n there is a narrow window in which reads are still
+accepted. The snapshot is cleared at the clk edge one cycle after the edge
+that first samples rst_n low (call it edge e). The ring side starts to refuse
+reads only from its second ring_clk edge after e (the third with a late
+resolution), up to 10 ns (15 ns) later. A read whose header arrives before
+then is accepted, and its data word takes the mirror as it stands two cycles
+later. The mirror then holds either a copy from before the reset, or a copy
+taken at the first or second ring_clk edge after e (or the third), which
+holds the reset values.
+If a copy edge falls within the setup and hold window of e, each bit of the
+copy can hold its old value or its reset value, so one read can return a mix
+of the two. The testbench must accept any of these for a read whose header
+arrives in the window.
 
 Where requests meet
 -------------------
@@ -286,8 +422,27 @@ Where requests meet
      - ignored
    * - crossing full
      - write refused, ACCEPTED clear, OVERFLOW set
-   * - write or read while the ring side sees rst_n
+   * - write while the ring side sees rst_n
      - refused, ACCEPTED clear, OVERFLOW unchanged
+   * - read while the ring side sees rst_n, or before the mirror's first copy
+       after either reset
+     - refused, ACCEPTED clear, data word passed unchanged, OVERFLOW unchanged
+   * - read in the first ring_clk cycles of rst_n, before the ring side sees
+       it
+     - accepted; returns values from before the reset, reset values, or a mix
+       of the two (Reads after a reset)
+   * - registered flag of tile t and a clear of bit t in one cycle
+     - bit t stays set; SAT is set at the end of the next cycle
+   * - STATUS write with bit 0 set applied in the cycle after tile t's
+       registered flag, while SAT's set is pending
+     - SAT's set wins, and the write leaves all twelve bits as well, so SAT
+       and bit t read 1. A STATUS clear that waits in the crossing during a
+       step whose last add saturates meets this case (applied at the end of
+       d + 2).
+   * - SAT_HARMONIC write with bit t set applied in that cycle
+     - bit t is cleared and SAT is set; a per-bit clear never clears SAT
+   * - SAT_HARMONIC or STATUS clear written during a step
+     - applied after step_done; erases what the step set
    * - source words while the buffer is full
      - not taken (src_ready low)
    * - volt_ready low in any phase
@@ -296,8 +451,38 @@ Where requests meet
      - the source buffer waits; the next step waits
    * - both tile write ports on one entry
      - write port 1 (add) wins; never issued by the sequencer
-   * - snapshot for the mirror and a register write in one cycle
+   * - snapshot for the mirror and a register write or a status set in one
+       cycle
      - the snapshot takes the old value
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 differs from these notes in the points below. Everything else
+is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1
+   * - SAT_HARMONIC
+     - not present; 0x0004 reads 0 and writes to it are ignored
+   * - STATUS write with bit 0 set
+     - clears SAT only
+   * - snapshot
+     - no reset; rst_n leaves the values from before the reset
+   * - reads after ring_rst_n alone
+     - accepted from cycle 2, and answered from the mirror's reset values
+       (CONTROL 0, CONVERTER 0, BRANCH 0x00FF, SAT, START_MERGED and BUSY 0)
+       until the first copy, whatever the clk registers hold
+   * - reads after rst_n alone
+     - accepted as soon as the ring side stops seeing rst_n, and answered from
+       a snapshot taken before the reset until the first snapshot loaded
+       after it has been copied
+   * - reads at the start of rst_n
+     - the same window as in Reads after a reset, but a copy in it takes the
+       snapshot from before the reset, so no read returns a mix
 
 Tile ports (dps_tile)
 ---------------------

@@ -417,7 +417,9 @@ A coefficient update that spans several writes (the two halves of a word, or
 a set of words) can fall on both sides of a step start. The host sets the HOLD
 bit before such a group and clears it after the last write of the group. The
 writes pass the crossing in order, so no step starts between the first and
-the last write of the group.
+the last write of the group. The host also sets HOLD to read and clear the
+saturation status without losing a bit (saola-dps interface, Saturation
+record).
 
 Clocks, resets and modes
 ------------------------
@@ -457,19 +459,21 @@ time to reach them directly.
      - Effect
    * - rst_n alone
      - Every register file entry is cleared (all entry clock gates are enabled
-       during reset). The topology, CONTROL and clk-side status bits return to
-       their reset values. The source and voltage buffers are emptied, the
-       pending start request is dropped, and a step in progress is abandoned
-       without step_done. The crossing is emptied on both sides, and writes
-       that were in it are discarded. The ring node refuses writes and reads
-       of clk registers while it sees rst_n. The coefficient stores and the
-       ring side keep their contents.
+       during reset). The topology, CONTROL, the clk-side status bits
+       (SAT_HARMONIC among them) and the mirror's snapshot return to their
+       reset values. The source and voltage buffers are emptied, the pending
+       start request is dropped, and a step in progress is abandoned without
+       step_done. The crossing is emptied on both sides, and writes that were
+       in it are discarded. The ring node refuses writes while it sees rst_n,
+       and reads until the mirror's first copy after the reset. The
+       coefficient stores and the ring side's other contents are kept.
    * - ring_rst_n alone
      - The ring node stops forwarding (ring_out_strobe is 0) and loses any
        packet in progress. The crossing is emptied on both sides and writes
        that were in it are discarded. The ring-side status bits and the
-       mirror return to their reset values. The clk side, the tiles and a
-       step in progress are unaffected.
+       mirror return to their reset values, and reads are refused until the
+       mirror's first copy after the reset. The clk side (SAT_HARMONIC
+       included), the tiles and a step in progress are unaffected.
    * - both
      - The union of the two.
 
@@ -612,7 +616,8 @@ Top (saola_dps)
    * - dps_broadcast
      - two equal-latency stages for operations, source values and
        configuration writes to the tiles (the second stage one copy a tile),
-       two return stages for voltages and saturation flags
+       two return stages for voltages and saturation flags; the first stage's
+       twelve flags also set SAT_HARMONIC
    * - dps_src_buffer
      - 3N words of 128 bits, filled from the stream, read a node (384 bits) a
        cycle
@@ -622,12 +627,12 @@ Top (saola_dps)
        node's words on a shift enable register of their own (LR2)
    * - dps_ring_node
      - ring_clk: one-word pass-through, packet decode, write acceptance,
-       overflow bit, status mirror
+       overflow bit, status mirror and its valid flag
    * - dps_cfg_cdc
      - the configuration crossing and its resets
    * - dps_cfg_regs
-     - CONTROL, CONVERTER, BRANCH, STATUS, the coefficient write decode and
-       the mirror snapshot
+     - CONTROL, CONVERTER, BRANCH, STATUS, SAT_HARMONIC, the coefficient
+       write decode and the mirror snapshot
    * - dps_clock_gate, dps_sync
      - the ICG wrapper and the two-flop synchronizer
 
@@ -641,9 +646,16 @@ then toggles an acknowledge. The ring side copies the snapshot into the
 mirror when the synchronized acknowledge toggles, and toggles the request
 again. The snapshot is stable while the ring side copies it. A full round
 trip takes at most 6 ring_clk cycles, so a read returns values at most 6
-ring_clk cycles old, and never a mix of two snapshots. While the ring side
-sees rst_n the mirror keeps its last copy and reads of clk registers are
-refused.
+ring_clk cycles old, and never a mix of two snapshots.
+
+rst_n clears the snapshot to the registers' reset values. The ring node marks
+its mirror valid with a flag, which ring_rst_n clears and which stays clear
+while the ring side sees rst_n, and it refuses every read until the mirror's
+first copy after either reset. The interface notes give the longest refusal
+after each reset and the one exception to the rule above. At the start of
+rst_n the snapshot is cleared before the ring side sees the reset, and a copy
+in that window can mix old and reset values (saola-dps interface, Reads after
+a reset).
 
 Main sizes and margins
 ----------------------
@@ -876,3 +888,72 @@ bands and the channels, each rounded to the placement grid:
 
 The notch takes the northeast quarter from (200.016, 212.220) um to the die's
 corner, 179.334 x 179.280 um, so the L covers 116,365 um^2.
+
+Change after release: saturation status per harmonic
+----------------------------------------------------
+
+STATUS.SAT tells the host that some tile saturated, but not which. The chip's
+firmware rescales the coefficients of the harmonic that saturated, so release
+1.1 adds SAT_HARMONIC (0x0004), one sticky bit a tile, set from the same
+registered flag that sets SAT and one cycle ahead of it. A STATUS write that
+clears SAT also clears all twelve bits, and leaves them where SAT's own set
+wins over it. The same release corrects the
+mirror's reads after a reset of one domain, for every clk register: rst_n
+clears the snapshot, and the ring node refuses reads until the mirror's first
+copy after either reset. The interface notes specify both, with the host's
+sequence for a complete record (saola-dps interface, Status bits, Saturation
+record and Reads after a reset). The tile does not change. The change was
+reviewed like the plan, and the design review lists its findings (ER1 to ER5)
+and two more found while the interface was written: EW2 is fixed in the
+patch, EW1 stays.
+
+The new logic is small: 12 sticky flops and 12 snapshot flops on clk, 12
+mirror flops and the mirror's valid flag on ring_clk, the write decode and one
+more entry in the ring node's read multiplexer. We estimated about 150 cells.
+The ECO also puts a gate before each of the 71 snapshot flops of release
+1.0.1 for its reset, and its mapped logic came to 278 cells (make
+sat-eco-logic).
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is made as an ECO on the final routed top of release 1.0.1, so
+that the release's closure stands.
+
+- The frozen RTL and scripts stay as they are, and make still builds the
+  databases of release 1.0.1 from them. The RTL change is a patch that make
+  applies to a copy (make eco-copy). The patched copy is synthesized with the
+  base's settings (make sat-synth).
+- The ECO script (make sat-eco) reads the top of release 1.0.1 and leaves
+  every cell of the release where it is. Only fill cells give way to the new
+  cells, which go into free sites beside the logic they join, with two sites
+  of fill kept on each side. Pins, pin order and outline are unchanged.
+- The cells of the release are kept from repair, so repair adds buffers and
+  resizes nothing in place, and it works only on the nets that the change
+  touches.
+- The new flops' clock pins join existing leaf nets of their own domain. The
+  new flops are scanned and stitched into the nearest top chain of their
+  clock (chains 12 to 14 for clk, chain 15 for ring_clk).
+- Routing keeps every existing wire and routes only the nets that the change
+  touches. The base's whole-top reroute is not used, because it would turn the
+  release into a new closure of the top.
+- The top's hand-off views are written again from the ECO's database. The
+  tile's are those of release 1.0.1.
+
+Checks
+~~~~~~
+
+- The ECO has its own sign-off configuration with the locked limits and a
+  frozen table against the final top of release 1.0.1 (placement, pins, pin
+  order, outline). Its run records the cells added, moved and resized and the
+  nets rerouted, and equivalence proves the ECO's netlist against the
+  synthesis of the patched copy.
+- The bench of the patched copy runs every run of release 1.0.1 unchanged,
+  and adds sat_harmonic (SAT_HARMONIC against the model's saturation per
+  harmonic in each step), sat_clear (per-bit clear, the STATUS clear, set and
+  clear in one cycle), hold_sequence (the saturation record with a saturation
+  in the last step) and reset_core_read and reset_ring_read (every clk
+  register read in the first cycle after each reset alone ends).
+- The own checks of release 1.0.1 run on the ECO's databases: scan shift
+  through every chain at its new length, the clock report with the new
+  sinks, flat timing, and the four-state reset simulation of the patched copy.

@@ -54,14 +54,16 @@
    assign branch_write = apply_valid & (apply_address[15:4] == BRANCH_PAGE) & ({1'b0, apply_address[3:0]} < 5'(NODES));
  
    // TOPOLOGY AND CONTROL
-@@ -122,6 +127,24 @@
+@@ -122,6 +127,26 @@
      end
    end
  
 +  // SATURATION PER HARMONIC
 +  // Each bit is set one cycle before SAT, from the same registered tile flag.
 +  // A STATUS write that clears SAT clears every bit, so SAT is never left set
-+  // with no harmonic to rescale.
++  // with no harmonic to rescale. In a cycle where SAT's own set wins over
++  // that write, the write leaves the bits too, since their set came one
++  // cycle earlier.
 +  logic [HARMONICS-1:0] sat_harmonic;
 +
 +  for (genvar t = 0; t < HARMONICS; t++) begin : g_sat_harmonic
@@ -70,7 +72,7 @@
 +        sat_harmonic[t] <= 1'b0;
 +      end else if (saturated_tiles[t]) begin
 +        sat_harmonic[t] <= 1'b1;
-+      end else if ((sat_harmonic_write & apply_data[t]) | (status_write & apply_data[0])) begin
++      end else if ((sat_harmonic_write & apply_data[t]) | (status_write & apply_data[0] & !saturation)) begin
 +        sat_harmonic[t] <= 1'b0;
 +      end
 +    end
@@ -79,7 +81,7 @@
    // COEFFICIENT WRITE
    // Tile 15 addresses all twelve tiles at once.
    assign coef_write = apply_valid & (apply_address[15:12] == COEF_PAGE) & (apply_address[11:8] < 4'(HARMONICS) | apply_address[11:8] == 4'hf) & ({1'b0, apply_address[7:0]} < COEF_HALVES);
-@@ -132,6 +155,8 @@
+@@ -132,6 +157,8 @@
    // MIRROR SNAPSHOT
    // The snapshot is reloaded whenever the synchronized request differs from
    // the acknowledge, and is left alone otherwise so the ring side can copy it.
@@ -88,7 +90,7 @@
    logic request_core;
    logic refresh;
  
-@@ -154,13 +179,22 @@
+@@ -154,13 +181,22 @@
    end
  
    always_ff @(posedge clk) begin

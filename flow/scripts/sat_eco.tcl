@@ -164,6 +164,7 @@ for {set i 0} {$i < 16} {incr i} {
   dict set inputs "address_n\[$i\]" [register_net "u_ring_node/address\[$i\]\$_DFFE_PP_" QN]
 }
 dict set inputs apply_valid_n [register_net {u_cfg_regs/apply_pending$_SDFF_PP0_} QN]
+dict set inputs saturation_n [register_net {u_broadcast/saturation$_SDFF_PP0_} QN]
 dict set inputs request_core_n [register_net {u_cfg_regs/u_request_sync/q$_DFF_P_} QN]
 dict set inputs acknowledge_n [register_net {u_cfg_regs/mirror_acknowledge$_SDFFE_PP0P_} QN]
 dict set inputs ring_reset_seen_n [register_net {u_cfg_cdc/u_ring_reset_sync/q$_DFF_P_} QN]
@@ -419,6 +420,7 @@ foreach inst [$block getInsts] {
 set padding [expr {2 * $site_width}]
 set given_way {}
 set reserved [dict create]
+set access_victims {}
 
 # The free span nearest (x, y) for a cell of the given width, searched over
 # rows within 20 um.
@@ -664,7 +666,25 @@ proc route_nets {nets round} {
   utl::info FLW 985 "Round $round: [llength $nets] nets routed afresh, $destroyed wires destroyed."
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco_$round.rpt
   set start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1
+  # With the wires kept, the router's first pass loads every routed net that
+  # crosses a region and stopped on a scan enable pin of a flop that the
+  # change does not touch (DRT-1231, u_volt_buffer/g_word[22].value[92]/SE),
+  # with the fill in place and with it out. Such a net loses its wires too
+  # and the route starts again; each one is listed.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 6 || ![regexp {Pin (\S+)/([A-Za-z0-9]+) does not have access point} $message -> inst_name pin_name]} {
+      error "detailed routing stopped: $message"
+    }
+    set victim [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
+    utl::info FLW 992 "Round $round: no access point on $inst_name/$pin_name, net [$victim getName] is routed afresh too."
+    lappend ::access_victims [$victim getName]
+    if {[$victim getWire] ne "NULL"} {
+      odb::dbWire_destroy [$victim getWire]
+    }
+  }
   utl::info FLW 988 "Round $round: detailed routing took [expr {[clock seconds] - $start}] s."
   set report [open $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt]
   set violations [regexp -all {violation type} [read $report]]
@@ -813,6 +833,7 @@ if {[misses] > 0} {
   extract_round
 }
 utl::info FLW 989 "[misses] slew, setup or hold misses after the ECO."
+utl::info FLW 993 "[llength $access_victims] nets routed afresh for want of an access point: [join $access_victims { }]"
 
 # FILL
 # The release's fill goes back where it stood, but for the cells that gave

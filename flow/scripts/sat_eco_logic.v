@@ -6,6 +6,7 @@ module sat_eco_logic (
   // CLK SIDE
   input  logic        core_reset,
   input  logic [11:0] sat_first_n,
+  input  logic        saturation_n,
   input  logic        apply_valid_n,
   input  logic [15:0] apply_address_n,
   input  logic [11:0] apply_data_n,
@@ -55,7 +56,7 @@ module sat_eco_logic (
         sat_harmonic[t] <= 1'b0;
       end else if (!sat_first_n[t]) begin
         sat_harmonic[t] <= 1'b1;
-      end else if ((sat_harmonic_write & !apply_data_n[t]) | (status_write & !apply_data_n[0])) begin
+      end else if ((sat_harmonic_write & !apply_data_n[t]) | (status_write & !apply_data_n[0] & saturation_n)) begin
         sat_harmonic[t] <= 1'b0;
       end
     end
