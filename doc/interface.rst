@@ -189,7 +189,10 @@ Register map
 
 Addresses are 16 bits. A write applies between steps in the clk domain, in
 the order in which the writes were accepted. Reads of clk registers return the
-mirror, at most 6 ring_clk cycles old.
+mirror, at most 6 ring_clk cycles old when each synchronizer resolves in two
+cycles. A synchronizer that resolves one cycle late makes the mirror older than
+that (seen with the testbench's randomly delayed synchronizers, whose mirror
+age run fails; the figure for that case is not derived).
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +337,10 @@ cycle to spare, and SAT, with none. No step starts in the cycle in which a
 write is applied, nor while HOLD is set, so no bit can be set between the read
 in step 3 and the clear in step 4, and the sequence loses no bit.
 
-A read of HOLD = 1 counts only if HOLD has been read as 0 since the host last
-released it. The mirror can be 6 ring_clk cycles old, so soon after a release
-it can still show the HOLD of the previous sequence, while a step that started
-after the release is running.
+Before it sets HOLD again, the host reads CONTROL until HOLD reads 0. The
+mirror can be 6 ring_clk cycles old, so soon after a release it can still
+show the HOLD of the previous sequence, while a step that started after the
+release is running.
 
 Reads after a reset
 ~~~~~~~~~~~~~~~~~~~

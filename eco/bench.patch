@@ -34,15 +34,32 @@
    // writes not yet known to be applied, one per address, oldest first
    logic [15:0] log_address [$];
    logic [15:0] log_data [$];
-@@ -791,6 +798,7 @@
+@@ -352,6 +359,7 @@
+   int     start_count = 0;
+   int     done_count = 0;
+   longint last_done_cycle = -1000000;
++  real    last_done_time = -1.0e9;  // middle of the cycle of the last step_done
+   int     step_cycles_max = 0;
+   bit     measure_exact = 1'b0;
+   bit     merged_expected = 1'b0;
+@@ -614,6 +622,7 @@
+       if (sequencer_busy && cycle == step_end && !output_reset) begin
+         done_count++;
+         last_done_cycle = cycle;
++        last_done_time = $realtime;
+         sequencer_busy = 1'b0;
+ 
+         // one write popped a cycle from the next one on, each applied a cycle after its pop
+@@ -791,6 +800,8 @@
    int          host_served = 0;
    logic [15:0] host_values [0:255];  // read results by ticket
    bit          host_accepted [0:255];
 +  real         host_times [0:255];  // when the data word of the ticket's last packet reached the node
++  bit          host_taken [0:255];  // a single packet's header came back taken
  
    // Each word leaves the node in the cycle after it was driven and is sampled in the middle of that cycle.
    // A write needs only the header back.
-@@ -852,6 +860,11 @@
+@@ -852,6 +863,11 @@
        end
      end else if (address >= ADDR_BRANCH && address < ADDR_BRANCH + 16'(nodes)) begin
        branch_shadow[address - ADDR_BRANCH] = data[7:0];
@@ -54,7 +71,15 @@
      end else if (coefficient_address(address, first, last, half)) begin
        for (int tile = first; tile <= last; tile++) begin
          coef_shadow[tile][half] = data;
-@@ -1087,6 +1100,7 @@
+@@ -1032,6 +1048,7 @@
+                     data_out);
+         ring_busy = 1'b0;
+         host_accepted[host_served % 256] = header_back && header_out[15] && header_out[14];
++        host_taken[host_served % 256] = header_back && header_out[15];
+         host_values[host_served % 256] = data_out;
+       end
+ 
+@@ -1087,6 +1104,7 @@
          ring_busy = 1'b0;
        end
  
@@ -62,7 +87,7 @@
        host_served++;
      end
    end
-@@ -1137,6 +1151,8 @@
+@@ -1137,6 +1155,8 @@
        wait (core_reset_request);
        resets_active++;
        rst_n <= 1'b0;
@@ -71,7 +96,7 @@
        repeat (3) @(posedge clk);
        source_flush = 1'b1;
        expect_a.delete();
-@@ -1582,7 +1598,7 @@
+@@ -1582,7 +1602,7 @@
        OP_READ: return 1 + count;
        OP_STEP: return 1 + 24 * nodes;
        OP_STEP2: return 1 + 36 * nodes;
@@ -80,7 +105,7 @@
        default: return 1;
      endcase
    endfunction
-@@ -1594,7 +1610,7 @@
+@@ -1594,7 +1614,7 @@
        if (opcode == OP_STEP) begin
          return pointer;
        end
@@ -89,16 +114,16 @@
          return -1;
        end
        pointer += record_size(pointer);
-@@ -2281,6 +2297,693 @@
+@@ -2281,6 +2301,704 @@
      read_check(address, {8'h00, values[PAIRS]}, "mirror after the last write");
    endtask
  
 +  // SATURATION PER HARMONIC
 +  // The saturation cases follow each step with a record: bits [11:0] give the harmonics that saturated in the
 +  // step and bits [27:16] those whose last saturation was the step's final write.
-+  localparam int FINAL_SET_CYCLES = 8;  // a bound on the final write's bit after step_done, for the age check
++  localparam int FINAL_BIT_CYCLE = 1;  // the step's final write sets its bit at the end of step_done + 1
++  localparam int FINAL_SAT_CYCLE = 2;  // and SAT a cycle later
 +  localparam int MIRROR_AGE_CYCLES = 6;
-+  localparam int SWEEP_MOST = 8;
 +
 +  bit          consume_clear = 1'b0;  // the step task applied the clear record after the saturation record
 +  int          sweep_count = 0;
@@ -106,10 +131,8 @@
 +  int          hold_count = 0;
 +  int          age_count = 0;
 +  int          group_starts = 0;
-+  bit          bit_kept [0:1][0:SWEEP_MOST-1];  // final bit left by a SAT_HARMONIC or a STATUS clear, by position
-+  bit          sat_kept [0:SWEEP_MOST-1];  // STATUS.SAT left by a STATUS clear, by position
-+  bit          sweep_checked = 1'b0;
-+  logic [11:0] group_masks [$];  // saturation of each step since HOLD was last released
++  bit          hold_released = 1'b0;
++  logic [11:0] group_masks [$];  // saturation of each step of the current HOLD group
 +
 +  function automatic bit saturation_run();
 +    return test_name == "sat_clear" || test_name == "hold_sequence" || test_name == "mirror_age";
@@ -164,14 +187,18 @@
 +  endtask
 +
 +  // A clear sent while the step runs goes behind `position` empty SAT_HARMONIC writes, so it is applied at the
-+  // end of cycle done + 2 + position. Each step keeps the final write's bit or loses it, and every other bit
-+  // saturated in the step is cleared. A SAT_HARMONIC clear leaves STATUS.SAT.
++  // end of cycle d + 2 + position, d being the cycle of step_done. The step's final write sets its bit at the
++  // end of d + 1 and SAT at the end of d + 2. A bit clear in d + 1 would meet the bit's set, but no write is
++  // applied before d + 2. A STATUS clear in d + 2 meets SAT's set, which wins, and then leaves every bit.
 +  task automatic clear_sweep_step(int step_pointer, logic [11:0] harmonics, logic [11:0] final_bits);
 +    bit          by_status;
 +    string       kind;
 +    int          position;
 +    int          ticket;
 +    longint      done_cycle;
++    longint      apply_cycle;
++    logic [11:0] expected;
++    bit          expected_sat;
 +    logic [15:0] value;
 +    logic [15:0] status;
 +
@@ -182,10 +209,6 @@
 +    end
 +    position = sweep_count / 2;
 +    sweep_count++;
-+    if (position >= SWEEP_MOST) begin
-+      fail("sat_clear: more sweep steps than the bench keeps");
-+      return;
-+    end
 +    clk_period_ns = QUEUE_STEP_NS / real'(step_length);
 +    issue_step(step_pointer, MODE_EXACT);
 +    while (!sequencer_busy) begin
@@ -210,87 +233,57 @@
 +    settle();
 +    clk_period_ns = period_ns;
 +
++    apply_cycle = done_cycle + 2 + position;
++    if (by_status && apply_cycle == done_cycle + FINAL_SAT_CYCLE) begin
++      expected = harmonics;
++      expected_sat = 1'b1;
++    end else if (by_status) begin
++      expected = apply_cycle <= done_cycle + FINAL_BIT_CYCLE ? final_bits : 12'h000;
++      expected_sat = apply_cycle <= done_cycle + FINAL_SAT_CYCLE;
++    end else begin
++      expected = apply_cycle <= done_cycle + FINAL_BIT_CYCLE ? final_bits : 12'h000;
++      expected_sat = 1'b1;
++    end
 +    quiet_for_reads();
 +    ring_read(ADDR_SAT_HARMONIC, value);
 +    read_status(status);
 +    $display("sat_clear: %s clear applied in step_done + %0d: SAT_HARMONIC %04h, STATUS %04h", kind, 2 + position,
 +             value, status);
-+    if (value !== 16'h0000 && value !== {4'h0, final_bits}) begin
-+      fail($sformatf("sat_clear: %s clear of %03h applied in step_done + %0d gives SAT_HARMONIC %04h, expected 0000 or %04h",
-+                     kind, harmonics, 2 + position, value, {4'h0, final_bits}));
++    if (value !== {4'h0, expected} || status[0] !== expected_sat) begin
++      fail($sformatf("sat_clear: %s clear of %03h applied in step_done + %0d gives SAT_HARMONIC %04h and STATUS %04h, expected %04h and SAT %b",
++                     kind, harmonics, 2 + position, value, status, {4'h0, expected}, expected_sat));
 +    end
-+    if (!by_status && status[0] !== 1'b1) begin
-+      fail($sformatf("sat_clear: SAT_HARMONIC clear of %03h cleared STATUS.SAT (STATUS %04h)", harmonics, status));
++    if (by_status && status[0] === 1'b1 && value[11:0] === 12'h000) begin
++      fail($sformatf("sat_clear: STATUS clear in step_done + %0d leaves SAT set with no SAT_HARMONIC bit", 2 + position));
 +    end
-+    if (by_status && status[0] === 1'b1 && value === 16'h0000) begin
-+      $display("note: a STATUS clear in step_done + %0d leaves STATUS.SAT set with no SAT_HARMONIC bit", 2 + position);
-+    end
-+    bit_kept[by_status][position] = value !== 16'h0000;
-+    sat_kept[position] = status[0] === 1'b1;
-+    harmonic_shadow = value[11:0];
-+    sat_shadow = status[0];
++    harmonic_shadow = expected;
++    sat_shadow = expected_sat;
 +  endtask
 +
-+  // Over the positions, a clear applied later may only lose more, both clears treat the final bit alike, and
-+  // STATUS.SAT, set a cycle after the bit, is kept for exactly one position more than the bit. The bit cannot
-+  // be set before the final write, which is after step_done.
-+  task automatic check_sweep();
-+    int positions;
-+    int bit_positions;
-+    int sat_positions;
-+    positions = sweep_count / 2;
-+    bit_positions = 0;
-+    sat_positions = 0;
-+    for (int position = 0; position < positions; position++) begin
-+      if (bit_kept[0][position] != bit_kept[1][position]) begin
-+        fail($sformatf("sat_clear: in step_done + %0d a SAT_HARMONIC clear %s the final bit and a STATUS clear %s it",
-+                       2 + position, bit_kept[0][position] ? "keeps" : "clears", bit_kept[1][position] ? "keeps" : "clears"));
-+      end
-+      if (position > 0 && (bit_kept[0][position] && !bit_kept[0][position - 1]
-+                           || sat_kept[position] && !sat_kept[position - 1])) begin
-+        fail($sformatf("sat_clear: a clear in step_done + %0d keeps what one a cycle earlier cleared", 2 + position));
-+      end
-+      bit_positions += int'(bit_kept[0][position]);
-+      sat_positions += int'(sat_kept[position]);
-+    end
-+    $display("sat_clear: the final write's bit outlasts a clear in %0d positions from step_done + 2, STATUS.SAT in %0d",
-+             bit_positions, sat_positions);
-+    if (sat_positions != bit_positions + 1) begin
-+      fail($sformatf("sat_clear: STATUS.SAT outlasts a STATUS clear in %0d positions and the final bit in %0d, expected one position more",
-+                     sat_positions, bit_positions));
-+    end
-+    sweep_checked = 1'b1;
-+  endtask
-+
-+  // One STATUS write clears SAT and SAT_HARMONIC, here racing the start of a step that saturates, with another
-+  // harmonic set before. Applied before the step, the step sets SAT and its bits again. Held in the crossing, it
-+  // is the only write and is applied at the end of cycle done + 2, as in the first position of the sweep.
++  // One STATUS write clears SAT and SAT_HARMONIC, here racing the start of a step that saturates in its final
++  // write, with another harmonic set before. Applied before the step, the step sets SAT and its bits again.
++  // Held in the crossing, it is the only write and is applied at the end of cycle d + 2, where SAT's set wins
++  // and every bit stays.
 +  task automatic status_race_step(int step_pointer, logic [11:0] harmonics);
 +    int          offsets [5] = '{-2, 2, 4, 6, 10};
 +    int          offset;
 +    int          ticket;
-+    int          starts;
 +    real         data_time;
-+    longint      done_cycle;
-+    logic [11:0] queued_bits;
-+    bit          queued_sat;
++    logic [11:0] earlier;
 +    logic [15:0] value;
 +    logic [15:0] status;
-+    bit          early;
-+    bit          late;
++    bit          before_step;
++    bit          after_step;
 +
-+    if (!sweep_checked) begin
-+      check_sweep();
-+    end
 +    offset = offsets[race_count % 5];
 +    race_count++;
 +    barrier();
 +    settle();
++    earlier = harmonic_shadow;
 +    queue_case_step(step_pointer, MODE_EXACT);
 +    while (source_queue.size() != 0 || source_count != step_words) begin
 +      @(posedge clk);
 +    end
-+    starts = start_count;
 +    @(posedge ring_clk);
 +    data_time = $realtime + 4.0 * RING_PERIOD_NS;
 +    fork
@@ -309,33 +302,24 @@
 +      end
 +    join
 +    case_steps++;
-+    while (start_count == starts) begin
-+      @(posedge clk);
-+    end
-+    done_cycle = step_end;
 +    barrier();
 +    settle();
 +
-+    queued_bits = bit_kept[1][0] ? harmonics : 12'h000;
-+    queued_sat = sat_kept[0];
 +    quiet_for_reads();
 +    ring_read(ADDR_SAT_HARMONIC, value);
 +    read_status(status);
-+    early = value === {4'h0, harmonics} && status[0] === 1'b1;
-+    late = value === {4'h0, queued_bits} && status[0] === queued_sat;
++    before_step = value === {4'h0, harmonics} && status[0] === 1'b1;
++    after_step = value === {4'h0, earlier | harmonics} && status[0] === 1'b1;
 +    $display("sat_clear: STATUS clear %0d cycles from step_start: SAT_HARMONIC %04h, STATUS %04h", offset, value, status);
-+    if (status[0] === 1'b1 && value === 16'h0000) begin
-+      $display("note: a STATUS clear racing a step start leaves STATUS.SAT set with no SAT_HARMONIC bit");
-+    end
-+    if (!early && !late) begin
-+      fail($sformatf("sat_clear: STATUS clear racing a step that saturates %03h gives SAT_HARMONIC %04h and STATUS %04h, expected %04h and SAT 1, or %04h and SAT %b",
-+                     harmonics, value, status, {4'h0, harmonics}, {4'h0, queued_bits}, queued_sat));
++    if (!before_step && !after_step) begin
++      fail($sformatf("sat_clear: STATUS clear racing a step that saturates %03h gives SAT_HARMONIC %04h and STATUS %04h, expected %04h or %04h, and SAT",
++                     harmonics, value, status, {4'h0, harmonics}, {4'h0, earlier | harmonics}));
 +    end else if (host_times[ticket % 256] > data_time - 0.001 && host_times[ticket % 256] < data_time + 0.001) begin
-+      if (offset <= -1 && !late) begin
++      if (offset <= -1 && !after_step) begin
 +        fail($sformatf("sat_clear: STATUS clear whose data word came %0d cycles after step_start was applied before the step",
 +                       -offset));
 +      end
-+      if (offset >= 10 && !early) begin
++      if (offset >= 10 && !before_step) begin
 +        fail($sformatf("sat_clear: STATUS clear whose data word came %0d cycles before step_start waited for the step",
 +                       offset));
 +      end
@@ -344,25 +328,31 @@
 +    sat_shadow = status[0];
 +  endtask
 +
-+  // The host sets HOLD, reads CONTROL until HOLD reads 1, then reads SAT_HARMONIC, clears what it read and
-+  // releases HOLD. The second step of each group is requested while the first runs and saturates in its final
-+  // write, and HOLD is sent at a different time around its start in each group. What the host reads must hold
-+  // every step that started before HOLD, and what it leaves must hold every step after.
++  // The host sets HOLD, reads CONTROL until HOLD reads 1, then reads SAT_HARMONIC and STATUS, clears what it
++  // read, by SAT_HARMONIC or by STATUS in turn, and releases HOLD. After a release it reads HOLD as 0 before it
++  // sets HOLD again, because the mirror can still show the HOLD of the last sequence. Waiting for a 0 after
++  // setting HOLD instead can wait for ever, when the release and the next HOLD fall between two snapshots. The
++  // second step of each group is requested while the first runs and saturates in its final write, and HOLD is
++  // sent at a different time around its start in each group. A second sequence follows at once, while the
++  // mirror can still show the first one's HOLD and the second step may run. Each read must hold every step
++  // that started since the sequence before, and what is left at the end must hold every step after.
 +  task automatic hold_sequence_step(int step_pointer, logic [11:0] harmonics);
 +    int          offsets [6] = '{-24, -16, -12, -8, -4, 2};
 +    int          offset;
 +    int          ticket;
 +    int          polls;
 +    int          started;
++    int          recorded;
++    bit          by_status;
++    bit          sat_expected;
 +    real         target;
 +    real         first_end;
 +    logic [15:0] value;
++    logic [15:0] status;
 +    logic [11:0] record;
 +    logic [11:0] expected;
-+    logic [11:0] remaining;
 +
-+    offset = offsets[hold_count % 6];
-+    hold_count++;
++    offset = offsets[(hold_count / 2) % 6];
 +    group_masks.push_back(harmonics);
 +    issue_step(step_pointer, MODE_EXACT);
 +    first_end = step_begin_time + real'(step_length) * clk_period_ns;
@@ -370,46 +360,69 @@
 +    while ($realtime + 4.0 * RING_PERIOD_NS < target - 0.001) begin
 +      @(posedge ring_clk);
 +    end
-+    note_intent(ADDR_CONTROL, 16'h0001);
-+    ticket = host_post(HOST_WRITE, ADDR_CONTROL, 16'h0001);
-+    polls = 0;
-+    do begin
-+      ring_read(ADDR_CONTROL, value);
-+      polls++;
-+    end while (value[0] !== 1'b1 && polls < 200);
-+    if (value[0] !== 1'b1) begin
-+      fail("hold_sequence: CONTROL never reads HOLD");
-+    end
-+    ring_read(ADDR_SAT_HARMONIC, value);
-+    record = value[11:0];
-+    started = start_count - group_starts;
-+    expected = '0;
-+    remaining = '0;
-+    foreach (group_masks[index]) begin
-+      if (index < started) begin
-+        expected |= group_masks[index];
-+      end else begin
-+        remaining |= group_masks[index];
++    recorded = 0;
++    sat_expected = 1'b0;
++    repeat (2) begin
++      by_status = hold_count % 2 == 1;
++      hold_count++;
++      polls = 0;
++      while (hold_released && polls < 200) begin
++        ring_read(ADDR_CONTROL, value);
++        polls++;
++        hold_released = value[0] !== 1'b0;
 +      end
-+    end
-+    $display("hold_sequence: HOLD data word %0.1f ns from the end of the first step, %0d of %0d steps before HOLD, %0d polls, SAT_HARMONIC %03h",
-+             host_times[ticket % 256] - first_end, started, group_masks.size(), polls, record);
-+    if (value !== {4'h0, expected}) begin
-+      fail($sformatf("hold_sequence: SAT_HARMONIC read under HOLD gives %04h, expected %04h from the %0d steps before HOLD",
-+                     value, {4'h0, expected}, started));
++      note_intent(ADDR_CONTROL, 16'h0001);
++      ticket = host_post(HOST_WRITE, ADDR_CONTROL, 16'h0001);
++      do begin
++        ring_read(ADDR_CONTROL, value);
++        polls++;
++      end while (value[0] !== 1'b1 && polls < 400);
++      if (value[0] !== 1'b1) begin
++        fail("hold_sequence: CONTROL never reads HOLD");
++      end
++      ring_read(ADDR_SAT_HARMONIC, value);
++      read_status(status);
++      record = value[11:0];
++      started = start_count - group_starts;
++      expected = '0;
++      foreach (group_masks[index]) begin
++        if (index >= recorded && index < started) begin
++          expected |= group_masks[index];
++        end
++      end
++      sat_expected = sat_expected || expected != 12'h000;
++      $display("hold_sequence: HOLD data word %0.1f ns from the end of the first step, %0d of %0d steps before HOLD, %0d polls, SAT_HARMONIC %03h",
++               host_times[ticket % 256] - first_end, started, group_masks.size(), polls, record);
++      if (value !== {4'h0, expected} || status[0] !== sat_expected) begin
++        fail($sformatf("hold_sequence: SAT_HARMONIC and STATUS read under HOLD give %04h and %04h, expected %04h and SAT %b from the %0d steps since the last sequence",
++                       value, status, {4'h0, expected}, sat_expected, started - recorded));
++      end
++
++      if (by_status) begin
++        ring_write(ADDR_STATUS, STATUS_SAT);
++        sat_expected = 1'b0;
++      end else begin
++        ring_write(ADDR_SAT_HARMONIC, {4'h0, record});
++      end
++      ring_write(ADDR_CONTROL, 16'h0000);
++      hold_released = 1'b1;
++      recorded = started;
 +    end
 +
-+    ring_write(ADDR_SAT_HARMONIC, {4'h0, record});
-+    ring_write(ADDR_CONTROL, 16'h0000);
 +    barrier();
 +    settle();
-+    harmonic_shadow = remaining;
-+    sat_shadow = 1'b1;
++    harmonic_shadow = '0;
++    foreach (group_masks[index]) begin
++      if (index >= recorded) begin
++        harmonic_shadow |= group_masks[index];
++      end
++    end
++    sat_shadow = sat_expected || harmonic_shadow != 12'h000;
 +    saturation_check("hold_sequence, bits left for the steps after HOLD");
 +    group_masks.delete();
 +  endtask
 +
-+  // MIRROR AGE
++  // READ AGE
 +  // A read returns a value that the register held at some time in the MIRROR_AGE_CYCLES ring_clk cycles before
 +  // its data word reached the node (one clk cycle is allowed for the snapshot edge). A write enters the crossing
 +  // in the ring_clk cycle after its data word and is applied two to eight clk cycles later.
@@ -483,7 +496,7 @@
 +    done_time = $realtime;
 +    timed_read(ADDR_SAT_HARMONIC, done_time + 15.0 + real'(delay) * RING_PERIOD_NS, value, answered);
 +    oldest = answered - real'(MIRROR_AGE_CYCLES) * RING_PERIOD_NS - clk_period_ns;
-+    if (oldest >= done_time + real'(FINAL_SET_CYCLES) * clk_period_ns) begin
++    if (oldest >= done_time + real'(FINAL_BIT_CYCLE + 1) * clk_period_ns) begin
 +      good = value === {4'h0, later};
 +    end else if (oldest >= done_time) begin
 +      good = value === {4'h0, later} || value === {4'h0, earlier | (harmonics & ~final_bits)};
@@ -517,12 +530,16 @@
 +  // READS AFTER A RESET
 +  // Each of the clk registers (CONTROL, STATUS, CONVERTER, SAT_HARMONIC, every BRANCH[b]) is read once after
 +  // each reset, back to back. In the first rounds the first read's header reaches the node in the first ring_clk
-+  // cycle after the reset ends, a different register first in each round. Packets are four cycles apart, so
-+  // three more rounds start one to three cycles later. A read may be refused, with its data word unchanged, or
-+  // return a value that the register held since the reset. The last read comes long after the reset and must be
-+  // accepted. The late rounds start with a register whose value the reset would change.
-+  localparam int LATE_ROUNDS = 3;
-+  int late_first [LATE_ROUNDS] = '{1, 2, 4};  // STATUS, CONVERTER, BRANCH[0]
++  // cycle after the reset ends in which the node takes words, a different register first in each round. Packets
++  // are four cycles apart, so more rounds start later, each with a register whose value the reset would change:
++  // three one to three cycles later after ring_rst_n, and six two or three cycles later after rst_n, about when
++  // the ring side stops seeing it. A read may be refused, with its data word unchanged, or return a value that
++  // the register held since the reset. Reads are accepted at the latest from ring_clk cycle 6 after ring_rst_n
++  // and 20.9 ns after rst_n (one late synchronizer resolution).
++  localparam int RING_LATE_ROUNDS = 3;
++  localparam int CORE_LATE_ROUNDS = 6;
++  int ring_late_first [RING_LATE_ROUNDS] = '{1, 2, 4};  // STATUS, CONVERTER, BRANCH[0]
++  int core_late_first [CORE_LATE_ROUNDS] = '{2, 4, 5, 2, 6, 7};  // CONVERTER and BRANCH[0] to BRANCH[3]
 +
 +  logic [15:0] read_must [0:19];  // bits that an accepted read must show
 +  logic [15:0] read_may [0:19];  // bits that it may show
@@ -558,7 +575,7 @@
 +    end
 +  endfunction
 +
-+  task automatic check_read_train(int first, real reset_end, real first_header, string what);
++  task automatic check_read_train(int first, real reset_end, real first_header, real accept_from, string what);
 +    int          index;
 +    int          ticket;
 +    int          accepted;
@@ -575,12 +592,15 @@
 +        fail($sformatf("%s: first read's header reached the node %0.1f ns after the reset ended, not %0.1f ns",
 +                       what, header_time - reset_end, first_header - reset_end));
 +      end
-+      if (!host_accepted[ticket % 256]) begin
++      if (!host_taken[ticket % 256]) begin
++        fail($sformatf("%s: read of %04h whose header reached the node %0.1f ns after the reset ended was not taken",
++                       what, clk_register(index), header_time - reset_end));
++      end else if (!host_accepted[ticket % 256]) begin
 +        if (value !== train_fillers[position]) begin
 +          fail($sformatf("%s: refused read of %04h changed its data word from %04h to %04h", what, clk_register(index),
 +                         train_fillers[position], value));
 +        end
-+        if (position == 3 + nodes) begin
++        if (header_time > accept_from - 0.001) begin
 +          fail($sformatf("%s: read of %04h still refused %0.1f ns after the reset ended", what, clk_register(index),
 +                         header_time - reset_end));
 +        end
@@ -611,12 +631,13 @@
 +      read_must[index] = index >= 4 ? 16'h00FF : 16'h0000;
 +      read_may[index] = read_must[index];
 +    end
-+    for (int round = 0; round < 4 + nodes + LATE_ROUNDS; round++) begin
++    for (int round = 0; round < 4 + nodes + CORE_LATE_ROUNDS; round++) begin
 +      hold = round % 2 == 1;
 +      first = round % (4 + nodes);
-+      lateness = round < 4 + nodes ? 0 : round - (4 + nodes) + 1;
-+      if (lateness > 0) begin
-+        first = late_first[lateness - 1];
++      lateness = 0;
++      if (round >= 4 + nodes) begin
++        first = core_late_first[round - 4 - nodes];
++        lateness = 2 + round % 2;
 +      end
 +      if (control_shadow[0]) begin
 +        ring_write(ADDR_CONTROL, 16'h0000);
@@ -662,7 +683,7 @@
 +          repeat (lateness) @(posedge ring_clk);
 +          first_header = $realtime + 2.0 * RING_PERIOD_NS;
 +          post_read_train(first);
-+          check_read_train(first, reset_end, first_header, "reset_core_read");
++          check_read_train(first, reset_end, first_header, reset_end + 20.9, "reset_core_read");
 +        end
 +      join
 +      volt_stall_percent = 0;
@@ -687,12 +708,13 @@
 +    logic [15:0] status_after;
 +    barrier();
 +    settle();
-+    for (int round = 0; round < 4 + nodes + LATE_ROUNDS; round++) begin
++    for (int round = 0; round < 4 + nodes + RING_LATE_ROUNDS; round++) begin
 +      hold = round % 2 == 1;
 +      first = round % (4 + nodes);
-+      lateness = round < 4 + nodes ? 0 : round - (4 + nodes) + 1;
-+      if (lateness > 0) begin
-+        first = late_first[lateness - 1];
++      lateness = 0;
++      if (round >= 4 + nodes) begin
++        first = ring_late_first[round - 4 - nodes];
++        lateness = round - 3 - nodes;
 +      end
 +      if (control_shadow[0]) begin
 +        ring_write(ADDR_CONTROL, 16'h0000);
@@ -726,14 +748,18 @@
 +          @(posedge clk);
 +        end
 +        ring_write(ADDR_CONVERTER, converter_shadow);
-+        delay = random_range(0, step_length / 2);
++        delay = random_range(0, 50);
++        while (cycle < step_end - delay) begin
++          @(posedge clk);
++        end
++        delay = 0;
 +      end
 +      wait_clk_cycles(delay);
 +      while (host_served != host_posted) begin
 +        @(posedge clk);
 +      end
 +
-+      // ring_rst_n is sampled high at the ninth edge and the first word taken arrives at the tenth. The reset is
++      // ring_rst_n is sampled high at the ninth edge (cycle 0) and words are taken from the eleventh. The reset is
 +      // driven here, because the host's repeats after it must wait for the reads.
 +      @(posedge ring_clk);
 +      resets_active++;
@@ -741,7 +767,7 @@
 +      reset_end = $realtime + real'(RESET_RING_CYCLES + 1) * RING_PERIOD_NS;
 +      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
 +      ring_rst_n <= 1'b1;
-+      repeat (lateness) @(posedge ring_clk);
++      repeat (1 + lateness) @(posedge ring_clk);
 +      post_read_train(first);
 +      wait_ring_cycles(2);
 +      if (cfg_quiet_time < $realtime + 3.0 * RING_PERIOD_NS + 14.0 * clk_period_ns) begin
@@ -765,7 +791,17 @@
 +      read_must[1] = read_before[1] & (STATUS_SAT | STATUS_START_MERGED);
 +      read_may[1] = read_must[1] | (status_after & STATUS_SAT) | (hold ? 16'h0000 : 16'h0008);
 +      read_may[3] = harmonics_after;
-+      check_read_train(first, reset_end, reset_end + real'(1 + lateness) * RING_PERIOD_NS, "reset_ring_read");
++
++      // The first copy comes from a snapshot loaded after the reset, so a step whose step_done and final bits
++      // came a clk cycle before ring_rst_n was sampled high shows as ended.
++      if (!hold && last_done_time + 2.5 * clk_period_ns <= reset_end) begin
++        $display("reset_ring_read: step_done %0.1f ns before ring_rst_n was sampled high", reset_end - last_done_time);
++        read_must[1] = read_must[1] | (status_after & STATUS_SAT);
++        read_may[1] = read_may[1] & ~16'h0008;
++        read_must[3] = harmonics_after;
++      end
++      check_read_train(first, reset_end, reset_end + real'(2 + lateness) * RING_PERIOD_NS,
++                       reset_end + 6.0 * RING_PERIOD_NS, "reset_ring_read");
 +      if (hold) begin
 +        ring_write(ADDR_STATUS, STATUS_START_MERGED);
 +        merged_expected = 1'b0;
@@ -783,7 +819,7 @@
    int race_offset = 0;
  
    task automatic run_case(string name);
-@@ -2316,6 +3019,13 @@
+@@ -2316,6 +3034,13 @@
              pre_issued_pointer = -1;
            end else if (pointer == queued_pointer) begin
              queued_pointer = -1;
@@ -797,7 +833,7 @@
            end else begin
              if (test_name == "config" && case_steps == 0) begin
                step_hook = HOOK_BUSY_READ;
-@@ -2337,14 +3047,19 @@
+@@ -2337,14 +3062,19 @@
            end
          end
          OP_RST_CORE: begin
@@ -819,7 +855,7 @@
              replay_campaign();
            end else begin
              ring_campaign(test_name == "reset_ring");
-@@ -2352,6 +3067,7 @@
+@@ -2352,6 +3082,7 @@
          end
          OP_READ: do_read(pointer + 1, count);
          OP_STATUS: do_status(case_memory[pointer + 1]);
@@ -827,7 +863,7 @@
          default: begin
            fail($sformatf("case %s: unknown record %08h at word %0d", name, case_memory[pointer], pointer));
            break;
-@@ -2432,6 +3148,10 @@
+@@ -2432,6 +3163,10 @@
        end
        "overflow": cases.push_back("workload");
        "reset_core", "reset_ring", "reset_both", "saturation", "coupling", "replay": cases.push_back(test_name);

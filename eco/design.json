@@ -67,13 +67,7 @@
       "+test=coupling",
       "+test=race",
       "+test=overflow",
-      "+test=replay",
-      "+test=sat_harmonic",
-      "+test=sat_clear",
-      "+test=hold_sequence",
-      "+test=reset_core_read",
-      "+test=reset_ring_read",
-      "+test=mirror_age"
+      "+test=replay"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,7 +26,8 @@ $(ECO_SRC)/copy.md5: FORCE
 $(ECO_RTL) $(ECO_TB): $(ECO_SRC)/copy.md5
 
 # TESTBENCH OF THE PATCHED COPY
-# The runs come from eco/design.json, as the ECO's sign-off reads them. RUNS
+# The runs come from eco/design.json and the extra bench of the ECO's
+# sign-off configuration, as sign-off reads them. RUNS
 # picks some of them by name (RUNS="sat_harmonic hold_sequence").
 ECO_BENCH_DIR := build/eco/bench
 ECO_BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
@@ -41,7 +42,8 @@ eco-bench: eco-copy
 	  --x-initial unique --x-assign unique --top-module saola_dps_tb \
 	  --Mdir $(ECO_BENCH_DIR)/obj -o bench sim/asap7_icg_models.sv $(ECO_BENCH_RTL) $(ECO_BENCH_TB) > $(ECO_BENCH_DIR)/verilator.log 2>&1
 	$(MAKE) -s -C $(ECO_BENCH_DIR)/obj -f Vsaola_dps_tb.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(ECO_BENCH_DIR)/compile.log 2>&1
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('eco/design.json'))['bench']['plusargs']))" | { \
+	@{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('eco/design.json'))['bench']['plusargs']))"; \
+	  $(PYTHON) -c "import tomllib; print('\n'.join(tomllib.load(open('signoff/saola_dps_sat.toml', 'rb'))['extra_bench'][0]['plusargs']))"; } | { \
 	  passed=0; failed=0; \
 	  while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \

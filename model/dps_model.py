@@ -13,6 +13,7 @@ CONTROL = 0x0000
 STATUS = 0x0001
 CONVERTER = 0x0002
 NODES = 0x0003
+SAT_HARMONIC = 0x0004
 BRANCH_BASE = 0x0010
 COEF_BASE = 0x1000
 COEF_TILE_STRIDE = 256
@@ -23,6 +24,7 @@ GROUND = 0xF
 STATUS_SAT = 0x1
 STATUS_OVERFLOW = 0x2
 STATUS_START_MERGED = 0x4
+HARMONIC_MASK = (1 << HARMONICS) - 1
 
 
 # NUMBER FORMATS
@@ -144,6 +146,7 @@ class Tile:
         self.entries = [ZERO] * (4 * nodes)
         self.saturations = Counter()  # (unit, direction) -> count
         self.sat = False
+        self.sat_entries = []  # entries whose write saturated in this step, in the model's order
         self.coupling = ZERO
 
     def write_half(self, half, data):
@@ -164,19 +167,21 @@ class Tile:
 
     def add_op(self, destination, a, b, subtract=False):
         value, clamps = add(a, b, subtract)
-        self.note("add", clamps)
+        self.note("add", clamps, destination)
         self.entries[destination] = value
 
     def mac_op(self, destination, mac):
         value, clamps = mac.result()
-        self.note("mac", clamps)
+        self.note("mac", clamps, destination)
         self.entries[destination] = value
 
-    def note(self, unit, clamps):
+    def note(self, unit, clamps, destination):
         for clamp in clamps:
             if clamp:
                 self.saturations[unit, clamp] += 1
                 self.sat = True
+        if any(clamps):
+            self.sat_entries.append(destination)
 
 
 # BLOCK
@@ -191,6 +196,8 @@ class DpsModel:
         self.hop_latency = hop_latency
         self.tiles = [Tile(nodes) for _ in range(HARMONICS)]
         self.sat = False
+        self.sat_harmonic = 0
+        self.step_harmonics = 0  # harmonics that saturated in the last step, bit k for tile k
         self.overflow = False  # ring_clk side, set only by a full crossing
         self.start_merged = False  # set only by step_start timing at the ports
         self.reset_topology()
@@ -207,6 +214,7 @@ class DpsModel:
             tile.clear()
         self.reset_topology()
         self.sat = False
+        self.sat_harmonic = 0
         self.start_merged = False
 
     def reset_ring(self):
@@ -221,10 +229,13 @@ class DpsModel:
         elif address == STATUS:
             if data & STATUS_SAT:
                 self.sat = False
+                self.sat_harmonic = 0
             if data & STATUS_OVERFLOW:
                 self.overflow = False
             if data & STATUS_START_MERGED:
                 self.start_merged = False
+        elif address == SAT_HARMONIC:
+            self.sat_harmonic &= ~data & HARMONIC_MASK
         elif address == CONVERTER:
             if data & 0xF < self.nodes:
                 self.converter = data & 0xF
@@ -249,6 +260,8 @@ class DpsModel:
             return self.converter
         if address == NODES:
             return self.nodes
+        if address == SAT_HARMONIC:
+            return self.sat_harmonic
         if BRANCH_BASE <= address < BRANCH_BASE + self.nodes:
             return self.branches[address - BRANCH_BASE]
         return 0
@@ -271,6 +284,7 @@ class DpsModel:
         conv = self.converter
         for tile in self.tiles:
             tile.sat = False
+            tile.sat_entries = []
 
         # assembly, then clears
         for k, tile in enumerate(self.tiles):
@@ -313,8 +327,14 @@ class DpsModel:
                     tile.add_op(c_entry(n, q), tile.entries[c_entry(n, q)], history)
 
         # readout
-        self.sat = self.sat or any(tile.sat for tile in self.tiles)
+        self.step_harmonics = sum(1 << k for k, tile in enumerate(self.tiles) if tile.sat)
+        self.sat_harmonic |= self.step_harmonics
+        self.sat = self.sat or self.step_harmonics != 0
         return [[tile.entries[v_entry(n, node)] for tile in self.tiles] for node in range(n)]
+
+    def saturated_harmonics(self):
+        """Harmonics whose tile saturated in the last step, in ascending order."""
+        return [k for k in range(HARMONICS) if self.step_harmonics >> k & 1]
 
     def end_voltage(self, tile, node):
         return tile.entries[v_entry(self.nodes, node)] if node < self.nodes else ZERO

@@ -5,9 +5,10 @@ import re
 import sys
 from pathlib import Path
 
-from dps_model import (BRANCH_BASE, COEF_ALL_TILES, CONTROL, CONVERTER, GROUND, HARMONICS, NODES, STATUS, DpsModel,
-                       a_word, b_word, beat_words, c_entry, coef_address, coefficient_words, k_word, signed16,
-                       stream_beats, v_entry, z_word)
+from dps_model import (BRANCH_BASE, COEF_ALL_TILES, CONTROL, CONVERTER, DATA_MAX, DATA_MIN, GROUND, HARMONICS, NODES,
+                       SAT_HARMONIC, STATUS, STATUS_OVERFLOW, STATUS_SAT, STATUS_START_MERGED, DpsModel, a_word, b_word,
+                       beat_words, c_entry, coef_address, coefficient_words, k_word, signed16, stream_beats, v_entry,
+                       z_word)
 
 ROOT = Path(__file__).resolve().parent.parent
 MAGIC = 0x5D500000
@@ -21,6 +22,7 @@ OP_RST_CORE = 0x04
 OP_RST_RING = 0x05
 OP_READ = 0x06
 OP_STATUS = 0x07
+OP_SATURATION = 0x08
 OP_END = 0xFF
 
 ONE = 4096  # data format, 12 fraction bits
@@ -232,6 +234,14 @@ class Case:
             raise AssertionError(f"{self.name}: STATUS {value} where the case needs {expected}")
         self.record(OP_STATUS)
         self.words.append(value)
+
+    def saturation(self, final=0):
+        """The last step's saturation per harmonic, and which of those harmonics saturated in its final write."""
+        harmonics = self.model.step_harmonics
+        if final & ~harmonics:
+            raise AssertionError(f"{self.name}: final saturation {final:03x} outside the step's {harmonics:03x}")
+        self.record(OP_SATURATION)
+        self.words.append(final << 16 | harmonics)
 
     def write_file(self, folder):
         self.record(OP_END)
@@ -594,8 +604,171 @@ def case_replay(nodes):
     return case
 
 
+# SATURATION PER HARMONIC
+# The hub's last two branch slots run from ground, with A = 1 and B = 0, so its two injections each add -V[hub]
+# and only the second, the step's final write, can clamp. The spare node carries no branch and only its solve
+# row can clamp. Both are cut off from the other nodes in Z, so each step picks its own harmonics.
+
+def saturation_network(rng, nodes):
+    require(nodes >= 5, "saturation cases need five nodes")
+    conv, hub, spare = 3, 1, 2
+    chain = [conv, 0] + list(range(4, nodes))
+    branches = [(chain[index], chain[index + 1]) for index in range(len(chain) - 1)]
+    branches.append((chain[-1], random_ground(rng, nodes)))
+    branches += [(GROUND, hub), (GROUND, hub)]
+    network = Network(nodes, conv, branches)
+    fill_coefficients(rng, network)
+
+    # every tile takes tile 0's coefficients, so the load is broadcast writes alone
+    for tile in range(HARMONICS):
+        network.z[tile] = dict(network.z[0])
+        network.a[tile] = list(network.a[0])
+        network.b[tile] = list(network.b[0])
+        network.k[tile] = list(network.k[0])
+        for node in (hub, spare):
+            for other in range(nodes):
+                if other != node:
+                    network.z[tile][max(node, other), min(node, other)] = (0, 0)
+        network.z[tile][hub, hub] = (UNIT, 0)
+        network.z[tile][spare, spare] = (FULL_SCALE, 0)
+        for branch in (nodes - 2, nodes - 1):
+            network.a[tile][branch] = (UNIT, 0)
+            network.b[tile][branch] = (0, 0)
+    return network, hub, spare
+
+
+def saturation_step(case, hub, spare, solve, final):
+    """A step whose harmonics in solve clamp in the spare node's solve row and those in final in the last injection."""
+    nodes = case.nodes
+    sources = random_sources(case.rng, nodes)
+    for k, tile in enumerate(case.model.tiles):
+        if k in solve:
+            sources[spare][k] = (DATA_MAX, DATA_MIN)
+        else:
+            sources[spare][k] = pair(case.rng, -2000, 2000, 2000)
+
+        # I[hub] = S + C lands on +-5.0 or on a small value, with the sign of the carried C
+        size = 5 * ONE if k in final else case.rng.randint(1, ONE // 2)
+        carried = tile.entries[c_entry(nodes, hub)]
+        target = [size if part > 0 or part == 0 and case.rng.random() < 0.5 else -size for part in carried]
+        sources[hub][k] = (target[0] - carried[0], target[1] - carried[1])
+    case.step(sources)
+
+    for k, tile in enumerate(case.model.tiles):
+        expected = [v_entry(nodes, spare)] * (k in solve) + [c_entry(nodes, hub)] * (k in final)
+        require(tile.sat_entries == expected, f"{case.name}: harmonic {k} saturates in {tile.sat_entries}")
+    case.saturation(harmonic_mask(final))
+
+
+def harmonic_mask(harmonics):
+    return sum(1 << k for k in harmonics)
+
+
+def case_sat_harmonic(nodes):
+    case = Case("sat_harmonic", nodes, 14)
+    network, hub, spare = saturation_network(case.rng, nodes)
+    case.cfg(network.writes())
+
+    def step(solve, final, status):
+        saturation_step(case, hub, spare, solve, final)
+        case.read([SAT_HARMONIC])
+        case.status(expected=status)
+
+    # cleared by STATUS alone, or bit by bit and then STATUS
+    step({0, 5, 11}, set(), 1)
+    case.cfg([(STATUS, STATUS_SAT)])
+    case.read([SAT_HARMONIC])
+    step(set(), {1, 2, 3, 4, 6, 7, 8, 9, 10}, 1)
+    case.cfg([(SAT_HARMONIC, 0x07DE)])
+    case.read([SAT_HARMONIC])
+    case.status(expected=1)
+    case.cfg([(STATUS, STATUS_SAT)])
+    step(set(), set(), 0)
+
+    # bits gather over steps until cleared
+    step({4}, {4, 7}, 1)
+    step({8}, set(), 1)
+    case.cfg([(STATUS, STATUS_SAT)])
+    case.read([SAT_HARMONIC])
+    step(set(), set(range(HARMONICS)), 1)
+
+    case.reset_ring()
+    case.read([SAT_HARMONIC])
+    case.status(expected=1)
+    case.reset_core()
+    case.read([SAT_HARMONIC])
+    case.status(expected=0)
+    case.cfg(network.topology_writes())
+    step({2}, {10}, 1)
+    case.cfg([(STATUS, STATUS_SAT)])
+    step(set(), set(), 0)
+    return case
+
+
+SWEEP_POSITIONS = 5
+STATUS_RACES = 5
+
+
+def case_sat_clear(nodes):
+    case = Case("sat_clear", nodes, 15)
+    network, hub, spare = saturation_network(case.rng, nodes)
+    case.cfg(network.writes())
+
+    # bit by bit, ones on clear bits and unused bits, STATUS without bit 0, then STATUS bit 0
+    saturation_step(case, hub, spare, {0, 5, 11}, set())
+    case.read([SAT_HARMONIC])
+    for writes in ([(SAT_HARMONIC, 1 << 5)], [(SAT_HARMONIC, 0xF7DE)], [(STATUS, STATUS_OVERFLOW | STATUS_START_MERGED)],
+                   [(SAT_HARMONIC, 1 << 0)], [(STATUS, STATUS_SAT)]):
+        case.cfg(writes)
+        case.read([SAT_HARMONIC])
+        case.status()
+    require(case.model.sat_harmonic == 0 and not case.model.sat, "sat_clear leaves a bit set")
+
+    # one harmonic clamps in the final write and one early; the bench clears both in the cycles after step_done
+    for index in range(2 * SWEEP_POSITIONS):
+        saturation_step(case, hub, spare, {(9 + index) % HARMONICS}, {(3 + index) % HARMONICS})
+        case.cfg([(STATUS, STATUS_SAT)])
+
+    # a STATUS clear races the start of a step that clamps harmonic 4, with harmonic 6 set before
+    for _ in range(STATUS_RACES):
+        saturation_step(case, hub, spare, {6}, set())
+        saturation_step(case, hub, spare, set(), {4})
+        case.cfg([(STATUS, STATUS_SAT)])
+    return case
+
+
+HOLD_GROUPS = 6
+
+
+def case_sat_hold(nodes):
+    case = Case("sat_hold", nodes, 16)
+    network, hub, spare = saturation_network(case.rng, nodes)
+    case.cfg(network.writes())
+
+    # two steps back to back, the second clamping in its final write; the bench holds, reads and clears after them
+    for group in range(HOLD_GROUPS):
+        saturation_step(case, hub, spare, {group % HARMONICS}, set())
+        saturation_step(case, hub, spare, set(), {(group + 5) % HARMONICS, (group + 7) % HARMONICS})
+        case.cfg([(STATUS, STATUS_SAT)])
+    return case
+
+
+AGE_STEPS = 8
+
+
+def case_sat_age(nodes):
+    case = Case("sat_age", nodes, 17)
+    network, hub, spare = saturation_network(case.rng, nodes)
+    case.cfg(network.writes())
+    for index in range(AGE_STEPS):
+        saturation_step(case, hub, spare, {index % HARMONICS}, {(index + 6) % HARMONICS})
+        case.cfg([(STATUS, STATUS_SAT)])
+    return case
+
+
 CASES = [case_workload, case_feeder, case_star, case_saturation, case_coupling, case_config,
-         case_hold, case_race, case_queued, case_reset_core, case_reset_ring, case_reset_both, case_replay]
+         case_hold, case_race, case_queued, case_reset_core, case_reset_ring, case_reset_both, case_replay,
+         case_sat_harmonic, case_sat_clear, case_sat_hold, case_sat_age]
 
 
 def package_nodes():

@@ -323,12 +323,12 @@ def test_registers():
     model.write(0x0003, 2)
     model.write(0x0011, 0xA532)
     model.write(0x0010 + N, 0x0011)
-    model.write(0x0004, 0x1234)
+    model.write(0x0005, 0x1234)
     assert model.read(0x0000) == 1
     assert model.read(0x0003) == N
     assert model.read(0x0011) == 0x0032
     assert model.read(0x0010 + N) == 0
-    assert model.read(0x0004) == 0
+    assert model.read(0x0005) == 0
     assert model.read(0x1000) == 0
 
     model.write(0x1000 + 114, 0x1234)
@@ -352,6 +352,92 @@ def test_status_write_one_to_clear():
     assert model.read(0x0001) == 1
     model.write(0x0001, 0x0001)
     assert model.read(0x0001) == 0
+
+
+# SATURATION PER HARMONIC
+
+def saturating_model(harmonics):
+    """Node 0 of each listed harmonic has Z = 2.0, so a source of 8.0 there clamps its solve row."""
+    model = blank_model()
+    set_identity_z(model)
+    for tile in harmonics:
+        set_word(model, tile, 24, 32767, 0)
+    return model
+
+
+def loud_sources(harmonics):
+    sources = quiet_sources()
+    for tile in harmonics:
+        sources[0][tile] = (32767, 0)
+    return sources
+
+
+def test_step_harmonics():
+    model = saturating_model([0, 5, 11])
+    model.step(loud_sources([0, 5, 11]))
+    assert model.step_harmonics == 0x821
+    assert model.saturated_harmonics() == [0, 5, 11]
+    assert model.read(0x0004) == 0x821
+    assert model.status() == 1
+
+    # a step with only harmonic 5 loud reports 5 alone, and the register keeps all three
+    model.step(loud_sources([5]))
+    assert model.saturated_harmonics() == [5]
+    assert model.read(0x0004) == 0x821
+    model.step(quiet_sources())
+    assert model.step_harmonics == 0
+    assert model.read(0x0004) == 0x821
+
+
+def test_sat_harmonic_write_one_to_clear():
+    model = saturating_model([0, 5, 11])
+    model.step(loud_sources([0, 5, 11]))
+    model.write(0x0004, 0x0020)
+    assert model.read(0x0004) == 0x801
+    model.write(0x0004, 0xF7DE)
+    assert model.read(0x0004) == 0x801
+    assert model.status() == 1
+
+    # STATUS bits 1 and 2 leave it, bit 0 clears SAT and every bit
+    model.write(0x0001, 0x0006)
+    assert model.read(0x0004) == 0x801
+    model.write(0x0001, 0x0001)
+    assert model.read(0x0004) == 0
+    assert model.status() == 0
+
+    # a SAT_HARMONIC clear leaves SAT
+    model.step(loud_sources([11]))
+    model.write(0x0004, 0x0FFF)
+    assert model.read(0x0004) == 0
+    assert model.status() == 1
+
+
+def test_sat_harmonic_resets():
+    model = saturating_model([3, 7])
+    model.step(loud_sources([3, 7]))
+    model.reset_ring()
+    assert model.read(0x0004) == 0x088
+    model.reset_core()
+    assert model.read(0x0004) == 0
+    model.step(loud_sources([7]))
+    assert model.read(0x0004) == 0x080
+
+
+def test_saturating_entries_in_order():
+    # tile 0 clamps V[0] in the solve, and the second of two branches from node 0 to ground clamps C[0]
+    model = saturating_model([0])
+    for branch in (N - 2, N - 1):
+        model.write(0x0010 + branch, 0xF0)
+        set_word(model, 0, 45 + branch, UNIT, 0)
+    model.step(loud_sources([0]))
+    assert model.tiles[0].entries[3 * N] == (-32768, 0)
+    assert model.tiles[0].sat_entries == [0, 3 * N]
+    assert model.tiles[1].sat_entries == []
+
+    # the next step's source cancels the carried -8.0, and nothing clamps
+    model.step(loud_sources([0]))
+    assert model.tiles[0].sat_entries == []
+    assert model.step_harmonics == 0
 
 
 def test_reset_core_keeps_coefficients():
