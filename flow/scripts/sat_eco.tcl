@@ -675,7 +675,13 @@ proc route_nets {nets round} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1} message]} {
       break
     }
-    if {$attempt >= 6 || ![regexp {Pin (\S+)/([A-Za-z0-9]+) does not have access point} $message -> inst_name pin_name]} {
+    # The Tcl error carries only the message id; the pin is in the log.
+    after 2000
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set lines [lsearch -all -inline [split [read $log] \n] {*DRT-1231*}]
+    close $log
+    if {$attempt >= 8 || [llength $lines] < $attempt
+        || ![regexp {Pin (\S+)/([A-Za-z0-9]+) does not have access point} [lindex $lines end] -> inst_name pin_name]} {
       error "detailed routing stopped: $message"
     }
     set victim [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
