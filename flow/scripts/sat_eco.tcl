@@ -655,7 +655,21 @@ proc all_net_pins {} {
 
 # ROUTING OF A ROUND
 # Only the given nets lose their wires; every other net keeps its routes.
+# Kept-wire routing stopped on pins with no access point in four starts,
+# whatever the fill or the way the access points were found (runs record,
+# Saturation ECO), so the ECO routes every signal net again from its guide,
+# as the base's ECO did. SAT_ECO_KEEP_WIRES=1 keeps the other nets' wires.
+set ::keep_wires [expr {[info exists ::env(SAT_ECO_KEEP_WIRES)] && $::env(SAT_ECO_KEEP_WIRES)}]
+
 proc route_nets {nets round} {
+  if {!$::keep_wires} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
   set destroyed 0
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -665,14 +679,35 @@ proc route_nets {nets round} {
   }
   utl::info FLW 985 "Round $round: [llength $nets] nets routed afresh, $destroyed wires destroyed."
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco_$round.rpt
+
+  # PIN ACCESS WITHOUT THE KEPT WIRES
+  # The router works out its access points with the wires it finds in place,
+  # and the kept wires of other nets covered every access point of some scan
+  # enable pins (DRT-1231 on u_volt_buffer/g_word[22].value[92]/SE, a net the
+  # change does not touch, and on u_cfg_regs/snapshot_branch[51]/SE of a
+  # touched one). The release was routed with no wire in place, so the access
+  # points are found the same way here, with every wire detached, and the
+  # router takes them as found.
+  set detached {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {$::keep_wires && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      $wire detach
+      lappend detached [list $wire $net]
+    }
+  }
+  pin_access
+  foreach item $detached {
+    lassign $item wire net
+    $wire attach $net
+  }
+  utl::info FLW 994 "Round $round: access points found with [llength $detached] wires detached."
+
   set start [clock seconds]
-  # With the wires kept, the router's first pass loads every routed net that
-  # crosses a region and stopped on a scan enable pin of a flop that the
-  # change does not touch (DRT-1231, u_volt_buffer/g_word[22].value[92]/SE),
-  # with the fill in place and with it out. Such a net loses its wires too
-  # and the route starts again; each one is listed.
+  # A net whose pin still has no access point loses its wires too and the
+  # route starts again; each one is listed.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1} message]} {
+    if {![catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1} message]} {
       break
     }
     # The Tcl error carries only the message id; the pin is in the log.
