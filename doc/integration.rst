@@ -20,6 +20,26 @@ those databases the same from an empty build folder (Release runs, 1.0.1),
 and its make handoff gives the figures of the top's timing models, clock
 tree paths and abstract.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register SAT_HARMONIC at 0x0004 (R and W1C, reset
+0x0000). Bit t is set one clk cycle before STATUS.SAT by the registered
+saturation flag of tile t, which is harmonic t, and stays set until an
+applied SAT_HARMONIC write with bit t set, an applied STATUS write with bit 0
+set, or rst_n clears it. The firmware reads it to find the harmonic whose
+coefficients it must rescale. For a complete record of the steps so far it
+sets CONTROL.HOLD, reads CONTROL until HOLD reads 1, reads SAT_HARMONIC,
+clears it and releases HOLD, and before it sets HOLD again it reads HOLD as
+0 (saola-dps interface, Saturation record). After rst_n alone or ring_rst_n
+alone, the ring node now refuses reads until the mirror's first copy after
+the reset, at most about 21 ns after rst_n or 6 ring_clk cycles after
+ring_rst_n, so the host repeats a read whose packet returns without ACCEPTED,
+as it does for writes (saola-dps interface, Reads after a reset). Ports, pins,
+outline, supplies and the tile are those of release 1.0.1. Figures in these
+notes that the change moved are given for release 1.1 where a run of it
+measured them, and say so.
+
 Hand-off views
 --------------
 

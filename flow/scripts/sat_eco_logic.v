@@ -36,11 +36,26 @@ module sat_eco_logic (
   output logic        accepted_next_valid
 );
 
+  // RESET BUFFERS
+  // The copy of core_reset that the ECO taps had 10 loads, and all 95 new
+  // ones on it gave 561 ps of slew at SS and a setup miss of 122 ps. Each
+  // group of new loads gets a buffer of its own, placed among its loads.
+  logic [5:0] reset_copy;
+
+  for (genvar b = 0; b < 6; b++) begin : g_reset_buffer
+    (* keep *) BUFx4_ASAP7_75t_L u_buffer (
+      .A(core_reset),
+      .Y(reset_copy[b])
+    );
+  end
+
   // SNAPSHOT RESET
   // Bits 0 to 6 are HOLD, SAT, MERGED, BUSY and the converter, reset to 0.
   // Bits 7 to 70 are the branch slots, reset to 1.
-  assign snapshot_next_reset[6:0] = snapshot_next[6:0] & {7{!core_reset}};
-  assign snapshot_next_reset[70:7] = snapshot_next[70:7] | {64{core_reset}};
+  assign snapshot_next_reset[6:0] = snapshot_next[6:0] & {7{!reset_copy[4]}};
+  for (genvar q = 0; q < 4; q++) begin : g_branch_reset
+    assign snapshot_next_reset[7 + 16 * q +: 16] = snapshot_next[7 + 16 * q +: 16] | {16{reset_copy[q]}};
+  end
 
   // SATURATION PER HARMONIC
   logic        status_write;
@@ -52,7 +67,7 @@ module sat_eco_logic (
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 12; t++) begin
-      if (core_reset) begin
+      if (reset_copy[4]) begin
         sat_harmonic[t] <= 1'b0;
       end else if (!sat_first_n[t]) begin
         sat_harmonic[t] <= 1'b1;
@@ -66,10 +81,10 @@ module sat_eco_logic (
   logic        refresh;
   logic [11:0] snapshot_sat_harmonic;
 
-  assign refresh = (request_core_n != acknowledge_n) & !core_reset & ring_reset_seen_n;
+  assign refresh = (request_core_n != acknowledge_n) & !reset_copy[5] & ring_reset_seen_n;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (reset_copy[5]) begin
       snapshot_sat_harmonic <= '0;
     end else if (refresh) begin
       snapshot_sat_harmonic <= sat_harmonic;

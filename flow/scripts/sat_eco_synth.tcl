@@ -13,6 +13,8 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use -dont_use $cell
 }
 
+# The reset buffers are instantiated cells.
+read_liberty -lib $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 read_verilog -sv $::env(SAT_ECO_LOGIC)
 synth -top sat_eco_logic -flatten
 
