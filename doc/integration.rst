@@ -36,9 +36,11 @@ alone, the ring node now refuses reads until the mirror's first copy after
 the reset, at most about 21 ns after rst_n or 6 ring_clk cycles after
 ring_rst_n, so the host repeats a read whose packet returns without ACCEPTED,
 as it does for writes (saola-dps interface, Reads after a reset). Ports, pins,
-outline, supplies and the tile are those of release 1.0.1. Figures in these
-notes that the change moved are given for release 1.1 where a run of it
-measured them, and say so.
+outline, supplies and the tile are those of release 1.0.1. The change adds
+24 flops on clk to one of chains 12 to 14 and 13 flops on ring_clk to chain
+15 (695 flops). Release 1.1 is not made yet: its ECO has not been signed
+off, so every layout, timing, clock and view figure in these notes is that
+of release 1.0.1, and the hand-off views are those of release 1.0.1.
 
 Hand-off views
 --------------
@@ -768,6 +770,13 @@ folder), and the project's pending list is empty. The release runs
 release (Release runs). The top's drc was judged on
 the 304 windows that sign-off draws of its 1,520; markers in the 17 rule
 classes that stock blocks break too are not judged there.
+
+Release 1.1 leaves these open: the sign-off of its ECO and the views
+written from it, the clock tree path and scan chain lengths measured on it,
+and a mutant of the new logic (the mirror's copy condition for
+SAT_HARMONIC) that no bench run exposes. A read accepted in the first
+ring_clk cycles of rst_n can return a mix of values from before and after
+the reset (design review, EW1).
 
 The views of release 1.0.1 leave these open:
 

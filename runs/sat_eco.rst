@@ -51,32 +51,65 @@ ECO variant) and writes the variant sat:
 Routing
 -------
 
-Only the touched nets lose their wires: 455 in the first round, 278 new and
-177 whose pins changed (the D nets of the 85 flops whose inputs the ECO
-takes over, the register outputs it reads, four clock leaves and two scan
-links). The release's fill is taken out while the ECO routes and put back as
-it stood, since the release was routed before its fill went in.
-
-Three starts stopped in detailed routing with a pin that had no access
-point::
+The ECO was meant to keep every wire of the release and route only the nets
+that the change touches (455 in the first round: 278 new nets and 177 whose
+pins changed, that is the D nets of the 85 flops whose inputs the ECO takes
+over, the register outputs it reads, four clock leaves and two scan links).
+The release's fill is taken out while the ECO routes and put back as it
+stood, since the release was routed before its fill went in. Every start of
+that kind stopped in detailed routing on a pin with no access point::
 
     [ERROR DRT-1231] Pin u_volt_buffer/g_word\[22\].value\[92\]$_DFF_P_/SE does not have access point
     [ERROR DRT-1231] Pin u_cfg_regs/snapshot_branch\[51\]$_DFFE_PP_/SE does not have access point
 
-The first pin belongs to a scan enable net that the change does not touch;
-the router loads it because its wires cross a region it works on. The second
-is on the touched scan enable net of the configuration registers, in the
-router's third pass, after 70 minutes. Both are SE pins of SDFHx1 flops,
-whose stored access point (1.215, 0.045) is the one the release was routed
-with. The router works its access points out again with the wires it finds
-in place, and the kept wires of other nets cover every access point of such
-pins. The release was routed with no wire in place. The fix finds the access
-points the same way: every wire is detached from its net, pin_access runs,
-the wires are attached again, and detailed_route takes the access points as
-found (-no_pin_access). A net whose pin still has no access point loses its
-wires too and the route starts again, and is listed.
+.. list-table::
+   :header-rows: 1
 
-XX result of the fourth start.
+   * - Start
+     - Routing
+     - Outcome
+   * - 1
+     - touched nets only, fill in place
+     - DRT-1231 on the voltage buffer flop's SE after 5 min of the first
+       pass (271 markers so far)
+   * - 2
+     - touched nets only, fill out (with the EW2 fix)
+     - the same stop at the same point (297 markers)
+   * - 3
+     - as 2, a net whose pin has no access point loses its wires too and the
+       route starts again
+     - net3402 (the voltage buffer flop's scan enable, untouched) routed
+       again; passes 0 and 1 left 1,336 and 517 markers; pass 2 stopped on
+       snapshot_branch[51]/SE of the touched scan enable net3183 after 70
+       min; stopped by us
+   * - 4
+     - as 3, with the access points found by pin_access while every wire was
+       detached, and detailed_route -no_pin_access
+     - the same first stop as start 1
+   * - 5
+     - every signal net routed again from its guide, as the base's ECO does
+       in a large round
+     - 0 violations after 3,011 s; extracted, setup -122.1 ps at SS
+       (u_cfg_regs/snapshot_sat_harmonic[2]), hold +8.2 ps, 561 ps of slew at
+       the new cells on the tapped core_reset copy (u_cfg_regs/_0559_, 102
+       pins); the second round's repair stopped on that net (RSZ-3006)
+   * - 6
+     - as 5, with core_reset reaching the 95 new loads through six buffers of
+       the ECO's own logic
+     - XX
+
+The first stopped pin belongs to a scan enable net that the change does not
+touch, and the router loads it because its wires cross a region it works on.
+Both pins are SE pins of SDFHx1 flops whose stored access point, (1.215,
+0.045) in the cell, is the one the release was routed with. We took the
+kept wires to cover the access points, but start 4 found the access points
+with every wire detached and stopped on the same pin, so that is not the
+cause. We did not find it in this session. The base's ECO met the same stop
+beside scan flops and routed every net again, and so does start 5 here; the
+target that the ECO reroutes only the touched nets is missed (design review,
+ER4).
+
+XX result of start 6.
 
 Results
 -------

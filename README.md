@@ -16,7 +16,14 @@ are in runs/.
 
 ## Status
 
-Both levels are signed off. Release 1.0.1 was built by one `make signoff`
+Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a
+reset, as a functional ECO on the top of release 1.0.1) is not made yet: its
+function passes sign-off on the patched copy, and its ECO is being routed;
+see Release 1.1 below for what is done and what is open. `make signoff` now
+builds and signs off the ECO's top, so until that ECO passes, the signed-off
+top is the one of release 1.0.1, described here.
+
+Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
 of commit 807f7f5 from an empty build folder, in a clean clone: both levels
 from synthesis to GDS with their ECOs, then SIGNOFF PASS at dps_tile
 (29 checks) and at saola_dps (31 checks), and every project check passed,
@@ -256,6 +263,96 @@ port_slacks.tcl), the CI script with its targets in the Makefile, and the
 documents; make signoff reads none of them. The release commit
 is the one whose message begins "Release 1.0.1".
 
+## Release 1.1
+
+Release 1.1 adds the register SAT_HARMONIC (0x0004, R and W1C): bit t is
+set one cycle before STATUS.SAT by the registered saturation flag of tile t
+and held until cleared, so the firmware can tell which harmonic to rescale.
+A STATUS write that clears SAT clears all twelve bits, except in a cycle in
+which SAT's own set wins over it, and then leaves them too. The same release
+corrects the status mirror after a reset of one domain: rst_n clears the
+snapshot, and the ring node refuses reads until the mirror's first copy
+after either reset (doc/interface.rst, Status bits, Saturation record and
+Reads after a reset; design review ER1 to ER5, EW1, EW2). The tile does not
+change.
+
+The change is a functional ECO on the final top of release 1.0.1
+(runs/sat_eco.rst):
+
+- rtl/, tb/ and the flow's scripts stay as release 1.0.1 left them, and make
+  builds the base's databases from them. The RTL and bench change is
+  eco/rtl.patch and eco/bench.patch, which `make eco-copy` applies to a copy
+  in build/eco/src. The patched copy is synthesized with the base's settings
+  (`make sat-synth`).
+- `make sat-eco` maps the ECO's logic (284 cells, 37 of them flops and 6 reset buffers) and puts
+  it into the final top of release 1.0.1 (flow/scripts/sat_eco.tcl): every
+  cell of the release keeps its place and size, new cells go into spans of
+  fill beside the logic they join with two sites of fill on each side, the
+  new flops' clock pins join the nearest leaf of their domain, and the flops
+  enter the nearest top chain of their clock.
+- The sign-off configuration signoff/saola_dps_sat.toml includes the locked
+  limits of saola_dps unchanged, with a [frozen] table against the final top
+  of release 1.0.1 (placement, pins, pin order, outline) that lists the fill
+  cells that gave way. The bench keeps the twelve runs of release 1.0.1, and
+  the six runs of the change form an extra bench, since sign-off takes twelve
+  runs a bench.
+
+What is done (commit and run named with each):
+
+- The specification first: doc/interface.rst (register map, status bits,
+  saturation record with its cycle count, reads after a reset, where
+  requests meet, and what release 1.0.1 does differently), doc/plan.rst
+  (Change after release) and the review table (ER1 to ER5 with their
+  covers, EW1 and EW2). EW2 was found while the notes were written: a STATUS
+  clear applied in the cycle in which SAT's set wins left SAT set with its
+  bit cleared, and the patch now keeps the bits then.
+- The model gives each step's saturation per harmonic (36 model tests), and
+  four generated cases drive the six new bench runs: sat_harmonic (harmonics
+  saturating as chosen, against the model after every step), sat_clear
+  (per-bit and STATUS clears, the ER5 race, the clear that meets SAT's set),
+  hold_sequence (ER2, a saturation in the last step, two sequences in a
+  row), reset_core_read and reset_ring_read (ER3, every clk register read in
+  the first cycle after each reset alone at its minimum length) and
+  mirror_age. On the patched copy all eighteen runs pass (make eco-bench),
+  and the twelve of release 1.0.1 still pass on the base RTL (make bench).
+  Both reset runs fail on the RTL of release 1.0.1 with the patched bench,
+  as they must (a build outside the flow; runs/sat_eco.rst gives its lines).
+- `signoff run signoff/saola_dps_sat.toml --only lock,design,bench,coverage`
+  passes (100% lines and 99.5% branches by the twelve old runs alone), in
+  CI too (`make sat-function`). Mutants pass with the twelve runs alone, as
+  a release run counts them (a scratch copy of the configuration without the
+  extra bench: 30 of 30, 18 of 20 in control logic); the two survivors are
+  u_ring_node.copy inverted for mirror_sat_harmonic (below) and the known
+  tile_mac_valid[11] stuck at 1 (design review, TW1).
+- The four-state reset simulation of the patched RTL passes (make
+  sat-xreset).
+- The tile's release run on its databases of release 1.0.1 passed again:
+  SIGNOFF PASS dps_tile, 29 checks (commit 345a542).
+
+What is open:
+
+- The ECO's routing. Kept-wire routing, which the target asks for, stopped
+  in four starts on scan enable pins without access point (DRT-1231), and we
+  did not find the cause. The ECO now routes every signal net again from its
+  guide, as the base's ECO did, so the target that only touched nets are
+  rerouted (ER4) is missed, and the slack of untouched paths moves. The
+  fifth start routed clean and missed setup by 122 ps on a tapped reset
+  net, which the sixth start buffers; see runs/sat_eco.rst for its state.
+- Sign-off of the ECO's configuration (timing, layout, decks, equivalence,
+  frozen table and figures), the own checks on the ECO's databases, the
+  hand-off views from it, one `make signoff` of the release commit and the
+  release run of the top: none has run on an ECO result.
+- Mutant survivor in the new logic: u_ring_node.copy inverted for
+  mirror_sat_harmonic, which lets the mirror follow the snapshot while the
+  clk side may change it. No run of the bench exposes it from the ports; it
+  needs a better test.
+- The mirror's stated age (6 ring_clk cycles) does not hold when a
+  synchronizer resolves one cycle late, which a run of the bench with
+  randomly delayed synchronizers showed (a build outside the flow); its
+  figure for that case is not derived. This is in release 1.0.1 as well.
+- EW1: a read accepted in the first ring_clk cycles of rst_n can return a
+  mix of values from before and after the reset.
+
 ## Tools
 
 The project needs the `signoff` command of this machine: it is the project's
@@ -281,6 +378,12 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make top-eco-abstract` | the top's timing model and abstract from the ECO result into its results folder, one corner a session |
 | `make handoff` | every hand-off view of both levels from the signed-off databases, with a manifest, the GDS check, the integrator's load check and its four `handoff-check-bad*` targets |
 | `make cadd-forward`, `make mac-valid-proof` | the add unit's forward test and the proof of the surviving mutant, each with a `-bad` target |
+| `make eco-copy` | the copy of rtl/ and tb/ with the patches of release 1.1 applied, in build/eco/src |
+| `make eco-bench` | the eighteen bench runs of the patched copy (RUNS="..." picks some) |
+| `make sat-function`, `make sat-mutants` | the function sign-off of the patched copy (lock, design, bench, coverage) and its mutants |
+| `make sat-synth` | synthesis of the patched copy with the base's settings |
+| `make sat-eco-logic`, `make sat-eco` | the ECO's logic mapped on its own, and the ECO on the final top of release 1.0.1 to GDS (variant sat) |
+| `make sat-xreset` | the four-state reset simulation of the patched RTL |
 
 The test command is `make test`; CI runs `.ci/run`, which runs the parts of
 `make ci` side by side.
