@@ -338,3 +338,23 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router, in routing and beyond the stock classes in drc
      - 6,882.1
      - release
+   * - Saturation ECO on the final top of release 1.0.1, starts 1 to 4: touched nets only, wires of the others kept
+     - saola_dps
+     - detailed route stopped on DRT-1231 (scan enable pins without access point)
+     - -
+     - -
+     - -
+     - -
+     - 1,336 after pass 0, 517 after pass 1 (start 3)
+     - -
+     - sat_eco
+   * - Saturation ECO, start 5: every signal net routed again from its guide
+     - saola_dps
+     - detailed route (0 violations, 3,011 s), extracted; repair stopped (RSZ-3006)
+     - -122.1 (ECO's extraction, SS)
+     - -
+     - +8.2 (ECO's extraction)
+     - -
+     - 0 in the router
+     - -
+     - sat_eco

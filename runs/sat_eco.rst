@@ -96,6 +96,15 @@ that kind stopped in detailed routing on a pin with no access point::
    * - 6
      - as 5, with core_reset reaching the 95 new loads through six buffers of
        the ECO's own logic
+     - 0 violations after 2,189 s; extracted, setup +14.75 ps and hold
+       +2.78 ps (the ECO's own reading, both corners), no slew miss, so no
+       repair round; 458 nets touched, 349 fill cells gave way. The last
+       step stopped: filler_placement did not see the fill put back in the
+       session and filled every row again (DPL-0005, 103,240 overlaps), and
+       the database was not written
+   * - 7
+     - as 6, with one-site fill in the sites that gave way and hold no new
+       cell, in place of filler_placement
      - XX
 
 The first stopped pin belongs to a scan enable net that the change does not
@@ -107,16 +116,61 @@ with every wire detached and stopped on the same pin, so that is not the
 cause. We did not find it in this session. The base's ECO met the same stop
 beside scan flops and routed every net again, and so does start 5 here; the
 target that the ECO reroutes only the touched nets is missed (design review,
-ER4).
+ER4), and the untouched paths' slack moves with the new routes. In start 6
+the ECO's own extraction read setup +14.75 ps and hold +2.78 ps at worst
+over both corners, against +22.04 ps and +9.98 ps that the same session read
+on the release's database before the change. Sign-off's figures of release
+1.0.1 are +21.5 ps (SS) and +9.8 ps (FF); the ECO's reading is not
+sign-off's, which has not run on an ECO result.
 
-XX result of start 6.
+Function
+--------
 
-Results
--------
+The bench of the patched copy keeps the twelve runs of release 1.0.1 and
+adds six (eco/bench.patch; as an extra bench in signoff/saola_dps_sat.toml,
+since sign-off takes twelve runs a bench). `make eco-bench`: 18 passed.
+`signoff run signoff/saola_dps_sat.toml --only lock,design,bench,coverage`
+(make sat-function, commit 4ba514f, in a clean clone with an empty HOME):
+lock, design, bench and coverage pass, coverage 100% of lines and 99.5% of
+branches by the twelve old runs alone. Mutants with the twelve old runs
+alone, as a release run counts them (a scratch copy of the configuration
+without the extra bench): 30 of 30 caught, 18 of 20 in control logic. The
+survivors::
 
-XX
+    survivor 100 (control): dps_ring_node.sv:181: u_ring_node.copy inverted as the condition of 'end else if (copy) begin', in the logic of u_ring_node.mirror_sat_harmonic
+    survivor 103 (control): dps_broadcast.sv:148: u_broadcast.tile_mac_valid[11] stuck at 1
+
+The second is the known one (design review, TW1). The first lets the mirror
+follow the snapshot while the clk side may change it, and no run exposes it
+from the ports; it needs a better test.
+
+The patched bench on the RTL of release 1.0.1 (a Verilator build outside
+the flow) fails both reset runs, as it must::
+
+    reset_core_read: read of 0002 whose header reached the node 20.1 ns after the reset ended gives 0003, expected refused or 0000
+    BENCH FAIL 10 errors in test reset_core_read
+    reset_ring_read: read of 0010 whose header reached the node 10.0 ns after the reset ended gives 00ff, expected refused or 0003
+    BENCH FAIL 17 errors in test reset_ring_read
+
+The four-state reset simulation of the patched RTL passes (make
+sat-xreset, 31 items). The tile's release run on its databases of release
+1.0.1 passed again (SIGNOFF PASS dps_tile, 29 checks, commit 345a542).
 
 What failed or went unchecked
 -----------------------------
 
-XX
+- Kept-wire routing (ER4): missed, cause not found; the ECO routes every
+  signal net again.
+- No sign-off run of the ECO's configuration has run on an ECO result, so
+  equivalence, the rtl check, the frozen table and its figures, timing,
+  layout, drop, drc and lvs of release 1.1 are not known. Nor have the own
+  checks on the ECO's databases (scan shift with the new lengths, clock
+  report, flat timing, cell shares, floorplan check), make handoff from the
+  ECO or a make signoff of a release commit run.
+- The mirror's age of 6 ring_clk cycles does not hold with a synchronizer
+  that resolves one cycle late: mirror_age fails on a build with the
+  randomly delayed synchronizers (outside the flow). This is in release
+  1.0.1 too.
+- The read mix at the start of rst_n (EW1) and a set meeting a bit clear in
+  one cycle cannot be produced from the ports; the latter is tested one
+  cycle later.

@@ -421,6 +421,7 @@ set padding [expr {2 * $site_width}]
 set given_way {}
 set reserved [dict create]
 set access_victims {}
+set given_spans {}
 
 # The free span nearest (x, y) for a cell of the given width, searched over
 # rows within 20 um.
@@ -481,6 +482,7 @@ proc place_new_cell {inst x y} {
     lassign $cell c0 c1 other
     if {$c1 > $x0 && $c0 < $x1} {
       lappend given_way $other
+      lappend ::given_spans [list $row_y $c0 $c1]
       set fill [[ord::get_db_block] findInst $other]
       if {$fill ne "NULL"} {
         odb::dbInst_destroy $fill
@@ -681,13 +683,11 @@ proc route_nets {nets round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco_$round.rpt
 
   # PIN ACCESS WITHOUT THE KEPT WIRES
-  # The router works out its access points with the wires it finds in place,
-  # and the kept wires of other nets covered every access point of some scan
-  # enable pins (DRT-1231 on u_volt_buffer/g_word[22].value[92]/SE, a net the
-  # change does not touch, and on u_cfg_regs/snapshot_branch[51]/SE of a
-  # touched one). The release was routed with no wire in place, so the access
-  # points are found the same way here, with every wire detached, and the
-  # router takes them as found.
+  # With the wires kept, the router stopped on scan enable pins without
+  # access point (DRT-1231 on u_volt_buffer/g_word[22].value[92]/SE, a net
+  # the change does not touch, and on u_cfg_regs/snapshot_branch[51]/SE of a
+  # touched one). Finding the access points with every wire detached, as the
+  # release was routed, did not change that, and the cause is not known.
   set detached {}
   foreach net [[ord::get_db_block] getNets] {
     if {$::keep_wires && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -896,7 +896,47 @@ foreach fill $fill_cells {
   incr restored
 }
 utl::info FLW 991 "$restored fill cells put back, [dict size $given_set] gave way."
-filler_placement -prefix SAT_ECO_FILLER_ $::env(FILL_CELLS)
+
+# The sites that gave way and hold no new cell get one-site fill. The
+# placer's own filler_placement does not see the fill put back in this
+# session and filled every row again (DPL-0005, 103,240 overlaps).
+set spare_fill [$db findMaster FILLERxp5_ASAP7_75t_L]
+set site_fills 0
+foreach row_y [lsort -integer -unique [lmap span $given_spans {lindex $span 0}]] {
+  set taken {}
+  foreach cell [dict get $blocked $row_y] {
+    lappend taken [lrange $cell 0 1]
+  }
+  set orient [lindex [dict get $rows $row_y] 2]
+  set sites [dict create]
+  foreach span $given_spans {
+    lassign $span y c0 c1
+    if {$y != $row_y} {
+      continue
+    }
+    for {set x $c0} {$x < $c1} {incr x $site_width} {
+      set free 1
+      foreach cell $taken {
+        lassign $cell t0 t1
+        if {$x < $t1 && $x + $site_width > $t0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        dict set sites $x 1
+      }
+    }
+  }
+  foreach x [dict keys $sites] {
+    set inst [odb::dbInst_create $block $spare_fill "SAT_ECO_FILLER_${row_y}_$x"]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+    incr site_fills
+  }
+}
+utl::info FLW 995 "$site_fills one-site fill cells in the sites left free."
 check_placement
 global_connect
 
