@@ -358,3 +358,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router
      - -
      - sat_eco
+   * - Saturation ECO, start 7 (commit a16d01b): every signal net routed again, reset buffers, one-site fill
+     - saola_dps
+     - routed ECO database written (0 violations); not signed off
+     - +14.75 (ECO's extraction)
+     - -
+     - +2.78 (ECO's extraction)
+     - -
+     - 0 in the router
+     - -
+     - sat_eco

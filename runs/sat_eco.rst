@@ -105,7 +105,10 @@ that kind stopped in detailed routing on a pin with no access point::
    * - 7
      - as 6, with one-site fill in the sites that gave way and hold no new
        cell, in place of filler_placement
-     - XX
+     - the same routing and timing as start 6 (setup +14.75 ps, hold +2.78
+       ps, no miss); 103,209 fill cells put back, 349 gave way, 2,763
+       one-site fill cells in the sites left free; the script's own count:
+       284 cells added, 0 moved, 0 resized; 5_route.odb written
 
 The first stopped pin belongs to a scan enable net that the change does not
 touch, and the router loads it because its wires cross a region it works on.

@@ -336,12 +336,17 @@ What is open:
   did not find the cause. The ECO now routes every signal net again from its
   guide, as the base's ECO did, so the target that only touched nets are
   rerouted (ER4) is missed, and the slack of untouched paths moves. The
-  fifth start routed clean and missed setup by 122 ps on a tapped reset
-  net, which the sixth start buffers; see runs/sat_eco.rst for its state.
+  seventh start (commit a16d01b) routed clean and wrote the routed ECO
+  database: 284 cells added, none of the release moved or resized, 349 fill
+  cells gave way (listed in the frozen table), and the ECO's own extraction
+  read setup +14.75 ps and hold +2.78 ps at worst, against +22.04 and +9.98
+  ps that it read on the release before the change (runs/sat_eco.rst).
+  These are not sign-off's figures.
 - Sign-off of the ECO's configuration (timing, layout, decks, equivalence,
   frozen table and figures), the own checks on the ECO's databases, the
   hand-off views from it, one `make signoff` of the release commit and the
-  release run of the top: none has run on an ECO result.
+  release run of the top: none has run on an ECO result. Hold at +2.78 ps
+  in the ECO's own reading leaves little for sign-off's extraction.
 - Mutant survivor in the new logic: u_ring_node.copy inverted for
   mirror_sat_harmonic, which lets the mirror follow the snapshot while the
   clk side may change it. No run of the bench exposes it from the ports; it
