@@ -280,7 +280,8 @@ is a run of the patched copy's testbench.
      - high
      - The cells of release 1.0.1 are kept from repair, which adds buffers
        and resizes nothing in place. Only fill cells give way to new cells,
-       and the frozen table lists them with that reason.
+       and the ECO's run lists them (sign-off's placement check does not
+       count fill).
      - the frozen check of the ECO's sign-off run, and the cells added,
        moved and resized and the nets rerouted that the run records (none
        moved or resized)

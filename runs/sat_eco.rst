@@ -41,7 +41,9 @@ ECO variant) and writes the variant sat:
   cells, and then to the nearest span of a row within 20 um where only fill
   stands, with two sites of fill kept on each side so that no new cell abuts
   a cell of the release. The fill cells in a span give way and are listed
-  (results/.../sat/sat_eco_fill.txt, and the [frozen] table's except list).
+  (results/.../sat/sat_eco_fill.txt). Sign-off's placement check does not
+  count fill, so the [frozen] table lists none: with all 349 listed it
+  failed on names that match no change.
 - A new flop's clock pin joins the leaf net of the nearest flop of its unit
   (u_cfg_regs for clk, u_ring_node for ring_clk), none of which is gated.
 - The 24 clk flops enter chain XX ahead of u_cfg_regs/branch[23], and the 13
@@ -164,8 +166,12 @@ What failed or went unchecked
 
 - Kept-wire routing (ER4): missed, cause not found; the ECO routes every
   signal net again.
-- No sign-off run of the ECO's configuration has run on an ECO result, so
-  equivalence, the rtl check, the frozen table and its figures, timing,
+- On start 7's final database (6_final, GDS with dates cleared) only
+  `--only frozen` and `--only placement` ran, and passed: cells_added 284,
+  cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 18,987 (of
+  39,686 signal nets routed again, the router gave the rest the same wires).
+  No whole sign-off run has run on an ECO result, so equivalence, the rtl
+  check, timing,
   layout, drop, drc and lvs of release 1.1 are not known. Nor have the own
   checks on the ECO's databases (scan shift with the new lengths, clock
   report, flat timing, cell shares, floorplan check), make handoff from the

@@ -338,12 +338,18 @@ What is open:
   rerouted (ER4) is missed, and the slack of untouched paths moves. The
   seventh start (commit a16d01b) routed clean and wrote the routed ECO
   database: 284 cells added, none of the release moved or resized, 349 fill
-  cells gave way (listed in the frozen table), and the ECO's own extraction
+  cells gave way, and the ECO's own extraction
   read setup +14.75 ps and hold +2.78 ps at worst, against +22.04 and +9.98
   ps that it read on the release before the change (runs/sat_eco.rst).
-  These are not sign-off's figures.
+  These are not sign-off's figures. Its final stage wrote 6_final and the
+  GDS, and `signoff run signoff/saola_dps_sat.toml --only frozen` passed on
+  it (commit 1e5b71e with the except list taken out, since the placement
+  check does not count fill): cells_added 284, cells_removed 0,
+  cells_resized 0, cells_moved 0, nets_rerouted 18,987; `--only placement`
+  passed too. Picture: doc/images/saola_dps_sat.png (flow/scripts/top_image.tcl
+  on that database).
 - Sign-off of the ECO's configuration (timing, layout, decks, equivalence,
-  frozen table and figures), the own checks on the ECO's databases, the
+  beyond frozen and placement), the own checks on the ECO's databases, the
   hand-off views from it, one `make signoff` of the release commit and the
   release run of the top: none has run on an ECO result. Hold at +2.78 ps
   in the ECO's own reading leaves little for sign-off's extraction.
