@@ -193,6 +193,13 @@ mirror, at most 6 ring_clk cycles old when each synchronizer resolves in two
 cycles. A synchronizer that resolves one cycle late makes the mirror older than
 that (seen with the testbench's randomly delayed synchronizers, whose mirror
 age run fails; the figure for that case is not derived).
+Nor is the mirror ever newer than its copies allow. The clk side loads the
+snapshot at an edge after the one that changes a register, and the ring side
+copies it into every clk register's mirror at one edge, the third ring_clk
+edge after the load or later. A read whose data word passes the node in the
+ring_clk cycle that starts at the first or the second ring_clk edge after the
+clk edge that changed a register therefore returns the value from before the
+change.
 
 .. list-table::
    :header-rows: 1

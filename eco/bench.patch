@@ -114,7 +114,7 @@
          return -1;
        end
        pointer += record_size(pointer);
-@@ -2281,6 +2301,704 @@
+@@ -2281,6 +2301,856 @@
      read_check(address, {8'h00, values[PAIRS]}, "mirror after the last write");
    endtask
  
@@ -444,17 +444,86 @@
 +    answered = host_times[ticket % 256];
 +  endtask
 +
++  // The mirror takes a change no earlier than the third ring_clk edge after the clk edge that makes it, so a data
++  // word that passes the node in the cycle starting at the first or second ring_clk edge after that clk edge gets
++  // the value from before. The bench drives a word at a rising edge and the port takes it at the falling edge, so
++  // the word passes the node in the cycle in which it was driven, the one before the edge that host_times records.
++  localparam int EARLY_EDGES = 2;
++
++  int early_write_reads = 0;
++
++  function automatic bit same_time(real first, real second);
++    return first < second + 0.001 && first > second - 0.001;
++  endfunction
++
++  // An edge within half a picosecond of the moment does not count as after it.
++  function automatic real ring_edge_after(real moment);
++    return ring_edge_time + RING_PERIOD_NS * ($floor((moment - ring_edge_time + 0.0005) / RING_PERIOD_NS) + 1.0);
++  endfunction
++
++  // ring_clk edges after a clk edge, up to the one that starts the cycle of a data word taken at answered
++  function automatic int edges_after(real change, real answered);
++    real start;
++    start = answered - RING_PERIOD_NS;
++    if (start < change + 0.0005) begin
++      return 0;
++    end
++    return int'($floor((start - change - 0.0005) / RING_PERIOD_NS)) + 1;
++  endfunction
++
++  // edge at which a timed_read called at start drives its header, with the host free
++  function automatic real timed_header(real start, real answer_time);
++    real post;
++    post = start;
++    if (post + 4.0 * RING_PERIOD_NS < answer_time - 0.001) begin
++      post = ring_edge_after(answer_time - 4.0 * RING_PERIOD_NS - 0.002);
++    end
++    return ring_edge_after(post);
++  endfunction
++
++  // Bits of the step's final write must not show yet, and the bits set before it must.
++  task automatic early_sat_check(logic [15:0] value, real answered, real change_time, logic [11:0] earlier,
++                                 logic [11:0] harmonics, logic [11:0] final_bits, string what);
++    int          edges;
++    logic [11:0] prior;
++    edges = edges_after(change_time, answered);
++    prior = earlier | (harmonics & ~final_bits);
++    if (edges < 1 || edges > EARLY_EDGES) begin
++      return;
++    end
++    if ((value[11:0] & final_bits & ~earlier) != 12'h000) begin
++      fail($sformatf("mirror_age: %s SAT_HARMONIC read in the ring_clk cycle from edge %0d after the final write's clk edge gives %04h, with the final write's bits %03h, expected the value from before",
++                     what, edges, value, final_bits & ~earlier));
++    end else if (value[15:12] != 4'h0 || (value[11:0] & earlier) != earlier || (value[11:0] & ~prior) != 12'h000) begin
++      fail($sformatf("mirror_age: %s SAT_HARMONIC read in the ring_clk cycle from edge %0d after the final write's clk edge gives %04h, not a value from before that write (%03h to %03h)",
++                     what, edges, value, earlier, prior));
++    end
++  endtask
++
 +  task automatic age_write_check(logic [15:0] address, logic [15:0] data, logic [15:0] read_address,
 +                                 logic [15:0] old_value, logic [15:0] new_value, int delay);
 +    int          ticket;
++    int          early_ticket;
 +    real         data_time;
 +    real         earliest;
 +    real         latest;
 +    real         answered;
++    real         sweep_header;
 +    logic [15:0] value;
++    logic [15:0] early_value;
 +    @(posedge ring_clk);
 +    note_intent(address, data);
 +    ticket = host_post(HOST_WRITE, address, data);
++
++    // A write enters the crossing at the end of the cycle after its data word and is applied at a later clk edge,
++    // so a read right behind it has its data word at the second ring_clk edge after that clk edge or earlier, and
++    // must give the old value. It is sent only where it leaves the swept read below at its time.
++    early_ticket = -1;
++    data_time = ring_edge_after($realtime) + 3.0 * RING_PERIOD_NS;  // as expected, measured below
++    sweep_header = timed_header(data_time, data_time + 20.0 + real'(delay) * RING_PERIOD_NS);
++    if (sweep_header >= data_time + 5.0 * RING_PERIOD_NS - 0.001) begin
++      early_ticket = host_post(HOST_READ, read_address, '0);
++    end
 +    host_wait(ticket);
 +    data_time = host_times[ticket % 256];
 +    earliest = data_time + RING_PERIOD_NS + 2.0 * clk_period_ns;
@@ -465,18 +534,47 @@
 +      fail($sformatf("mirror_age: read of %04h %0.1f ns after the data word of %04h to %04h gives %04h, old %04h, new %04h",
 +                     read_address, answered - data_time, data, address, value, old_value, new_value));
 +    end
++
++    // lower bound
++    if (early_ticket >= 0) begin
++      early_value = host_values[early_ticket % 256];
++      early_write_reads++;
++      if (!same_time(host_times[early_ticket % 256], data_time + 4.0 * RING_PERIOD_NS)) begin
++        fail($sformatf("mirror_age: read behind the write of %04h to %04h has its data word %0.1f ns after the write's, not 20 ns",
++                       data, address, host_times[early_ticket % 256] - data_time));
++      end else if (early_value !== old_value) begin
++        fail($sformatf("mirror_age: read of %04h right behind the write of %04h to %04h gives %04h%s, expected the old value %04h",
++                       read_address, data, address, early_value, early_value === new_value ? ", the new value" : "",
++                       old_value));
++      end
++      if (!same_time(answered, sweep_header + 3.0 * RING_PERIOD_NS)) begin
++        fail($sformatf("mirror_age: the read behind the write of %04h to %04h moved the swept read by %0.1f ns", data,
++                       address, answered - sweep_header - 3.0 * RING_PERIOD_NS));
++      end
++    end
++    if (answered < data_time + 4.0 * RING_PERIOD_NS + 0.001 && value !== old_value) begin
++      fail($sformatf("mirror_age: read of %04h %0.1f ns after the data word of %04h to %04h gives %04h, expected the old value %04h",
++                     read_address, answered - data_time, data, address, value, old_value));
++    end
 +  endtask
 +
 +  // SAT_HARMONIC read at a swept time after a step, then after the clear of the case, then CONVERTER and CONTROL
 +  // changed and restored with reads at swept times.
 +  task automatic age_step(int step_pointer, logic [11:0] harmonics, logic [11:0] final_bits, int next_record);
 +    int          delay;
++    int          early_ticket;
++    int          early_edge;
++    int          write_reads;
 +    real         done_time;
 +    real         answered;
 +    real         oldest;
++    real         change_time;
++    real         sweep_header;
++    real         early_answer;
 +    logic [11:0] earlier;
 +    logic [11:0] later;
 +    logic [15:0] value;
++    logic [15:0] early_value;
 +    logic [15:0] converter;
 +    bit          good;
 +
@@ -490,6 +588,33 @@
 +    while (!sequencer_busy) begin
 +      @(posedge clk);
 +    end
++
++    // early read of the final write's bits
++    // Its data word goes in the cycle from the second ring_clk edge after the clk edge that sets them, or else
++    // from the first, where that leaves the swept read below at its time. The edge is counted from step_end,
++    // 20 cycles ahead, because the header goes two ring_clk cycles before the data word.
++    early_ticket = -1;
++    early_edge = 0;
++    change_time = -1.0;
++    if ((final_bits & ~earlier) != 12'h000 && cycle <= step_end - 20) begin
++      while (cycle < step_end - 20) begin
++        @(posedge clk);
++      end
++      change_time = $realtime + real'(step_end + FINAL_BIT_CYCLE + 1 - cycle) * clk_period_ns;
++      sweep_header = timed_header(change_time - clk_period_ns,
++                                  change_time - clk_period_ns + 15.0 + real'(delay) * RING_PERIOD_NS);
++      for (int edges = EARLY_EDGES; edges >= 1 && early_ticket < 0; edges--) begin
++        early_answer = ring_edge_after(change_time) + real'(edges) * RING_PERIOD_NS;
++        if (sweep_header >= early_answer + RING_PERIOD_NS - 0.001) begin
++          while ($realtime < early_answer - 4.0 * RING_PERIOD_NS - 0.001) begin
++            @(posedge ring_clk);
++          end
++          early_ticket = host_post(HOST_READ, ADDR_SAT_HARMONIC, '0);
++          early_edge = edges;
++        end
++      end
++    end
++
 +    while (sequencer_busy) begin
 +      @(posedge clk);
 +    end
@@ -507,10 +632,29 @@
 +      fail($sformatf("mirror_age: SAT_HARMONIC read %0.1f ns after step_done gives %04h, from %03h the step sets %03h, %03h in its final write",
 +                     answered - done_time, value, earlier, harmonics, final_bits));
 +    end
++
++    // lower bound, on the early read and on the swept read where it comes as early
++    if (early_ticket >= 0) begin
++      early_value = host_values[early_ticket % 256];
++      if (!same_time(host_times[early_ticket % 256], early_answer)) begin
++        fail($sformatf("mirror_age: early SAT_HARMONIC read has its data word %0.1f ns after the final write's clk edge, not in the cycle from ring_clk edge %0d",
++                       host_times[early_ticket % 256] - RING_PERIOD_NS - change_time, early_edge));
++      end
++      early_sat_check(early_value, host_times[early_ticket % 256], change_time, earlier, harmonics, final_bits,
++                      "early");
++      if (!same_time(answered, sweep_header + 3.0 * RING_PERIOD_NS)) begin
++        fail($sformatf("mirror_age: the early SAT_HARMONIC read moved the swept read by %0.1f ns",
++                       answered - sweep_header - 3.0 * RING_PERIOD_NS));
++      end
++    end
++    if (change_time >= 0.0) begin
++      early_sat_check(value, answered, change_time, earlier, harmonics, final_bits, "swept");
++    end
 +    harmonic_shadow = later;
 +    sat_shadow = 1'b1;
 +
 +    // the case's clear, one STATUS write
++    write_reads = early_write_reads;
 +    if (int'(case_memory[next_record][31:24]) == OP_CFG && int'(case_memory[next_record][23:0]) == 1
 +        && case_memory[next_record + 1] == {ADDR_STATUS, STATUS_SAT}) begin
 +      age_write_check(ADDR_STATUS, STATUS_SAT, ADDR_SAT_HARMONIC, {4'h0, later}, 16'h0000, (delay + 3) % 8);
@@ -525,6 +669,14 @@
 +    age_write_check(ADDR_CONTROL, 16'h0001, ADDR_CONTROL, 16'h0000, 16'h0001, (delay + 7) % 8);
 +    age_write_check(ADDR_CONTROL, 16'h0000, ADDR_CONTROL, 16'h0001, 16'h0000, (delay + 4) % 8);
 +    settle();
++
++    if (early_ticket >= 0) begin
++      $display("mirror_age: step %0d, SAT_HARMONIC %04h in the ring_clk cycle from edge %0d after the final write, swept read %0d edges after, reads behind writes %0d",
++               age_count, early_value, early_edge, edges_after(change_time, answered), early_write_reads - write_reads);
++    end else begin
++      $display("mirror_age: step %0d, no early SAT_HARMONIC read, swept read %0d edges after the final write, reads behind writes %0d",
++               age_count, edges_after(change_time, answered), early_write_reads - write_reads);
++    end
 +  endtask
 +
 +  // READS AFTER A RESET
@@ -819,7 +971,7 @@
    int race_offset = 0;
  
    task automatic run_case(string name);
-@@ -2316,6 +3034,13 @@
+@@ -2316,6 +3186,13 @@
              pre_issued_pointer = -1;
            end else if (pointer == queued_pointer) begin
              queued_pointer = -1;
@@ -833,7 +985,7 @@
            end else begin
              if (test_name == "config" && case_steps == 0) begin
                step_hook = HOOK_BUSY_READ;
-@@ -2337,14 +3062,19 @@
+@@ -2337,14 +3214,19 @@
            end
          end
          OP_RST_CORE: begin
@@ -855,7 +1007,7 @@
              replay_campaign();
            end else begin
              ring_campaign(test_name == "reset_ring");
-@@ -2352,6 +3082,7 @@
+@@ -2352,6 +3234,7 @@
          end
          OP_READ: do_read(pointer + 1, count);
          OP_STATUS: do_status(case_memory[pointer + 1]);
@@ -863,7 +1015,7 @@
          default: begin
            fail($sformatf("case %s: unknown record %08h at word %0d", name, case_memory[pointer], pointer));
            break;
-@@ -2432,6 +3163,10 @@
+@@ -2432,6 +3315,10 @@
        end
        "overflow": cases.push_back("workload");
        "reset_core", "reset_ring", "reset_both", "saturation", "coupling", "replay": cases.push_back(test_name);

@@ -145,9 +145,25 @@ survivors::
     survivor 100 (control): dps_ring_node.sv:181: u_ring_node.copy inverted as the condition of 'end else if (copy) begin', in the logic of u_ring_node.mirror_sat_harmonic
     survivor 103 (control): dps_broadcast.sv:148: u_broadcast.tile_mac_valid[11] stuck at 1
 
-The second is the known one (design review, TW1). The first lets the mirror
-follow the snapshot while the clk side may change it, and no run exposes it
-from the ports; it needs a better test.
+The second is the known one (design review, TW1). The first lets the
+SAT_HARMONIC mirror follow the snapshot about two ring_clk cycles ahead of
+the copy. No run exposed it, since the bench checked only the mirror's
+largest age. The specification now also gives the smallest (saola-dps
+interface, Register map): a read whose data word passes the node in the
+ring_clk cycle from the first or second ring_clk edge after the clk edge of
+a change returns the value from before it. mirror_age checks that bound on
+SAT_HARMONIC, with a read placed at the second edge (or the first) after the
+clk edge that sets the step's final bits where it leaves the swept read at
+its time, and on reads sent right behind its CONVERTER, CONTROL and STATUS
+writes. With the default seed five of the eight SAT_HARMONIC changes get
+such a read; steps 1 to 3 do not, because the swept reads at delays 0 to 2
+hold the ring then. On a mutant copy built outside the flow (the copy
+condition inverted for mirror_sat_harmonic alone), the old bench passed at
+seeds 1 to 100 and the new one failed at every seed (3 to 7 errors; with
+the default seed at steps 6 to 8, edge 2). The correct RTL passed at the
+same 100 seeds, and on 40 seeds with the randomly delayed synchronizers
+only the largest-age checks failed, as before. All eighteen runs pass
+(make eco-bench); mirror_age takes about 0.6 s.
 
 The patched bench on the RTL of release 1.0.1 (a Verilator build outside
 the flow) fails both reset runs, as it must::

@@ -322,8 +322,12 @@ What is done (commit and run named with each):
   CI too (`make sat-function`). Mutants pass with the twelve runs alone, as
   a release run counts them (a scratch copy of the configuration without the
   extra bench: 30 of 30, 18 of 20 in control logic); the two survivors are
-  u_ring_node.copy inverted for mirror_sat_harmonic (below) and the known
-  tile_mac_valid[11] stuck at 1 (design review, TW1).
+  u_ring_node.copy inverted for mirror_sat_harmonic and the known
+  tile_mac_valid[11] stuck at 1 (design review, TW1). The first now fails
+  mirror_age, which checks the mirror's smallest age as the specification
+  gives it (a mutant copy outside the flow, seeds 1 to 100;
+  runs/sat_eco.rst). The whole sign-off run of the release commit counts
+  the new bench.
 - The four-state reset simulation of the patched RTL passes (make
   sat-xreset).
 - The tile's release run on its databases of release 1.0.1 passed again:
@@ -353,10 +357,6 @@ What is open:
   hand-off views from it, one `make signoff` of the release commit and the
   release run of the top: none has run on an ECO result. Hold at +2.78 ps
   in the ECO's own reading leaves little for sign-off's extraction.
-- Mutant survivor in the new logic: u_ring_node.copy inverted for
-  mirror_sat_harmonic, which lets the mirror follow the snapshot while the
-  clk side may change it. No run of the bench exposes it from the ports; it
-  needs a better test.
 - The mirror's stated age (6 ring_clk cycles) does not hold when a
   synchronizer resolves one cycle late, which a run of the bench with
   randomly delayed synchronizers showed (a build outside the flow); its
