@@ -142,3 +142,36 @@ sat-function: eco-copy
 
 sat-mutants: eco-copy
 	signoff run signoff/saola_dps_sat.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_saola_dps_sat
+
+# SLACK OF THE PATHS THAT THE CHANGE LEAVES
+# Compares the endpoint slacks of the ECO's sign-off run with those of the
+# release's run, leaving out endpoints on the nets whose pins the ECO changed.
+UNTOUCHED_BASE_RUN ?= build/signoff/saola_dps_release
+UNTOUCHED_ECO_RUN  ?= build/signoff/saola_dps_sat
+UNTOUCHED_DIR = build/untouched
+untouched_run = $(PYTHON) scripts/untouched_slack.py --kind $(1) \
+  --base-slacks $(UNTOUCHED_BASE_RUN)/timing/func/$(2)/sta.tsv --eco-slacks $(UNTOUCHED_ECO_RUN)/timing/func/$(2)/sta.tsv \
+  --base-pins $(UNTOUCHED_DIR)/base_pins.tsv --eco-pins $(3) --eco-report $(UNTOUCHED_ECO_RUN)/timing/func/$(2)/$(1).rpt
+
+.PHONY: untouched-slack untouched-slack-bad
+
+$(UNTOUCHED_DIR)/base_pins.tsv: $(TOP_ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	NET_PINS_ODB=$< NET_PINS_OUT=$@ openroad -no_splash -threads 1 -exit scripts/net_pins.tcl > $(@D)/base_pins.log 2>&1
+
+$(UNTOUCHED_DIR)/eco_pins.tsv: $(TOP_SAT_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	NET_PINS_ODB=$< NET_PINS_OUT=$@ openroad -no_splash -threads 1 -exit scripts/net_pins.tcl > $(@D)/eco_pins.log 2>&1
+
+untouched-slack: $(UNTOUCHED_DIR)/base_pins.tsv $(UNTOUCHED_DIR)/eco_pins.tsv
+	@status=0; \
+	$(call untouched_run,setup,SS,$(UNTOUCHED_DIR)/eco_pins.tsv) || status=1; \
+	$(call untouched_run,hold,FF,$(UNTOUCHED_DIR)/eco_pins.tsv) || status=1; \
+	exit $$status
+
+# A pins file cut short in a line must stop the comparison.
+untouched-slack-bad: $(UNTOUCHED_DIR)/base_pins.tsv $(UNTOUCHED_DIR)/eco_pins.tsv
+	head -c 200000 $(UNTOUCHED_DIR)/eco_pins.tsv | sed '$$s/\t.*//' > $(UNTOUCHED_DIR)/eco_pins_bad.tsv
+	@if $(call untouched_run,hold,FF,$(UNTOUCHED_DIR)/eco_pins_bad.tsv); then \
+	  echo "untouched_slack passed on a cut pins file"; exit 1; \
+	else echo "untouched_slack failed on a cut pins file, as it must"; fi
