@@ -37,7 +37,7 @@ HANDOFF_SDCS = $(foreach level,saola_dps dps_tile,$(foreach mode,$(HANDOFF_MODES
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
 handoff:
-	rm -rf $(HANDOFF_OUT) $(HANDOFF_LOGS)
+	rm -rf $(HANDOFF_OUT) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_OUT) $(HANDOFF_LOGS)
 	$(PYTHON) scripts/handoff_files.py --top $(SIGNOFF_TOP_RESULTS) --tile $(SIGNOFF_TILE_RESULTS) --out $(HANDOFF_OUT) copy
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
