@@ -34,3 +34,27 @@ saola_dps,subsystem_nodes,8
 saola_dps,synth_cells,30246
 saola_dps,timed_endpoints,45296
 saola_dps,wire_length_um,518783
+saola_dps_sat,bench_nodes,8
+saola_dps_sat,bench_steady_end_ns,12670
+saola_dps_sat,bench_steady_start_ns,11826
+saola_dps_sat,bench_step_cycles,108
+saola_dps_sat,cell_area_um2,6916.78
+saola_dps_sat,cells_added,284
+saola_dps_sat,cells_moved,0
+saola_dps_sat,cells_removed,0
+saola_dps_sat,cells_resized,0
+saola_dps_sat,core_area_um2,147769
+saola_dps_sat,die_area_um2,148516
+saola_dps_sat,excepted_endpoints,516
+saola_dps_sat,exceptions,5
+saola_dps_sat,hold_slack_ns,0.002783
+saola_dps_sat,max_delays_ns,10.943
+saola_dps_sat,nets_rerouted,18987
+saola_dps_sat,period_ns,0.943
+saola_dps_sat,power_mw,129.507
+saola_dps_sat,setup_slack_ns,0.013971
+saola_dps_sat,step_cycle_margin,20
+saola_dps_sat,subsystem_nodes,8
+saola_dps_sat,synth_cells,30478
+saola_dps_sat,timed_endpoints,45444
+saola_dps_sat,wire_length_um,522182
