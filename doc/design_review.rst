@@ -328,7 +328,11 @@ is a run of the patched copy's testbench.
      - Routing keeps every existing wire and routes only the nets that the
        change touches, and repair works only on those nets.
      - the frozen check of the ECO's sign-off run, and the cells added,
-       moved and resized and the nets rerouted that the run records
+       moved and resized and the nets rerouted that the run records. Not
+       met in release 1.1: routing with the wires kept stopped on pins
+       without an access point (DRT-1231), so the ECO routes every signal
+       net again (18,987 rerouted). No hold buffer was needed, but setup at
+       SS on untouched paths lost 7.6 ps
    * - ER5
      - The two clears are two ring writes about 21 clk cycles apart. A step
        can start between them and saturate harmonic 4, and the later

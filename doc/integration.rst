@@ -37,10 +37,11 @@ the reset, at most about 21 ns after rst_n or 6 ring_clk cycles after
 ring_rst_n, so the host repeats a read whose packet returns without ACCEPTED,
 as it does for writes (saola-dps interface, Reads after a reset). Ports, pins,
 outline, supplies and the tile are those of release 1.0.1. The change adds
-24 flops on clk to one of chains 12 to 14 and 13 flops on ring_clk to chain
-15 (695 flops). Release 1.1 is not made yet: its ECO has not been signed
-off, so every layout, timing, clock and view figure in these notes is that
-of release 1.0.1, and the hand-off views are those of release 1.0.1.
+24 flops on clk to chain 12 and 13 flops on ring_clk to chain 15
+(Scan). The hand-off views of the top are written from the ECO's database,
+and those of the tile are the views of release 1.0.1, byte for byte. The
+clock tree path moved by at most 4.9 ps (Clocks), and the timing, power and
+drop figures of release 1.1 are in the README's Release 1.1 table.
 
 Hand-off views
 --------------
@@ -499,10 +500,11 @@ in two-flop synchronizers or in data that one of them qualifies. They are
 bounded to one clk period with the clock latencies left out, and their hold
 checks are false paths. The chip needs no relation between the two clocks.
 
-The top's clock tree was measured on the final database of make signoff of
-commit c80f0e3 with its extracted SPEF (make clock-report). Insertion is the
-arrival of the rising edge at a register's clock pin, midway between early
-and late.
+The top's clock tree was measured on the final database of release 1.1
+(make clock-report in make signoff of commit 2e04ef8) with its extracted
+SPEF. Insertion is the arrival of the rising edge at a register's clock pin,
+midway between early and late. Release 1.0.1 read 592.8 to 638.0 ps for clk
+and 183.2 to 196.0 ps for ring_clk at SS.
 
 .. list-table::
    :header-rows: 1
@@ -512,13 +514,13 @@ and late.
      - skew, all / port-path registers (ps)
      - ring_clk insertion (ps)
    * - SS
-     - 592.8 to 638.0, mean 617.9
-     - 45.2 / 33.5
-     - 183.2 to 196.0
+     - 591.3 to 637.2, mean 616.2
+     - 45.9 / 30.7
+     - 186.7 to 199.2
    * - FF
-     - 361.7 to 390.0, mean 375.7
-     - 28.3 / 24.2
-     - 104.5 to 114.2
+     - 360.8 to 386.5, mean 374.3
+     - 25.6 / 20.9
+     - 105.5 to 115.9
 
 The chip balances saola_dps by the clock tree path of its Liberty files.
 That path runs from the clock port to the registers that the ports are
@@ -540,24 +542,27 @@ with the clock ports driven by their BUFx4 as in sign-off.
      - ring_clk rise (ps)
      - ring_clk fall (ps)
    * - SS
-     - 547.3 to 690.6
-     - 602.4 to 752.9
-     - 170.5 to 200.8
-     - 190.4 to 222.2
+     - 546.9 to 691.1
+     - 602.2 to 753.3
+     - 173.9 to 205.7
+     - 193.7 to 226.5
    * - TT
-     - 416.4 to 523.3
-     - 442.4 to 554.6
-     - 123.4 to 145.6
-     - 132.0 to 155.0
+     - 416.2 to 524.0
+     - 442.1 to 555.3
+     - 125.7 to 148.0
+     - 134.3 to 157.4
    * - FF
-     - 340.4 to 429.2
-     - 352.1 to 448.1
-     - 97.7 to 115.6
-     - 100.6 to 119.0
+     - 340.0 to 429.1
+     - 351.5 to 447.9
+     - 99.1 to 117.2
+     - 102.1 to 120.8
 
-These are the values of make handoff at commit 39bdae0 on the databases of
-make signoff of commit 807f7f5 (release 1.0.1). clk reaches 3,247 port-path
-registers, twelve of them tile clock pins, and ring_clk 82. The load check compares each value in both files of each
+These are the values of make handoff at commit b0cf220 on the
+databases of make signoff of commit 2e04ef8 (release 1.1). clk reaches 3,247
+port-path registers, twelve of them tile clock pins, and ring_clk 82, as in
+release 1.0.1, whose values differ by at most 0.7 ps for clk and 4.9 ps for
+ring_clk (ring_clk late at SS, 200.8 ps then): the ring_clk leaves now carry
+13 more flops, and every net was routed again. The load check compares each value in both files of each
 corner with the clock report's port_insertion line of that corner and fails
 beyond 0.1 ps. On the release 1.0 Liberty (371.3 to 415.6 ps rise at SS) it
 fails, as it must (``make handoff-check-bad-clock``).
@@ -724,10 +729,10 @@ scan_out[15:0] (saola-dps specification, Scan).
      - 4,310 each
    * - 12 to 14
      - clk
-     - 3,346, 3,096 and 3,222 (9,664 in all)
+     - 3,370, 3,096 and 3,222 (9,688 in all)
    * - 15
      - ring_clk
-     - 682
+     - 695
 
 A chain never mixes clocks, so there are no lockup latches. scan_en is 1 in
 shift and 0 in functional operation, and also enables every clock gate. In
@@ -740,7 +745,8 @@ capture cycle is functional operation with scan_en at 0, which the
 functional timing covers at any period of 943 ps or longer. The scan shift
 simulation passed every pattern through every chain of the signed-off top and
 tile (make scan-shift-top and make scan-shift-tile in make signoff of commit
-c80f0e3).
+c80f0e3, and on the databases of release 1.1 in make signoff of commit
+2e04ef8, with the lengths above).
 
 Power
 -----
@@ -748,7 +754,8 @@ Power
 At the workload with clk at 943 ps, sign-off read 8.79 mW for one tile (Tile
 clock tree and routing, Sign-off of the routed tile) and 129.4 mW for the
 block, of which 23.9 mW in the top's own cells (129.45 mW in make signoff
-of commit c80f0e3). That is 185 mA a rail at 0.7 V.
+of commit c80f0e3; 129.51 mW for release 1.1 in make signoff of commit
+2e04ef8). That is 185 mA a rail at 0.7 V.
 
 We analysed static IR drop only. There was no dynamic IR drop or simultaneous
 switching analysis, no electromigration or current density check, no crosstalk
@@ -763,20 +770,27 @@ compares them with the LEF's supply pins and reports them.
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS in make signoff of commit
-c80f0e3, and again in make signoff of commit 807f7f5 from an empty build
-folder), and the project's pending list is empty. The release runs
-(`signoff run --release`) of both levels passed on the databases of each
-release (Release runs). The top's drc was judged on
-the 304 windows that sign-off draws of its 1,520; markers in the 17 rule
-classes that stock blocks break too are not judged there.
+Both levels of release 1.1 are signed off (SIGNOFF PASS at dps_tile and at
+saola_dps_sat in make signoff of commit 2e04ef8, and in the release runs,
+Release runs), and the project's pending list is empty. Release 1.0.1 was
+signed off the same way (make signoff of commits c80f0e3 and 807f7f5). The
+top's drc was judged on the 304 windows that sign-off draws of its 1,520;
+markers in the 17 rule classes that stock blocks break too are not judged
+there.
 
-Release 1.1 leaves these open: the sign-off of its ECO and the views
-written from it, the clock tree path and scan chain lengths measured on it,
-and a mutant of the new logic (the mirror's copy condition for
-SAT_HARMONIC) that no bench run exposes. A read accepted in the first
-ring_clk cycles of rst_n can return a mix of values from before and after
-the reset (design review, EW1).
+Release 1.1 leaves these open:
+
+- Hold at FF is +2.8 ps, on the new path from a tile's registered
+  saturation flag (u_broadcast/sat_first) to its SAT_HARMONIC bit.
+- The ECO routed every signal net again, so setup at SS on paths that the
+  change does not touch fell from +21.5 to +14.0 ps (src_valid to the clock
+  gate of source word 5). Port timing at the block's boundary is that of the
+  views of release 1.1, which were written from the ECO's database.
+- A read accepted in the first ring_clk cycles of rst_n can return a mix of
+  values from before and after the reset (design review, EW1).
+- The mirror's age of 6 ring_clk cycles assumes synchronizers that resolve
+  in two cycles; with one late resolution it is longer, and that figure is
+  not derived.
 
 The views of release 1.0.1 leave these open:
 

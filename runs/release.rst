@@ -279,3 +279,47 @@ final databases, which had passed sign-off in it; make handoff and the top's
 release run ran from commit 39bdae0. The commits after 807f7f5 change no file
 that make signoff reads.
 
+
+Release 1.1
+-----------
+
+Release 1.1 needs one `make signoff` of its commit, then `make handoff` and
+`signoff run --release` on the ECO's configuration and on the tile. Stages
+whose inputs are unchanged may be kept from the build folder.
+
+We cloned main at commit 2e04ef8 to /work/r101, where release 1.0.1 had been
+built, linked build/ to that build folder, and ran
+`make signoff SIGNOFF_TOP_ARGS=--record` from 08:33. Every stage of release
+1.0.1 and the patched copy's synthesis were kept; the saturation ECO ran
+again in 79 min and wrote the same database, netlist and GDS as its earlier
+run (Saturation ECO, Sign-off). SIGNOFF PASS dps_tile (29 checks) and
+SIGNOFF PASS saola_dps_sat (30 checks), every own check passed, and the
+target ended at 11:10 with "make signoff: every part passed".
+
+The tile's release run (four jobs, from commit 2e04ef8, beside the ECO, 09:10 to
+09:37) passed in 27 minutes on the databases of release 1.0.1::
+
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+make handoff (commit b0cf220, three jobs, beside the top's release run)
+first stopped because its work folder still held the models written for
+release 1.0.1, which make took as up to date, so the top's LEF was never
+written. The target now empties that folder too. Run again, it passed::
+
+    MANIFEST.tsv: 32 views, commit b0cf220a5918bbfdd5be2a969691576441a9b2ee
+    GDS without build date: saola_dps.gds, dps_tile.gds; same bytes as in /var/cache/saola-dps/ref_r11
+    PASS clock_tree_path: Liberty/clock report (ps): clk in saola_dps_slow_written.lib: min_rise 546.9/546.9, max_rise 691.1/691.1, ...; 0 differ by more than 0.1 ps
+    handoff_check failed on the LEF without step_done, as it must
+    handoff_check failed on the LEF of release 1.0 at the notch, as it must
+    handoff_check failed on the Liberty of release 1.0 at the clock tree path, as it must
+    the model check failed on the model with step_done made faster, as it must
+    make handoff: every view written and checked
+
+The reference folder held the ECO's GDS from its run at commit a16d01b and
+the tile's GDS of release 1.0.1. The fourteen views of the tile and the
+top's LEF and OVERLAP LEF are the same bytes as in the hand-off of release
+1.0.1; the top's Liberty, netlists, SDC, SPEF and GDS differ, as they must.
+The model is at most 1.0 ps optimistic at every port in all six corners and
+modes, and at most 8.1 ps pessimistic.
+
+TOP_RELEASE_RUN

@@ -46,7 +46,7 @@ ECO variant) and writes the variant sat:
   failed on names that match no change.
 - A new flop's clock pin joins the leaf net of the nearest flop of its unit
   (u_cfg_regs for clk, u_ring_node for ring_clk), none of which is gated.
-- The 24 clk flops enter chain XX ahead of u_cfg_regs/branch[23], and the 13
+- The 24 clk flops enter chain 12 ahead of u_cfg_regs/branch[23], and the 13
   ring_clk flops enter chain 15 ahead of u_ring_node/mirror_branch[63], in
   nearest-neighbor order, each taking that flop's scan enable net.
 
@@ -177,21 +177,115 @@ The four-state reset simulation of the patched RTL passes (make
 sat-xreset, 31 items). The tile's release run on its databases of release
 1.0.1 passed again (SIGNOFF PASS dps_tile, 29 checks, commit 345a542).
 
+Sign-off
+--------
+
+A whole run of signoff/saola_dps_sat.toml on start 7's final database
+(commit 018a41c, ten jobs, 73 min, drc 4,401 s) passed every check but
+record, which failed only because runs/signoff.csv had no row for the
+configuration yet::
+
+    PASS  frozen       4 of 4 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 307 s
+    PASS  rtl          6 of 6 items passed, 623 s
+    PASS  drc          3 of 3 items passed, 4401 s
+    SIGNOFF FAIL saola_dps_sat (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Release 1.1 then needed one `make signoff` of its commit. The build folder
+holds the stages of release 1.0.1, which make signoff of commit 807f7f5 built
+in a clone at /work/r101, and three of the stage keys hold the checkout's
+absolute path (the tile's settings, and the base files that the top's ECO and
+this ECO name). From /work/main, make started the tile's synthesis again, and
+we stopped it before it wrote a result (it had rewritten only the canonical
+RTLIL, which no later stage reads, and the stage's key, which we wrote back
+after checking that it chains to the stored floorplan key). We cloned main
+at commit 2e04ef8 to /work/r101 next to the locked limits, linked build/ to
+the same folder and ran `make signoff SIGNOFF_TOP_ARGS=--record` there, from
+08:33. Every stage of both levels up to the base's ECO was kept; the
+saturation ECO ran again, since its key named the base files under
+/work/main.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - tile and top stages of release 1.0.1, sat-synth, sat-eco-logic
+     - under a minute
+     - inputs unchanged, kept
+   * - saturation ECO (make sat-eco, eight threads), beside the tile's run
+     - 08:33 to 09:52, 79 min
+     - 5_route.odb, 6_final.odb, 6_final.v and 6_final.gds the same bytes as
+       start 7's (sha256 762d8c0f..., 0b2b216e...); the final stage kept
+   * - dps_tile sign-off, five jobs
+     - 08:33 to 09:04, 31 min
+     - SIGNOFF PASS, 29 checks
+   * - saola_dps_sat sign-off, twelve jobs, --record
+     - 09:52 to 10:53, 61 min (drc 3,687 s)
+     - SIGNOFF PASS, 30 checks (record not applicable, since the run wrote
+       it); mutants 30 of 30 and 19 of 20 in control logic, counting the
+       extra bench, the only survivor the known tile_mac_valid[11] (TW1)
+   * - own checks, one after another beside the top's sign-off
+     - 09:52 to 11:10, 78 min
+     - every check passed and every -bad target failed as it must; scan
+       shift with chain 12 at 3,370 flops (24 more) and chain 15 at 695 (13
+       more), flat timing +1.1 ps setup at SS and +2.8 ps hold at FF
+   * - whole make signoff
+     - 08:33 to 11:10, 2 h 37 min
+     - "make signoff: every part passed"
+
+The ECO thus repeats exactly at a fixed thread count.
+
+Paths that the change leaves
+----------------------------
+
+make untouched-slack compares the endpoint slacks of the ECO's sign-off run
+in make signoff of commit 2e04ef8 with those of the release run of release
+1.0.1 (func, setup at SS and hold at FF). An endpoint is left out when
+it is new or sits on one of the 458 nets whose pins the ECO changed, and the
+worst path of what is left is checked for touched nets::
+
+    worst setup of the endpoints left: 13.97 ps at u_src_buffer/g_word[5].u_gate/gen_x5.gate/ENA from src_valid, 26.27 ps before
+    its path: 30 pins, touched nets on it: none
+    FAIL untouched_setup: 13.97 ps against 21.54 ps in the release, 7.57 ps lost, limit 2 ps
+    worst hold of the endpoints left: 7.93 ps at u_ring_node/pending_data[7]$_DFFE_PP_/SI from u_ring_node/pending_data[4]$_DFFE_PP_/QN, 11.55 ps before
+    its path: 10 pins, touched nets on it: none
+    PASS untouched_hold: 7.93 ps against 9.84 ps in the release, 1.92 ps lost, limit 2 ps
+
+Hold at FF stays within 2 ps. Setup at SS does not. Its worst path, src_valid
+to the clock gate of source word 5, has no cell or net that the change
+touches, but the ECO routed every signal net again (ER4 missed), and the
+path's wires came out different. The gate's enable net grew from 13.95 to
+16.40 fF, which adds 3.3 ps in its NOR2 driver, 3.2 ps on the wire and 2.6
+ps of setup time for the slower edge, and the gate's clock arrives 4.8 ps
+earlier because the trunk of its clock branch was rerouted too (reports of
+both runs, func SS, setup.rpt). The worst setup of release 1.0.1, volt_ready
+to the voltage buffer's data gate, went from 21.54 to 19.39 ps. The
+endpoint slacks of the 22,461 endpoints left moved by -13.0 to +8.2 ps (1st
+and 99th percentile at SS), the median by 0.0 ps. Only routing that keeps
+the release's wires would meet this target.
+
 What failed or went unchecked
 -----------------------------
 
-- Kept-wire routing (ER4): missed, cause not found; the ECO routes every
-  signal net again.
-- On start 7's final database (6_final, GDS with dates cleared) only
-  `--only frozen` and `--only placement` ran, and passed: cells_added 284,
-  cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 18,987 (of
-  39,686 signal nets routed again, the router gave the rest the same wires).
-  No whole sign-off run has run on an ECO result, so equivalence, the rtl
-  check, timing,
-  layout, drop, drc and lvs of release 1.1 are not known. Nor have the own
-  checks on the ECO's databases (scan shift with the new lengths, clock
-  report, flat timing, cell shares, floorplan check), make handoff from the
-  ECO or a make signoff of a release commit run.
+- Kept-wire routing (ER4): missed, cause not found. The router stops in
+  FlexDRWorker::initNet_term_helper when none of a pin's access points lies
+  inside the worker's route box, although the pin belongs to a net of that
+  worker; why that happens only with the release's wires kept was not
+  found. The ECO routes every signal net again (nets_rerouted 18,987 of
+  39,686; the router gave the rest the same wires), and the untouched
+  paths' setup slack at SS fell by 7.57 ps, beyond the 2 ps target.
+- The base's final databases were not built again from an empty folder for
+  release 1.1. Their stages were kept because their inputs' content is that
+  of release 1.0.1 (no file that they read changed since commit 807f7f5),
+  and the files are the ones that release 1.0.1 signed off (6_final.odb
+  sha256 9416c914..., as in the inputs of its release run; 6_final.gds
+  4a31a7db... and 6_final.v 9760d9f9..., as in its hand-off manifest).
+- The stage keys that hold the checkout's absolute path make a build folder
+  reusable only from a checkout at the path that built it. This is left as
+  it is in release 1.1, since a change of the key would build every stage
+  again.
 - The mirror's age of 6 ring_clk cycles does not hold with a synchronizer
   that resolves one cycle late: mirror_age fails on a build with the
   randomly delayed synchronizers (outside the flow). This is in release
@@ -199,3 +293,5 @@ What failed or went unchecked
 - The read mix at the start of rst_n (EW1) and a set meeting a bit clear in
   one cycle cannot be produced from the ports; the latter is tested one
   cycle later.
+- mirror_age places its early SAT_HARMONIC read for five of its eight
+  changes with the default seed; the first three steps get none.

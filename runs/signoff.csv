@@ -39,17 +39,12 @@ saola_dps_sat,bench_steady_end_ns,12670
 saola_dps_sat,bench_steady_start_ns,11826
 saola_dps_sat,bench_step_cycles,108
 saola_dps_sat,cell_area_um2,6916.78
-saola_dps_sat,cells_added,284
-saola_dps_sat,cells_moved,0
-saola_dps_sat,cells_removed,0
-saola_dps_sat,cells_resized,0
 saola_dps_sat,core_area_um2,147769
 saola_dps_sat,die_area_um2,148516
 saola_dps_sat,excepted_endpoints,516
 saola_dps_sat,exceptions,5
 saola_dps_sat,hold_slack_ns,0.002783
 saola_dps_sat,max_delays_ns,10.943
-saola_dps_sat,nets_rerouted,18987
 saola_dps_sat,period_ns,0.943
 saola_dps_sat,power_mw,129.507
 saola_dps_sat,setup_slack_ns,0.013971

@@ -17,11 +17,15 @@ are in runs/.
 ## Status
 
 Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a
-reset, as a functional ECO on the top of release 1.0.1) is not made yet: its
-function passes sign-off on the patched copy, and its ECO is being routed;
-see Release 1.1 below for what is done and what is open. `make signoff` now
-builds and signs off the ECO's top, so until that ECO passes, the signed-off
-top is the one of release 1.0.1, described here.
+reset, as a functional ECO on the top of release 1.0.1) is signed off:
+SIGNOFF PASS saola_dps_sat (30 checks) and dps_tile (29 checks) in one
+`make signoff` of commit 2e04ef8, every own check passing on the same
+databases, make handoff passing on them, and the release runs RELEASE_RUNS.
+Two targets of the ECO are missed: routing keeps the release's wires (ER4),
+and untouched paths keep their setup slack to within 2 ps (7.6 ps lost at
+SS). See Release 1.1 below. The table that follows gives the figures of
+release 1.0.1, on which release 1.1 was built; Release 1.1 gives both side
+by side.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
 of commit 807f7f5 from an empty build folder, in a clean clone: both levels
@@ -149,6 +153,10 @@ Closed:
   obstructs only the L with the L on OVERLAP, a late and an early timing
   model checked against the block at every port, GDS without build date),
   and the release runs at both levels (Release 1.0.1 below).
+- Release 1.1: SAT_HARMONIC and the mirror's reads after a reset, as a
+  functional ECO on the top of release 1.0.1, signed off in one `make
+  signoff` of its commit with the release runs and the hand-off (Release 1.1
+  below, which lists what it leaves open).
 - The surviving mutant proved unobservable and the add unit's operand-b
   forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
   `-bad` target, in CI).
@@ -284,85 +292,79 @@ The change is a functional ECO on the final top of release 1.0.1
   eco/rtl.patch and eco/bench.patch, which `make eco-copy` applies to a copy
   in build/eco/src. The patched copy is synthesized with the base's settings
   (`make sat-synth`).
-- `make sat-eco` maps the ECO's logic (284 cells, 37 of them flops and 6 reset buffers) and puts
-  it into the final top of release 1.0.1 (flow/scripts/sat_eco.tcl): every
-  cell of the release keeps its place and size, new cells go into spans of
-  fill beside the logic they join with two sites of fill on each side, the
-  new flops' clock pins join the nearest leaf of their domain, and the flops
-  enter the nearest top chain of their clock.
+- `make sat-eco` maps the ECO's logic (284 cells, 37 of them flops and 6
+  reset buffers) and puts it into the final top of release 1.0.1
+  (flow/scripts/sat_eco.tcl): every cell of the release keeps its place and
+  size, new cells go into spans of fill beside the logic they join with two
+  sites of fill on each side, the new flops' clock pins join the nearest
+  leaf of their domain, and the flops enter the nearest top chain of their
+  clock. It routes every signal net again from its guide (see below).
 - The sign-off configuration signoff/saola_dps_sat.toml includes the locked
   limits of saola_dps unchanged, with a [frozen] table against the final top
-  of release 1.0.1 (placement, pins, pin order, outline) that lists the fill
-  cells that gave way. The bench keeps the twelve runs of release 1.0.1, and
-  the six runs of the change form an extra bench, since sign-off takes twelve
-  runs a bench.
+  of release 1.0.1 (placement, pins, pin order, outline). The bench keeps
+  the twelve runs of release 1.0.1, and the six runs of the change form an
+  extra bench, since sign-off takes twelve runs a bench. A release run does
+  not count an extra bench, so the six runs are signed off by the whole run
+  of make signoff and by `make sat-function` in CI.
+- mirror_age also checks the mirror's smallest age, which the specification
+  now gives (Register map). The first version of the bench let a mutant of
+  the new logic survive (the copy condition inverted for SAT_HARMONIC's
+  mirror); it now fails at every seed of 1 to 100 (runs/sat_eco.rst).
 
-What is done (commit and run named with each):
+Release 1.1 is built by one `make signoff SIGNOFF_TOP_ARGS=--record` of
+commit 2e04ef8 in a clone at /work/r101 on the build folder of release
+1.0.1: every stage of release 1.0.1 was kept, the ECO ran again and wrote
+the same database, netlist and GDS byte for byte as its run at commit
+a16d01b, and sign-off passed at both levels (SIGNOFF_TOP_RESULT). The base's
+final top database, netlist and GDS are those of release 1.0.1 (sha256 as in
+its release run's inputs and its hand-off manifest); they were kept, not
+built again. `make handoff` (commit b0cf220, on those databases) wrote every
+view and passed its manifest, GDS and load checks and its four bad-input
+checks, as in release 1.0.1: the top's views come from the ECO's database,
+its LEF is the same bytes as release 1.0.1's (pins and outline unchanged),
+and the fourteen views of the tile are the same bytes as release 1.0.1's.
+The release commit is the one whose message begins "Release 1.1".
 
-- The specification first: doc/interface.rst (register map, status bits,
-  saturation record with its cycle count, reads after a reset, where
-  requests meet, and what release 1.0.1 does differently), doc/plan.rst
-  (Change after release) and the review table (ER1 to ER5 with their
-  covers, EW1 and EW2). EW2 was found while the notes were written: a STATUS
-  clear applied in the cycle in which SAT's set wins left SAT set with its
-  bit cleared, and the patch now keeps the bits then.
-- The model gives each step's saturation per harmonic (36 model tests), and
-  four generated cases drive the six new bench runs: sat_harmonic (harmonics
-  saturating as chosen, against the model after every step), sat_clear
-  (per-bit and STATUS clears, the ER5 race, the clear that meets SAT's set),
-  hold_sequence (ER2, a saturation in the last step, two sequences in a
-  row), reset_core_read and reset_ring_read (ER3, every clk register read in
-  the first cycle after each reset alone at its minimum length) and
-  mirror_age. On the patched copy all eighteen runs pass (make eco-bench),
-  and the twelve of release 1.0.1 still pass on the base RTL (make bench).
-  Both reset runs fail on the RTL of release 1.0.1 with the patched bench,
-  as they must (a build outside the flow; runs/sat_eco.rst gives its lines).
-- `signoff run signoff/saola_dps_sat.toml --only lock,design,bench,coverage`
-  passes (100% lines and 99.5% branches by the twelve old runs alone), in
-  CI too (`make sat-function`). Mutants pass with the twelve runs alone, as
-  a release run counts them (a scratch copy of the configuration without the
-  extra bench: 30 of 30, 18 of 20 in control logic); the two survivors are
-  u_ring_node.copy inverted for mirror_sat_harmonic and the known
-  tile_mac_valid[11] stuck at 1 (design review, TW1). The first now fails
-  mirror_age, which checks the mirror's smallest age as the specification
-  gives it (a mutant copy outside the flow, seeds 1 to 100;
-  runs/sat_eco.rst). The whole sign-off run of the release commit counts
-  the new bench.
-- The four-state reset simulation of the patched RTL passes (make
-  sat-xreset).
-- The tile's release run on its databases of release 1.0.1 passed again:
-  SIGNOFF PASS dps_tile, 29 checks (commit 345a542).
+| Figure | Release 1.0.1 | Release 1.1 | Run |
+| --- | --- | --- | --- |
+| Setup, worst (SS) | +21.5 ps, volt_ready to the voltage buffer's data gate | +14.0 ps, src_valid to source word 5's gate | sign-off runs: release 1.0.1's, and make signoff of commit 2e04ef8 |
+| Hold, worst (FF) | +9.8 ps, src_data[80] to the source buffer | +2.8 ps, u_broadcast/sat_first[11] to the new sat_harmonic[11] | same runs |
+| Worst slack of paths the change leaves (target: within 2 ps) | +21.5 ps setup, +9.8 ps hold | +14.0 ps setup (missed, 7.6 ps lost), +7.9 ps hold (1.9 ps lost) | make untouched-slack on the same runs |
+| Slew, worst (SS) | 279.8 ps | 278.1 ps | same runs |
+| Static IR drop | 1.41% VDD, 1.38% VSS | 1.41% VDD, 1.38% VSS | same runs |
+| Power, workload at 943 ps | 129.45 mW | 129.51 mW | same runs |
+| Cells | 30,246 synthesized, 39,238 placed | 30,478 synthesized, 39,522 placed (284 added, 0 removed, resized or moved) | same runs (size, placement, frozen) |
+| Nets rerouted | - | 18,987 of 39,686 (ER4 target missed) | same run (frozen) |
+| Clock skew (sign-off, SS) | 45.2 ps, port 19.5 ps | 45.9 ps, port 17.6 ps | same runs (clocks) |
+| Clock tree, own report (SS) | clk 592.8 to 638.0 ps, ring_clk 183.2 to 196.0 ps | clk 591.3 to 637.2 ps (skew 45.9 ps, 24 more registers), ring_clk 186.7 to 199.2 ps (13 more) | make clock-report in make signoff of commits 807f7f5 and 2e04ef8 |
+| Port-path insertion, clk rise (SS) | 547.3 to 690.6 ps | 546.9 to 691.1 ps | same |
+| Flat timing of both levels' netlists and SPEF | +1.1 ps setup (SS), +6.2 ps hold (FF) | +1.1 ps setup (SS), +2.8 ps hold (FF) | make flat-timing in make signoff of commits 807f7f5 and 2e04ef8 |
+| Scan chains of the top | 12 to 14: 3,346, 3,096, 3,222 (clk); 15: 682 (ring_clk) | 12 to 14: 3,370, 3,096, 3,222; 15: 695; every chain shifts | make scan-shift-top in the same make signoff runs |
+| Mutants caught, top | 100%, 95% of control | 100%, 95% of control (19 of 20 with the extra bench; 90% with the twelve old runs alone) | sign-off runs: release 1.0.1's, and make signoff of commit 2e04ef8 |
+| Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 546.9 to 691.1 ps, equal to the port-path insertion to 0.1 ps | make handoff of releases 1.0.1 (commit 39bdae0) and 1.1 (commit b0cf220) |
 
-What is open:
+What is open in release 1.1:
 
-- The ECO's routing. Kept-wire routing, which the target asks for, stopped
-  in four starts on scan enable pins without access point (DRT-1231), and we
-  did not find the cause. The ECO now routes every signal net again from its
-  guide, as the base's ECO did, so the target that only touched nets are
-  rerouted (ER4) is missed, and the slack of untouched paths moves. The
-  seventh start (commit a16d01b) routed clean and wrote the routed ECO
-  database: 284 cells added, none of the release moved or resized, 349 fill
-  cells gave way, and the ECO's own extraction
-  read setup +14.75 ps and hold +2.78 ps at worst, against +22.04 and +9.98
-  ps that it read on the release before the change (runs/sat_eco.rst).
-  These are not sign-off's figures. Its final stage wrote 6_final and the
-  GDS, and `signoff run signoff/saola_dps_sat.toml --only frozen` passed on
-  it (commit 1e5b71e with the except list taken out, since the placement
-  check does not count fill): cells_added 284, cells_removed 0,
-  cells_resized 0, cells_moved 0, nets_rerouted 18,987; `--only placement`
-  passed too. Picture: doc/images/saola_dps_sat.png (flow/scripts/top_image.tcl
-  on that database).
-- Sign-off of the ECO's configuration (timing, layout, decks, equivalence,
-  beyond frozen and placement), the own checks on the ECO's databases, the
-  hand-off views from it, one `make signoff` of the release commit and the
-  release run of the top: none has run on an ECO result. Hold at +2.78 ps
-  in the ECO's own reading leaves little for sign-off's extraction.
+- Kept-wire routing (ER4). It stopped in four starts on scan enable pins
+  without an access point inside the router's worker box (DRT-1231), and we
+  did not find why. The ECO routes every signal net again, so the target
+  that only touched nets are rerouted is missed, and so is the target that
+  untouched paths keep their slack to within 2 ps: setup at SS lost 7.6 ps
+  on src_valid to a clock gate enable, a path that the change does not
+  touch, because its nets were routed again (runs/sat_eco.rst, Paths that
+  the change leaves). Hold at FF stays within 2 ps.
+- Hold at FF is +2.8 ps on the new path from a tile's registered saturation
+  flag to its sticky bit.
+- Three stage keys hold the checkout's absolute path (the tile's settings,
+  and the base files of both ECOs), so a build folder is reused only from a
+  checkout at the path that built it.
 - The mirror's stated age (6 ring_clk cycles) does not hold when a
   synchronizer resolves one cycle late, which a run of the bench with
   randomly delayed synchronizers showed (a build outside the flow); its
   figure for that case is not derived. This is in release 1.0.1 as well.
 - EW1: a read accepted in the first ring_clk cycles of rst_n can return a
   mix of values from before and after the reset.
+- The open items of release 1.0.1 stay (What is closed and what is open).
 
 ## Tools
 
@@ -395,6 +397,7 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make sat-synth` | synthesis of the patched copy with the base's settings |
 | `make sat-eco-logic`, `make sat-eco` | the ECO's logic mapped on its own, and the ECO on the final top of release 1.0.1 to GDS (variant sat) |
 | `make sat-xreset` | the four-state reset simulation of the patched RTL |
+| `make untouched-slack` | worst setup (SS) and hold (FF) of the endpoints that the saturation ECO leaves, against release 1.0.1's run, with `untouched-slack-bad` |
 
 The test command is `make test`; CI runs `.ci/run`, which runs the parts of
 `make ci` side by side.
