@@ -18,7 +18,11 @@ from the signed-off databases of make signoff of commit c80f0e3 (Top
 closure, last section) and from make handoff on them. Release 1.0.1 rebuilt
 those databases the same from an empty build folder (Release runs, 1.0.1),
 and its make handoff gives the figures of the top's timing models, clock
-tree paths and abstract.
+tree paths and abstract. Release 1.1 changed the top by an ECO (Release 1.1
+below). Its clock, clock tree path and scan figures come from make signoff
+of commit 2e04ef8 and make handoff at commit b0cf220 on those databases,
+and the sections that give them say so. Pins, supplies, outline and the
+tile are unchanged.
 
 Release 1.1
 -----------
@@ -568,14 +572,16 @@ beyond 0.1 ps. On the release 1.0 Liberty (371.3 to 415.6 ps rise at SS) it
 fails, as it must (``make handoff-check-bad-clock``).
 
 The hand-off SDC gives the same arrivals at one reference register for each
-corner: at SS in func, clk reaches it 578.3 ps early and 657.5 ps late, and
-at FF 352.1 ps early and 399.3 ps late. A neighbour's register clocked
-earlier than ours gains the difference in setup on our inputs and loses it
-in hold, and on our outputs it loses the difference in setup. Our own
-port-path registers spread over 33.5 ps at SS. Sign-off timed each port path
-with its own register's arrival, so that spread is covered inside the block,
-and its clocks check passed with a port skew of 19.5 ps (make signoff of
-commit c80f0e3).
+corner: at SS in func, clk reaches it 575.9 ps early and 656.5 ps late, and
+at FF 351.1 ps early and 397.6 ps late (make handoff at commit b0cf220;
+578.3 / 657.5 ps and 352.1 / 399.3 ps in release 1.0.1). A neighbour's
+register clocked earlier than ours gains the difference in setup on our
+inputs and loses it in hold, and on our outputs it loses the difference in
+setup. Our own port-path registers spread over 30.7 ps at SS (33.5 ps in
+release 1.0.1). Sign-off timed each port path with its own register's
+arrival, so that spread is covered inside the block, and its clocks check
+passed with a port skew of 17.6 ps (make signoff of commit 2e04ef8; 19.5 ps
+in make signoff of commit c80f0e3).
 
 Port budgets
 ------------
@@ -772,7 +778,8 @@ Open items
 
 Both levels of release 1.1 are signed off (SIGNOFF PASS at dps_tile and at
 saola_dps_sat in make signoff of commit 2e04ef8, and in the release runs,
-Release runs), and the project's pending list is empty. Release 1.0.1 was
+Release runs). The project's pending list holds one item, the frozen
+check's figures, which signoff's record cannot hold. Release 1.0.1 was
 signed off the same way (make signoff of commits c80f0e3 and 807f7f5). The
 top's drc was judged on the 304 windows that sign-off draws of its 1,520;
 markers in the 17 rule classes that stock blocks break too are not judged

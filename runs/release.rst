@@ -322,4 +322,34 @@ top's LEF and OVERLAP LEF are the same bytes as in the hand-off of release
 The model is at most 1.0 ps optimistic at every port in all six corners and
 modes, and at most 8.1 ps pessimistic.
 
-TOP_RELEASE_RUN
+The top's first release run (eleven jobs, from commit b0cf220, 11:00 to
+12:01) failed on record alone, because we had added the frozen check's
+figures to runs/signoff.csv by hand, and signoff's record does not measure
+them::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail measured: 5 recorded figures were not measured: cells_added, cells_moved, cells_removed, cells_resized, nets_rerouted
+    SIGNOFF FAIL saola_dps_sat (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Every other check passed in it. We took the five rows out again (commit
+1f44bef), so runs/signoff.csv holds what the run of make signoff wrote, and
+the figures stand in the sign-off reports and in the Saturation ECO record.
+
+The second run (fourteen jobs, from commit 1f44bef, alone on the machine,
+12:02 to 12:45) passed::
+
+    PASS  frozen       4 of 4 items passed, 226 s
+    PASS  routing      6 of 6 items passed, 732 s
+    PASS  mutants      2 of 2 items passed, 828 s
+    PASS  lvs          7 of 7 items passed, 1010 s
+    PASS  drc          3 of 3 items passed, 2598 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS saola_dps_sat: 31 passed; not applicable: antenna, rebuilt, faults
+
+At a release the extra bench does not count, so mutants were judged on the
+twelve runs of release 1.0.1 (100% of all, 90% of control), and the six runs
+of the change were signed off in the run of make signoff. Its drc ran on the
+same 304 of 1,520 windows as every earlier run of the top. The commits after
+2e04ef8 change the hand-off's make file, an own check of the ECO (make
+untouched-slack), documents and runs/signoff.csv, which holds the figures
+that the --record run of make signoff wrote.

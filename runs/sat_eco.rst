@@ -118,15 +118,15 @@ Both pins are SE pins of SDFHx1 flops whose stored access point, (1.215,
 0.045) in the cell, is the one the release was routed with. We took the
 kept wires to cover the access points, but start 4 found the access points
 with every wire detached and stopped on the same pin, so that is not the
-cause. We did not find it in this session. The base's ECO met the same stop
+cause, and we did not find it. The base's ECO met the same stop
 beside scan flops and routed every net again, and so does start 5 here; the
 target that the ECO reroutes only the touched nets is missed (design review,
 ER4), and the untouched paths' slack moves with the new routes. In start 6
 the ECO's own extraction read setup +14.75 ps and hold +2.78 ps at worst
 over both corners, against +22.04 ps and +9.98 ps that the same session read
 on the release's database before the change. Sign-off's figures of release
-1.0.1 are +21.5 ps (SS) and +9.8 ps (FF); the ECO's reading is not
-sign-off's, which has not run on an ECO result.
+1.0.1 are +21.5 ps (SS) and +9.8 ps (FF). Sign-off later read +13.97 ps
+and +2.78 ps on the ECO's result (Sign-off below).
 
 Function
 --------
@@ -286,6 +286,10 @@ What failed or went unchecked
   reusable only from a checkout at the path that built it. This is left as
   it is in release 1.1, since a change of the key would build every stage
   again.
+- The frozen check's figures (cells_added 284, cells_moved 0,
+  cells_removed 0, cells_resized 0, nets_rerouted 18,987) are not in
+  runs/signoff.csv: signoff's record check failed the top's first release
+  run on them, since it does not measure them (Release runs, Release 1.1).
 - The mirror's age of 6 ring_clk cycles does not hold with a synchronizer
   that resolves one cycle late: mirror_age fails on a build with the
   randomly delayed synchronizers (outside the flow). This is in release

@@ -16,16 +16,18 @@ are in runs/.
 
 ## Status
 
-Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a
-reset, as a functional ECO on the top of release 1.0.1) is signed off:
-SIGNOFF PASS saola_dps_sat (30 checks) and dps_tile (29 checks) in one
-`make signoff` of commit 2e04ef8, every own check passing on the same
-databases, make handoff passing on them, and the release runs RELEASE_RUNS.
+Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a reset,
+as a functional ECO on the top of release 1.0.1) is signed off: SIGNOFF PASS
+saola_dps_sat (30 checks) and dps_tile (29 checks) in one `make signoff` of
+commit 2e04ef8, every own check of make signoff passing on the same
+databases, make handoff passing on them, and `signoff run --release` passing
+at both levels (dps_tile, 29 checks, from commit 2e04ef8; saola_dps_sat, 31
+checks, from commit 1f44bef, after a first run that failed on record alone).
 Two targets of the ECO are missed: routing keeps the release's wires (ER4),
 and untouched paths keep their setup slack to within 2 ps (7.6 ps lost at
-SS). See Release 1.1 below. The table that follows gives the figures of
-release 1.0.1, on which release 1.1 was built; Release 1.1 gives both side
-by side.
+SS; make untouched-slack fails on it). See Release 1.1 below. The table that
+follows gives the figures of release 1.0.1, on which release 1.1 was built;
+Release 1.1 gives both side by side.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
 of commit 807f7f5 from an empty build folder, in a clean clone: both levels
@@ -138,7 +140,9 @@ Closed:
   driving cell, which the model would add to every arc.
 - CI runs its parts side by side: 20 min 20 s in a dry run on a clean clone
   beside a make signoff (26 min 27 s for the old script in the same
-  conditions).
+  conditions). With the function sign-off of release 1.1's patched copy
+  added, a dry run of commit b0cf220 on a clean clone with an empty HOME
+  passed in 24 min 12 s beside the top's release run on eleven jobs.
 - Hand-off target `make handoff` with a manifest and an integrator's load
   check that fails on a LEF without a pin (`make handoff-check-bad`), and the
   integration notes (doc/integration.rst). `make handoff` on the final
@@ -311,19 +315,26 @@ The change is a functional ECO on the final top of release 1.0.1
   the new logic survive (the copy condition inverted for SAT_HARMONIC's
   mirror); it now fails at every seed of 1 to 100 (runs/sat_eco.rst).
 
+What did not change: the tile (its databases and all fourteen hand-off
+views are the same bytes as release 1.0.1's), rtl/, tb/, the constraints and
+the flow's scripts of release 1.0.1, the base's final databases, the top's
+pins, pin order, outline, supplies and abstract LEF (the same bytes), and
+every cell of release 1.0.1 with its place and size.
+
 Release 1.1 is built by one `make signoff SIGNOFF_TOP_ARGS=--record` of
 commit 2e04ef8 in a clone at /work/r101 on the build folder of release
 1.0.1: every stage of release 1.0.1 was kept, the ECO ran again and wrote
 the same database, netlist and GDS byte for byte as its run at commit
-a16d01b, and sign-off passed at both levels (SIGNOFF_TOP_RESULT). The base's
-final top database, netlist and GDS are those of release 1.0.1 (sha256 as in
-its release run's inputs and its hand-off manifest); they were kept, not
-built again. `make handoff` (commit b0cf220, on those databases) wrote every
-view and passed its manifest, GDS and load checks and its four bad-input
-checks, as in release 1.0.1: the top's views come from the ECO's database,
-its LEF is the same bytes as release 1.0.1's (pins and outline unchanged),
-and the fourteen views of the tile are the same bytes as release 1.0.1's.
-The release commit is the one whose message begins "Release 1.1".
+a16d01b, and sign-off passed at both levels (SIGNOFF PASS saola_dps_sat, 30
+checks, and dps_tile, 29 checks). The base's final top database, netlist and
+GDS are those of release 1.0.1 (sha256 as in its release run's inputs and
+its hand-off manifest); they were kept, not built again. `make handoff`
+(commit b0cf220, on those databases) wrote every view and passed its
+manifest, GDS and load checks and its four bad-input checks, as in release
+1.0.1: the top's views come from the ECO's database, its LEF is the same
+bytes as release 1.0.1's (pins and outline unchanged), and the fourteen
+views of the tile are the same bytes as release 1.0.1's. The release commit
+is the one whose message begins "Release 1.1".
 
 | Figure | Release 1.0.1 | Release 1.1 | Run |
 | --- | --- | --- | --- |
@@ -343,6 +354,8 @@ The release commit is the one whose message begins "Release 1.1".
 | Mutants caught, top | 100%, 95% of control | 100%, 95% of control (19 of 20 with the extra bench; 90% with the twelve old runs alone) | sign-off runs: release 1.0.1's, and make signoff of commit 2e04ef8 |
 | Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 546.9 to 691.1 ps, equal to the port-path insertion to 0.1 ps | make handoff of releases 1.0.1 (commit 39bdae0) and 1.1 (commit b0cf220) |
 
+![saola_dps of release 1.1, the saturation ECO's final database (the same bytes in make signoff of commit 2e04ef8 as in its run at commit a16d01b, from which the picture was drawn by flow/scripts/top_image.tcl)](doc/images/saola_dps_sat.png)
+
 What is open in release 1.1:
 
 - Kept-wire routing (ER4). It stopped in four starts on scan enable pins
@@ -355,6 +368,13 @@ What is open in release 1.1:
   the change leaves). Hold at FF stays within 2 ps.
 - Hold at FF is +2.8 ps on the new path from a tile's registered saturation
   flag to its sticky bit.
+- runs/signoff.csv holds the figures that sign-off's record measures, but
+  not the frozen check's (cells added, moved, removed and resized, nets
+  rerouted), as the change asked. With those five rows added, the top's
+  first release run failed on record ("5 recorded figures were not
+  measured"), so they stand in the sign-off runs' reports, in the table
+  above and in runs/sat_eco.rst instead, and the item is on signoff/pending
+  with a 'tool:' reason.
 - Three stage keys hold the checkout's absolute path (the tile's settings,
   and the base files of both ECOs), so a build folder is reused only from a
   checkout at the path that built it.
