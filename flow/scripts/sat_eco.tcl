@@ -420,7 +420,7 @@ foreach inst [$block getInsts] {
 set padding [expr {2 * $site_width}]
 set given_way {}
 set reserved [dict create]
-set access_victims {}
+set released_nets {}
 set given_spans {}
 
 # The free span nearest (x, y) for a cell of the given width, searched over
@@ -657,11 +657,123 @@ proc all_net_pins {} {
 
 # ROUTING OF A ROUND
 # Only the given nets lose their wires; every other net keeps its routes.
-# Kept-wire routing stopped on pins with no access point in four starts,
-# whatever the fill or the way the access points were found (runs record,
-# Saturation ECO), so the ECO routes every signal net again from its guide,
-# as the base's ECO did. SAT_ECO_KEEP_WIRES=1 keeps the other nets' wires.
-set ::keep_wires [expr {[info exists ::env(SAT_ECO_KEEP_WIRES)] && $::env(SAT_ECO_KEEP_WIRES)}]
+# With the release's wires left as routable nets, the router stopped on pins
+# without access point (DRT-1231, scan enable pins of flops beside the
+# change) in four starts, and its search and repair ripped up nets that the
+# change does not touch (runs record, Saturation ECO). So the detailed route
+# runs in a scratch session from this session's DEF (flow/scripts/
+# sat_eco_route.tcl), where every other signal net is special, its wires
+# fixed metal, and the routed nets' wires are taken back from its DEF. A
+# held net that stays in a violation is released there and routed too; each
+# one is listed. Run in this session on the held nets, the router crashed at
+# its end (double free), hence the DEF. SAT_ECO_KEEP_WIRES=0 routes every
+# signal net again from its guide, as the base's ECO does.
+set ::keep_wires [expr {![info exists ::env(SAT_ECO_KEEP_WIRES)] || $::env(SAT_ECO_KEEP_WIRES)}]
+set ::eco_route_iterations 10
+set ::eco_route_first_iterations 5
+set ::eco_route_rounds 4
+
+proc read_lefs {db} {
+  odb::read_lef $db $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}]] {
+    odb::read_lef $db $lef
+  }
+}
+
+proc route_held {nets round} {
+  set block [ord::get_db_block]
+  set dir $::env(RESULTS_DIR)/sat_route_$round
+  file delete -force $dir
+  file mkdir $dir
+  set f [open $dir/touched.txt w]
+  foreach net $nets {
+    puts $f [$net getName]
+  }
+  close $f
+  set f [open $dir/guides.txt w]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [expr {[$guide getViaLayer] eq "NULL" ? "-" : [[$guide getViaLayer] getName]}]
+      puts $f [list [$net getName] [[$guide getLayer] getName] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+  }
+  close $f
+  write_def $dir/route_in.def
+  set ::env(ECO_ROUTE_DIR) $dir
+  set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
+  set ::env(ECO_ROUTE_ITERATIONS) $::eco_route_iterations
+  set ::env(ECO_ROUTE_FIRST_ITERATIONS) $::eco_route_first_iterations
+  set start [clock seconds]
+  set released {}
+  for {set held_round 1} {1} {incr held_round} {
+    set ::env(ECO_ROUTE_ROUND) $held_round
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/sat_eco_route.tcl >@ stdout 2>@ stderr
+    set f [open $dir/status_$held_round.txt]
+    set status [string trim [read $f]]
+    close $f
+    if {$status eq "routed"} {
+      break
+    }
+    if {[lindex $status 0] ne "released" || $held_round >= $::eco_route_rounds} {
+      error "detailed routing with the other nets held did not end in $held_round rounds: $status"
+    }
+    lappend released {*}[lrange $status 1 end]
+  }
+  utl::info FLW 974 "Round $round: detailed routing with the other nets held took [expr {[clock seconds] - $start}] s in $held_round rounds."
+
+  # The routed nets' wires, from a database read from the scratch session's
+  # DEF. Wires are copied as the router wrote them; the vias they name must
+  # be this block's, in the same order.
+  set routed [dict create]
+  foreach net $nets {
+    dict set routed [$net getName] 1
+  }
+  foreach name $released {
+    dict set routed $name 1
+    lappend ::released_nets $name
+  }
+  set db2 [odb::dbDatabase_create]
+  read_lefs $db2
+  odb::read_def [$db2 getTech] $dir/route_out.def
+  set block2 [[$db2 getChip] getBlock]
+  set vias [lmap via [$block getVias] {$via getName}]
+  set vias2 [lmap via [$block2 getVias] {$via getName}]
+  if {$vias ne $vias2} {
+    error "the routed DEF's vias differ from the block's: $vias2"
+  }
+  set decoder [odb::dbWireDecoder]
+  foreach name [dict keys $routed] {
+    set net [$block findNet $name]
+    set net2 [$block2 findNet $name]
+    if {$net eq "NULL" || $net2 eq "NULL" || [$net2 isSpecial]} {
+      error "routed net $name is missing from the routed DEF or special there"
+    }
+    if {[$net2 getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "routed net $name has no wires in the routed DEF"
+      }
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $decoder begin [$net2 getWire]
+    while {[set op [$decoder next]] != 12} {
+      if {$op == 9 || $op == 10} {
+        error "the routed wire of $name names a pin, which a copy cannot carry"
+      }
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$net2 getWire]
+  }
+  odb::dbDatabase_destroy $db2
+  utl::info FLW 975 "Round $round: wires of [dict size $routed] nets taken from the routed DEF, [llength $released] of them released held nets."
+}
 
 proc route_nets {nets round} {
   if {!$::keep_wires} {
@@ -681,51 +793,13 @@ proc route_nets {nets round} {
   }
   utl::info FLW 985 "Round $round: [llength $nets] nets routed afresh, $destroyed wires destroyed."
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_eco_$round.rpt
-
-  # PIN ACCESS WITHOUT THE KEPT WIRES
-  # With the wires kept, the router stopped on scan enable pins without
-  # access point (DRT-1231 on u_volt_buffer/g_word[22].value[92]/SE, a net
-  # the change does not touch, and on u_cfg_regs/snapshot_branch[51]/SE of a
-  # touched one). Finding the access points with every wire detached, as the
-  # release was routed, did not change that, and the cause is not known.
-  set detached {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {$::keep_wires && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      set wire [$net getWire]
-      $wire detach
-      lappend detached [list $wire $net]
-    }
+  if {$::keep_wires} {
+    route_held $nets $round
+    return
   }
   pin_access
-  foreach item $detached {
-    lassign $item wire net
-    $wire attach $net
-  }
-  utl::info FLW 994 "Round $round: access points found with [llength $detached] wires detached."
-
   set start [clock seconds]
-  # A net whose pin still has no access point loses its wires too and the
-  # route starts again; each one is listed.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1} message]} {
-      break
-    }
-    # The Tcl error carries only the message id; the pin is in the log.
-    after 2000
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set lines [lsearch -all -inline [split [read $log] \n] {*DRT-1231*}]
-    close $log
-    if {$attempt >= 8 || [llength $lines] < $attempt
-        || ![regexp {Pin (\S+)/([A-Za-z0-9]+) does not have access point} [lindex $lines end] -> inst_name pin_name]} {
-      error "detailed routing stopped: $message"
-    }
-    set victim [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
-    utl::info FLW 992 "Round $round: no access point on $inst_name/$pin_name, net [$victim getName] is routed afresh too."
-    lappend ::access_victims [$victim getName]
-    if {[$victim getWire] ne "NULL"} {
-      odb::dbWire_destroy [$victim getWire]
-    }
-  }
+  detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt -verbose 1
   utl::info FLW 988 "Round $round: detailed routing took [expr {[clock seconds] - $start}] s."
   set report [open $::env(REPORTS_DIR)/5_sat_eco_drc_$round.rpt]
   set violations [regexp -all {violation type} [read $report]]
@@ -874,7 +948,7 @@ if {[misses] > 0} {
   extract_round
 }
 utl::info FLW 989 "[misses] slew, setup or hold misses after the ECO."
-utl::info FLW 993 "[llength $access_victims] nets routed afresh for want of an access point: [join $access_victims { }]"
+utl::info FLW 993 "[llength $released_nets] held nets released and routed again: [join $released_nets { }]"
 
 # FILL
 # The release's fill goes back where it stood, but for the cells that gave
