@@ -167,8 +167,10 @@ if {$violations == 0} {
 
 # RELEASE
 set names {}
+# The names are taken as the report writes them, escapes and all (read as a
+# Tcl list, "branch\[43\]" loses its backslashes and names no net).
 foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-  foreach source $sources {
+  foreach source [regexp -all -inline {\S+} $sources] {
     regsub {^net:} $source {} name
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
