@@ -134,7 +134,45 @@ if {$round == 1} {
     $net setSpecial
     incr held
   }
-  utl::info FLW 970 "$held nets held as fixed metal ($shapes shapes), [dict size $touched] nets to route."
+  # The wires' patches: the path iterator gives segments and vias only, so
+  # the RECTs are read from the DEF (a point, then a box about it), and a
+  # RECT in any other form stops the round.
+  set f [open $dir/route_in.def]
+  set in_nets 0
+  set net ""
+  set rects 0
+  set patches 0
+  while {[gets $f line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} {
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net [$block findNet $name]
+    }
+    set count [regexp -all {RECT} $line]
+    if {!$count} {
+      continue
+    }
+    incr rects $count
+    if {$count != 1 || ![regexp {(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx0 dy0 dx1 dy1]} {
+      error "a patch in the DEF that this script does not read: $line"
+    }
+    if {$net eq "NULL" || $net eq "" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    odb::dbSBox_create [$net getFirstSWire] [[[ord::get_db] getTech] findLayer $layer] \
+      [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
+    incr patches
+  }
+  close $f
+  utl::info FLW 970 "$held nets held as fixed metal ($shapes shapes and $patches of the DEF's $rects patches), [dict size $touched] nets to route."
 }
 
 # Every signal net left is routed, from its guides.
