@@ -332,7 +332,10 @@ is a run of the patched copy's testbench.
        met in release 1.1: routing with the wires kept stopped on pins
        without an access point (DRT-1231), so the ECO routes every signal
        net again (18,987 rerouted). No hold buffer was needed, but setup at
-       SS on untouched paths lost 7.6 ps
+       SS on untouched paths lost 7.6 ps. Holding the other nets as fixed
+       metal instead rerouted 477 nets and lost 0.37 ps of untouched setup,
+       but left shorts between new and held metal that sign-off found
+       (Saturation ECO run record, Routing), so release 1.1 does not use it
    * - ER5
      - The two clears are two ring writes about 21 clk cycles apart. A step
        can start between them and saturate harmonic 4, and the later

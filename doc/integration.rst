@@ -791,7 +791,8 @@ Release 1.1 leaves these open:
   saturation flag (u_broadcast/sat_first) to its SAT_HARMONIC bit.
 - The ECO routed every signal net again, so setup at SS on paths that the
   change does not touch fell from +21.5 to +14.0 ps (src_valid to the clock
-  gate of source word 5). Port timing at the block's boundary is that of the
+  gate of source word 5). A build that kept the other wires failed
+  sign-off on shorts and is not released. Port timing at the block's boundary is that of the
   views of release 1.1, which were written from the ECO's database.
 - A read accepted in the first ring_clk cycles of rst_n can return a mix of
   values from before and after the reset (design review, EW1).

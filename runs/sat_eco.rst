@@ -53,12 +53,14 @@ ECO variant) and writes the variant sat:
 Routing
 -------
 
-The ECO was meant to keep every wire of the release and route only the nets
-that the change touches (455 in the first round: 278 new nets and 177 whose
-pins changed, that is the D nets of the 85 flops whose inputs the ECO takes
-over, the register outputs it reads, four clock leaves and two scan links).
-The release's fill is taken out while the ECO routes and put back as it
-stood, since the release was routed before its fill went in. Every start of
+The ECO keeps every wire of the release and routes only the nets that the
+change touches (455 in the first round: 278 new nets and 177 whose pins
+changed, that is the D nets of the 85 flops whose inputs the ECO takes
+over, the register outputs it reads, four clock leaves and two scan links;
+458 in the final script). The release's fill is taken out while the ECO
+routes and put back as it stood, since the release was routed before its
+fill went in. Starts 1 to 7 left the release's wires on routable nets and
+let the router route the touched nets among them. Every start of
 that kind stopped in detailed routing on a pin with no access point::
 
     [ERROR DRT-1231] Pin u_volt_buffer/g_word\[22\].value\[92\]$_DFF_P_/SE does not have access point
@@ -111,22 +113,107 @@ that kind stopped in detailed routing on a pin with no access point::
        ps, no miss); 103,209 fill cells put back, 349 gave way, 2,763
        one-site fill cells in the sites left free; the script's own count:
        284 cells added, 0 moved, 0 resized; 5_route.odb written
+   * - 8
+     - every signal net that the change does not touch made special in the
+       ECO's session (its wires as special shapes, its guides taken off), so
+       that the router sees them as fixed metal; wires detached, and in a
+       second run destroyed
+     - 302 markers after the first pass, 2 after the fifth, on M2 between new
+       nets and held wires; the router crashed at the end of its call
+       (double free) in both runs
+   * - 9
+     - as 8, in a scratch session read from the ECO's DEF; a held net in a
+       violation after a round is released (a signal net again) and routed
+       in the next round from its guides of the release
+     - round 1: 20 markers after ten passes (1,452 s), 12 held nets
+       released; round 2 stopped at its start on DRT-0218 (a guide not
+       connected to the design): the release's guides of those nets do not
+       reach all their pins, since the base's ECO changed nets after its
+       global route
+   * - 10
+     - as 9, with the released nets' guides from one box over their pins
+       and wires on every layer, then from a global route in the same
+       session (tried on start 9's DEF, round 1 cut to one pass)
+     - both stopped at the second round's start on DRT-0218 for released
+       nets: the router keeps the nets that it read in its first call and
+       does not see a net that stopped being special. A start of the ECO
+       with the box guides was stopped by us by mistake
+   * - 11
+     - as 10, each round a session of its own that reads the DEF and guides
+       of the round before, round 1 cut to five passes
+     - rounds 1 and 2 released 15 nets and one clock leaf; round 3 left 2
+       markers on held nets whose names hold brackets, which the release
+       step did not find (the report's names read as a Tcl list lose their
+       backslashes)
+   * - 12
+     - as 11, names read as the report writes them
+     - round 1: 40 markers after five passes (563 s), 18 held nets
+       released; round 2: 0 violations after 392 s. Wires of 476 nets taken
+       back; the ECO's own extraction read setup +21.43 ps and hold +4.61
+       ps. Sign-off (make signoff of commit abe99a4, stopped by us after
+       these checks) failed routing (78 shorts on M2, corner spacing on M2
+       to M4, end-of-line keep-out on M2 and M5) and lvs (23 shorts), all
+       between new wires and held ones: the held metal lacked the wires'
+       patches, since the path iterator gives segments and vias only
+   * - 13
+     - as 12, with each held wire's patches (the DEF's RECTs, 62,716 of
+       62,716) added to its held metal
+     - round 1: 38 markers after five passes (515 s), 19 held nets
+       released; round 2: 0 violations after 358 s; 917 s in all. Wires of
+       477 nets taken back (458 touched, 19 released); the ECO's own
+       extraction read setup +21.43 ps and hold +4.47 ps at worst over both
+       corners, no miss; 284 cells added, 0 moved, 0 resized. Sign-off
+       (make signoff of commit cd7f438) failed routing and lvs again, on
+       nearly the same places: 83 shorts on M2, 50 corner-spacing faults on
+       M2 to M4, 6 end-of-line keep-out faults at a new flop, and 24 shorts
+       in lvs, between new or touched wires and held ones and between held
+       wires and new cells, in the ECO's rows (x = 18 to 76 um, y = 184 to
+       207 um) but for two pairs in u_broadcast. 40 of the 83 shorts are
+       held wires over M2 shapes of new flops (SDFHx1 has M2 in its LEF);
+       the other 43 lie between routed and held wires, 21 of them on a new
+       net
 
-The first stopped pin belongs to a scan enable net that the change does not
-touch, and the router loads it because its wires cross a region it works on.
-Both pins are SE pins of SDFHx1 flops whose stored access point, (1.215,
-0.045) in the cell, is the one the release was routed with. We took the
-kept wires to cover the access points, but start 4 found the access points
-with every wire detached and stopped on the same pin, so that is not the
-cause, and we did not find it. The base's ECO met the same stop
-beside scan flops and routed every net again, and so does start 5 here; the
-target that the ECO reroutes only the touched nets is missed (design review,
-ER4), and the untouched paths' slack moves with the new routes. In start 6
-the ECO's own extraction read setup +14.75 ps and hold +2.78 ps at worst
-over both corners, against +22.04 ps and +9.98 ps that the same session read
-on the release's database before the change. Sign-off's figures of release
-1.0.1 are +21.5 ps (SS) and +9.8 ps (FF). Sign-off later read +13.97 ps
-and +2.78 ps on the ECO's result (Sign-off below).
+The first stopped pin of starts 1 to 4 belongs to a scan enable net that
+the change does not touch, and the router loads it because its wires cross
+a region it works on. Both pins are SE pins of SDFHx1 flops whose stored
+access point, (1.215, 0.045) in the cell, is the one the release was routed
+with. Start 4 found the access points with every wire detached and stopped
+on the same pin, so kept wires covering the access points are not the
+cause. The router raises DRT-1231 in FlexDRWorker::initNet_term_helper when
+none of a pin's access points lies inside the route box of the worker that
+loads the pin's net; why a worker loads such a net only when the release's
+wires are routable was not found. Starts 8 to 13 sidestep it: a net that
+the change does not touch is special there, so no worker loads it or its
+pins, and the router can neither stop on its pins nor rip up its wires. In
+the router's own view start 13 routed clean, but sign-off found faults
+between the routed wires and the held metal, so what the router saw of the
+held nets is not all that the database holds. Half the shorts are held
+wires that cross M2 shapes of new flops: held metal against a placed cell
+is fixed against fixed, which the router does not check, so those nets
+must be released before the first round (every held net with a shape on
+the new cells' layers inside their boxes). The shorts between routed and
+held wires, the router would have seen had the held shapes been complete;
+we did not find why they are not. One of them, read on the final database:
+at (55.377, 197.055) um the routed scan enable net3188 has a VIA23 whose M2
+cover lies on the M2 wire (54.828 to 55.890 um) of the held clock leaf
+clknet_2_3__leaf_u_cfg_cdc/g_entry[1].entry_clock, a segment that the path
+iterator gives and the held metal should therefore hold. Both are left for
+the next attempt. The ECO of release 1.1 therefore stays the one of
+start 7, which routes every signal net again (18,987 nets rerouted), and
+setup on untouched paths lost 7.6 ps at SS there. The held-wire routing
+stays in the script behind SAT_ECO_KEEP_WIRES=1, off by default, for the
+next attempt; make sat-eco without it runs the commands of start 7.
+
+The scratch sessions (flow/scripts/sat_eco_route.tcl) read the platform's
+LEF, the tile's LEF and the ECO's DEF, and write a DEF after each round. The
+ECO's session reads the last one into a database of its own and copies the
+routed nets' wires into its block (dbWire append): the routed DEF's vias
+must be the block's in the same order, and a wire that names a pin stops the
+ECO, since such a copy would name the other database's pins. A DEF written
+from the base's final top, read so and copied back over every net, gave the
+same DEF again, byte for byte (a test outside the flow). The other nets'
+wires are never taken off in the ECO's session, so they are the release's;
+the frozen check of start 13's sign-off run passed.
 
 Function
 --------
@@ -237,6 +324,33 @@ saturation ECO ran again, since its key named the base files under
 
 The ECO thus repeats exactly at a fixed thread count.
 
+The held-wire ECO (start 13, commit cd7f438) got a `make signoff
+SIGNOFF_TOP_ARGS=--record` of its own in the same clone, from 17:31, with
+the tile's run on fourteen jobs. dps_tile passed again (SIGNOFF PASS, 29
+checks, 17:31 to 17:45). saola_dps_sat failed::
+
+    PASS  slack        30 of 30 items passed, 210 s
+    PASS  frozen       4 of 4 items passed, 271 s
+    PASS  clocks       16 of 16 items passed, 576 s
+    PASS  ir           2 of 2 items passed, 974 s
+    FAIL  routing      4 of 10 items passed, 1131 s
+    FAIL  lvs          6 of 7 items passed, 1218 s
+
+Every other check that had ended when this record was written passed; its
+drc was still running. make handoff on that database passed, and its
+Liberty clock tree path for clk is release 1.0.1's to 0.1 ps (547.3 to
+690.6 ps rise at SS), since the clk tree kept its wires. make
+untouched-slack on that run, against the release run of release 1.0.1::
+
+    PASS untouched_setup: 21.17 ps against 21.54 ps in the release, 0.37 ps lost, limit 2 ps
+    PASS untouched_hold: 8.09 ps against 9.84 ps in the release, 1.75 ps lost, limit 2 ps
+
+So routing that keeps the release's wires would meet the 2 ps target, as
+the design review expected; these figures are of a database that failed
+sign-off and are not release figures. The build folder's ECO stage now
+holds that database; make builds the release's ECO again on the next run,
+since the script changed after it.
+
 Paths that the change leaves
 ----------------------------
 
@@ -269,13 +383,19 @@ the release's wires would meet this target.
 What failed or went unchecked
 -----------------------------
 
-- Kept-wire routing (ER4): missed, cause not found. The router stops in
-  FlexDRWorker::initNet_term_helper when none of a pin's access points lies
-  inside the worker's route box, although the pin belongs to a net of that
-  worker; why that happens only with the release's wires kept was not
-  found. The ECO routes every signal net again (nets_rerouted 18,987 of
-  39,686; the router gave the rest the same wires), and the untouched
-  paths' setup slack at SS fell by 7.57 ps, beyond the 2 ps target.
+- Kept-wire routing (ER4): missed. With the release's wires routable, the
+  router stops on pins without an access point (DRT-1231), cause not found.
+  With them held as fixed metal (starts 8 to 13), the router routed the
+  touched nets clean in its own view, but sign-off's routing and lvs checks
+  failed on shorts and spacing faults between new and held metal, cause
+  not found. The ECO of the release routes every signal net again
+  (nets_rerouted 18,987 of 39,686; the router gave the rest the same
+  wires), and the untouched paths' setup slack at SS fell by 7.57 ps,
+  beyond the 2 ps target.
+- make sat-eco with the default setting was not run again after the
+  held-wire code went in. Its routing commands are those of start 7, which
+  wrote the release's database twice byte for byte, but that is read from
+  the script, not shown by a run.
 - The base's final databases were not built again from an empty folder for
   release 1.1. Their stages were kept because their inputs' content is that
   of release 1.0.1 (no file that they read changed since commit 807f7f5),
@@ -289,7 +409,9 @@ What failed or went unchecked
 - The frozen check's figures (cells_added 284, cells_moved 0,
   cells_removed 0, cells_resized 0, nets_rerouted 18,987) are not in
   runs/signoff.csv: signoff's record check failed the top's first release
-  run on them, since it does not measure them (Release runs, Release 1.1).
+  run on them, since it does not measure them (Release runs, Release 1.1),
+  and a run of frozen and record tried again on 2026-12-27 gave record
+  ERROR "the checks that ran gave no figure".
 - The mirror's age of 6 ring_clk cycles does not hold with a synchronizer
   that resolves one cycle late: mirror_age fails on a build with the
   randomly delayed synchronizers (outside the flow). This is in release

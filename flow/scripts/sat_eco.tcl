@@ -656,19 +656,23 @@ proc all_net_pins {} {
 }
 
 # ROUTING OF A ROUND
-# Only the given nets lose their wires; every other net keeps its routes.
-# With the release's wires left as routable nets, the router stopped on pins
-# without access point (DRT-1231, scan enable pins of flops beside the
-# change) in four starts, and its search and repair ripped up nets that the
-# change does not touch (runs record, Saturation ECO). So the detailed route
-# runs in a scratch session from this session's DEF (flow/scripts/
+# By default every signal net is routed again from its guide, as the base's
+# ECO does in a large round; that is how release 1.1 was built. With the
+# release's wires left as routable nets, the router stopped on pins without
+# access point (DRT-1231, scan enable pins of flops beside the change) in
+# four starts (runs record, Saturation ECO).
+#
+# SAT_ECO_KEEP_WIRES=1 routes only the given nets: the detailed route runs
+# in scratch sessions from this session's DEF (flow/scripts/
 # sat_eco_route.tcl), where every other signal net is special, its wires
-# fixed metal, and the routed nets' wires are taken back from its DEF. A
-# held net that stays in a violation is released there and routed too; each
-# one is listed. Run in this session on the held nets, the router crashed at
-# its end (double free), hence the DEF. SAT_ECO_KEEP_WIRES=0 routes every
-# signal net again from its guide, as the base's ECO does.
-set ::keep_wires [expr {![info exists ::env(SAT_ECO_KEEP_WIRES)] || $::env(SAT_ECO_KEEP_WIRES)}]
+# fixed metal, and the routed nets' wires are taken back from the last
+# round's DEF. A held net that stays in a violation is released there and
+# routed in the next round; each one is listed. Run in this session on the
+# held nets, the router crashed at its end (double free), hence the DEF.
+# This mode routes clean in the router's view, but sign-off's routing and
+# lvs checks found shorts and spacing faults between new and held wires on
+# its result, whose cause is not found, so it is not the ECO of the release.
+set ::keep_wires [expr {[info exists ::env(SAT_ECO_KEEP_WIRES)] && $::env(SAT_ECO_KEEP_WIRES)}]
 set ::eco_route_iterations 10
 set ::eco_route_first_iterations 5
 set ::eco_route_rounds 4

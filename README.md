@@ -25,8 +25,12 @@ at both levels (dps_tile, 29 checks, from commit 2e04ef8; saola_dps_sat, 31
 checks, from commit 1f44bef, after a first run that failed on record alone).
 Two targets of the ECO are missed: routing keeps the release's wires (ER4),
 and untouched paths keep their setup slack to within 2 ps (7.6 ps lost at
-SS; make untouched-slack fails on it). See Release 1.1 below. The table that
-follows gives the figures of release 1.0.1, on which release 1.1 was built;
+SS; make untouched-slack fails on it). A later ECO that holds the release's
+wires as fixed metal (`SAT_ECO_KEEP_WIRES=1 make sat-eco`, built at commit
+cd7f438) rerouted only 477 nets (its own count) and kept untouched slack
+within 2 ps (0.37 ps setup, 1.75 ps hold), but failed sign-off's routing
+and lvs checks on shorts between new and held metal, so release 1.1 stays
+as built. See Release 1.1 below. The table that follows gives the figures of release 1.0.1, on which release 1.1 was built;
 Release 1.1 gives both side by side.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
@@ -365,7 +369,14 @@ What is open in release 1.1:
   untouched paths keep their slack to within 2 ps: setup at SS lost 7.6 ps
   on src_valid to a clock gate enable, a path that the change does not
   touch, because its nets were routed again (runs/sat_eco.rst, Paths that
-  the change leaves). Hold at FF stays within 2 ps.
+  the change leaves). Hold at FF stays within 2 ps. A second way, with every
+  other signal net held as fixed metal in scratch sessions of the router
+  (flow/scripts/sat_eco_route.tcl, off by default), routed clean in the
+  router's view and met the slack target, but sign-off found 83 shorts on
+  M2 and 50 spacing faults between new and held metal: 40 of the shorts
+  are held wires over M2 shapes of new flops, which the router does not
+  check (fixed against fixed); why it missed the others was not found
+  (runs/sat_eco.rst, Routing, starts 8 to 13).
 - Hold at FF is +2.8 ps on the new path from a tile's registered saturation
   flag to its sticky bit.
 - runs/signoff.csv holds the figures that sign-off's record measures, but
@@ -374,7 +385,9 @@ What is open in release 1.1:
   first release run failed on record ("5 recorded figures were not
   measured"), so they stand in the sign-off runs' reports, in the table
   above and in runs/sat_eco.rst instead, and the item is on signoff/pending
-  with a 'tool:' reason.
+  with a 'tool:' reason. Tried again with the same signoff 1.6d: a run of
+  frozen and record with the five rows in place gave record ERROR "the
+  checks that ran gave no figure".
 - Three stage keys hold the checkout's absolute path (the tile's settings,
   and the base files of both ECOs), so a build folder is reused only from a
   checkout at the path that built it.
