@@ -192,13 +192,16 @@ wires that cross M2 shapes of new flops: held metal against a placed cell
 is fixed against fixed, which the router does not check, so those nets
 must be released before the first round (every held net with a shape on
 the new cells' layers inside their boxes). The shorts between routed and
-held wires, the router would have seen had the held shapes been complete;
-we did not find why they are not. One of them, read on the final database:
-at (55.377, 197.055) um the routed scan enable net3188 has a VIA23 whose M2
-cover lies on the M2 wire (54.828 to 55.890 um) of the held clock leaf
-clknet_2_3__leaf_u_cfg_cdc/g_entry[1].entry_clock, a segment that the path
-iterator gives and the held metal should therefore hold. Both are left for
-the next attempt. The ECO of release 1.1 therefore stays the one of
+held wires are the router's own. One of them, read after the run: at
+(55.377, 197.055) um the routed scan enable net3188 has a VIA23 whose M2
+cover lies on the M2 wire (54.828 to 55.890 um, y = 197.046 to 197.064 um)
+of the held clock leaf clknet_2_3__leaf_u_cfg_cdc/g_entry[1].entry_clock.
+That segment is in the held metal of round 1's session (its special wires,
+read again from the same DEF), the via is in the last round's routed DEF,
+and net3188's entry in a DEF of the final database is the same text as in
+the routed DEF, so the copy back is exact and the router put a via on held
+metal without a marker. Why it does not check that case was not found.
+Both are left for the next attempt. The ECO of release 1.1 therefore stays the one of
 start 7, which routes every signal net again (18,987 nets rerouted), and
 setup on untouched paths lost 7.6 ps at SS there. The held-wire routing
 stays in the script behind SAT_ECO_KEEP_WIRES=1, off by default, for the

@@ -375,7 +375,8 @@ What is open in release 1.1:
   router's view and met the slack target, but sign-off found 83 shorts on
   M2 and 50 spacing faults between new and held metal: 40 of the shorts
   are held wires over M2 shapes of new flops, which the router does not
-  check (fixed against fixed); why it missed the others was not found
+  check (fixed against fixed); the others are routed wires and vias that
+  the router put on held metal without a marker, and why was not found
   (runs/sat_eco.rst, Routing, starts 8 to 13).
 - Hold at FF is +2.8 ps on the new path from a tile's registered saturation
   flag to its sticky bit.
