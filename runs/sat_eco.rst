@@ -339,8 +339,9 @@ checks, 17:31 to 17:45). saola_dps_sat failed::
     FAIL  routing      4 of 10 items passed, 1131 s
     FAIL  lvs          6 of 7 items passed, 1218 s
 
-Every other check that had ended when this record was written passed; its
-drc was still running. make handoff on that database passed, and its
+Every other check that had ended by then passed. We stopped the run in
+its drc, since routing and lvs had failed, so drc, record and the own
+checks after the clock report did not finish on that database. make handoff on that database passed, and its
 Liberty clock tree path for clk is release 1.0.1's to 0.1 ps (547.3 to
 690.6 ps rise at SS), since the clk tree kept its wires. make
 untouched-slack on that run, against the release run of release 1.0.1::
