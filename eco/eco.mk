@@ -89,7 +89,7 @@ TOP_SAT_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=sat NUM_CORES=$(SAT_ECO_CORES) \
 SAT_ECO_BASE_FILES = $(addprefix $(SAT_ECO_BASE)/,6_final.odb 6_final.sdc 6_final.spef)
 SAT_ECO_LOGIC_INPUTS = flow/scripts/sat_eco_logic.v flow/scripts/sat_eco_synth.tcl flow/scripts/sat_eco_cells.py
 SAT_ECO_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(SAT_ECO_BASE_FILES) $(TOP_TILE_FILES) $(TOP_TILE_VIEWS)/6_final.gds \
-  $(TOP_SAT_RESULTS)/sat_eco_cells.tcl $(addprefix flow/scripts/,sat_eco.tcl sat_eco_route.tcl top_eco_extract.tcl top_layer_rc.tcl top_grt.tcl)
+  $(TOP_SAT_RESULTS)/sat_eco_cells.tcl $(addprefix flow/scripts/,sat_eco.tcl sat_eco_route.tcl sat_eco_check.tcl top_eco_extract.tcl top_layer_rc.tcl top_grt.tcl)
 
 .PHONY: sat-eco sat-eco-logic
 

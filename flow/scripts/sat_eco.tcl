@@ -656,26 +656,36 @@ proc all_net_pins {} {
 }
 
 # ROUTING OF A ROUND
-# By default every signal net is routed again from its guide, as the base's
-# ECO does in a large round; that is how release 1.1 was built. With the
-# release's wires left as routable nets, the router stopped on pins without
-# access point (DRT-1231, scan enable pins of flops beside the change) in
-# four starts (runs record, Saturation ECO).
+# By default only the given nets are routed and every other wire is kept.
+# The detailed route runs in scratch sessions from this session's DEF
+# (flow/scripts/sat_eco_route.tcl), where every other signal net is special,
+# its wires fixed metal, and the routed nets' wires are taken back from the
+# last round's DEF. Run in this session on the held nets, the router crashed
+# at its end (double free), hence the DEF. The router checks fixed metal
+# against neither fixed metal nor the cells' own shapes, so held nets with
+# metal within the margin of a new cell's shapes on its layers are released
+# before the first round, and a held net that stays in a violation after a
+# round is released and routed in the next; each one is listed. After the
+# copy back, the router's own check of the merged result (flow/scripts/
+# sat_eco_check.tcl), every net an ordinary net again, names what the held
+# view hid; a held net that it names in a violation between two owners is
+# released in a further pass.
 #
-# SAT_ECO_KEEP_WIRES=1 routes only the given nets: the detailed route runs
-# in scratch sessions from this session's DEF (flow/scripts/
-# sat_eco_route.tcl), where every other signal net is special, its wires
-# fixed metal, and the routed nets' wires are taken back from the last
-# round's DEF. A held net that stays in a violation is released there and
-# routed in the next round; each one is listed. Run in this session on the
-# held nets, the router crashed at its end (double free), hence the DEF.
-# This mode routes clean in the router's view, but sign-off's routing and
-# lvs checks found shorts and spacing faults between new and held wires on
-# its result, whose cause is not found, so it is not the ECO of the release.
-set ::keep_wires [expr {[info exists ::env(SAT_ECO_KEEP_WIRES)] && $::env(SAT_ECO_KEEP_WIRES)}]
+# The margin, 0.1 um, is twice the reach of the widest M1 and M2 rules of
+# the kit's technology LEF (the M2 end-of-line keepout, 0.031 um along the
+# line with its 0.02 um within: about 0.05 um).
+#
+# SAT_ECO_KEEP_WIRES=0 routes every signal net again from its guide, as the
+# base's ECO does in a large round. With the release's wires left as
+# routable nets, the router stopped on pins without access point (DRT-1231,
+# scan enable pins of flops beside the change) in four starts (runs record,
+# Saturation ECO).
+set ::keep_wires [expr {![info exists ::env(SAT_ECO_KEEP_WIRES)] || $::env(SAT_ECO_KEEP_WIRES)}]
 set ::eco_route_iterations 10
 set ::eco_route_first_iterations 5
-set ::eco_route_rounds 4
+set ::eco_route_rounds 5
+set ::eco_route_passes 3
+set ::eco_route_margin 100
 
 proc read_lefs {db} {
   odb::read_lef $db $::env(TECH_LEF)
@@ -684,99 +694,246 @@ proc read_lefs {db} {
   }
 }
 
-proc route_held {nets round} {
+# The boxes that the check of a merged result covers: each routed net's
+# wires and each new cell, grown by 2 um, boxes that meet joined.
+proc check_boxes {names cells} {
   set block [ord::get_db_block]
-  set dir $::env(RESULTS_DIR)/sat_route_$round
-  file delete -force $dir
-  file mkdir $dir
-  set f [open $dir/touched.txt w]
-  foreach net $nets {
-    puts $f [$net getName]
-  }
-  close $f
-  set f [open $dir/guides.txt w]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  set grow 2000
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
       continue
     }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via [expr {[$guide getViaLayer] eq "NULL" ? "-" : [[$guide getViaLayer] getName]}]
-      puts $f [list [$net getName] [[$guide getLayer] getName] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    set box {}
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set r [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set box [expr {$box eq {} ? $r : [join_boxes $box $r]}]
+      }
+    }
+    if {$box ne {}} {
+      lappend boxes $box
     }
   }
-  close $f
-  write_def $dir/route_in.def
-  set ::env(ECO_ROUTE_DIR) $dir
-  set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
-  set ::env(ECO_ROUTE_ITERATIONS) $::eco_route_iterations
-  set ::env(ECO_ROUTE_FIRST_ITERATIONS) $::eco_route_first_iterations
-  set start [clock seconds]
-  set released {}
-  for {set held_round 1} {1} {incr held_round} {
-    set ::env(ECO_ROUTE_ROUND) $held_round
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/sat_eco_route.tcl >@ stdout 2>@ stderr
-    set f [open $dir/status_$held_round.txt]
-    set status [string trim [read $f]]
-    close $f
-    if {$status eq "routed"} {
-      break
-    }
-    if {[lindex $status 0] ne "released" || $held_round >= $::eco_route_rounds} {
-      error "detailed routing with the other nets held did not end in $held_round rounds: $status"
-    }
-    lappend released {*}[lrange $status 1 end]
+  foreach name $cells {
+    set b [[$block findInst $name] getBBox]
+    lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
   }
-  utl::info FLW 974 "Round $round: detailed routing with the other nets held took [expr {[clock seconds] - $start}] s in $held_round rounds."
+  set die [$block getDieArea]
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {max($x0 - $grow, [$die xMin])}] [expr {max($y0 - $grow, [$die yMin])}] \
+      [expr {min($x1 + $grow, [$die xMax])}] [expr {min($y1 + $grow, [$die yMax])}]]
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set out {}
+    foreach box $grown {
+      set merged 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a0 b0 a1 b1
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+          lset out $i [join_boxes [lindex $out $i] $box]
+          set merged 1
+          set joined 1
+          break
+        }
+      }
+      if {!$merged} {
+        lappend out $box
+      }
+    }
+    set grown $out
+  }
+  return $grown
+}
 
-  # The routed nets' wires, from a database read from the scratch session's
-  # DEF. Wires are copied as the router wrote them; the vias they name must
-  # be this block's, in the same order.
+proc join_boxes {a b} {
+  lassign $a a0 b0 a1 b1
+  lassign $b x0 y0 x1 y1
+  return [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+}
+
+proc route_held {nets round} {
+  set block [ord::get_db_block]
+  set top $::env(RESULTS_DIR)/sat_route_$round
+  file delete -force $top
+  file mkdir $top
   set routed [dict create]
   foreach net $nets {
     dict set routed [$net getName] 1
   }
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  set prerelease {}
+  set start [clock seconds]
+  set released {}
+  for {set pass 1} {1} {incr pass} {
+    # The pass's inputs: the nets to route have no wires, the others keep
+    # theirs (nets released in a pass before included, with their new ones).
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set dir $top/pass_$pass
+    file mkdir $dir
+    foreach {file names} [list touched.txt [lmap net $nets {$net getName}] newcells.txt $new_cells prerelease.txt $prerelease] {
+      set f [open $dir/$file w]
+      puts $f [join $names \n]
+      close $f
+    }
+    set f [open $dir/guides.txt w]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via [expr {[$guide getViaLayer] eq "NULL" ? "-" : [[$guide getViaLayer] getName]}]
+        puts $f [list [$net getName] [[$guide getLayer] getName] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+    }
+    close $f
+    write_def $dir/route_in.def
+    set ::env(ECO_ROUTE_DIR) $dir
+    set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
+    set ::env(ECO_ROUTE_ITERATIONS) $::eco_route_iterations
+    set ::env(ECO_ROUTE_FIRST_ITERATIONS) $::eco_route_first_iterations
+    set ::env(ECO_ROUTE_MARGIN) $::eco_route_margin
+    set pass_released {}
+    for {set held_round 1} {1} {incr held_round} {
+      set ::env(ECO_ROUTE_ROUND) $held_round
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/sat_eco_route.tcl >@ stdout 2>@ stderr
+      set f [open $dir/status_$held_round.txt]
+      set status [string trim [read $f]]
+      close $f
+      if {$status eq "routed"} {
+        break
+      }
+      if {[lindex $status 0] ne "released" || $held_round >= $::eco_route_rounds} {
+        error "detailed routing with the other nets held did not end in $held_round rounds: $status"
+      }
+      lappend pass_released {*}[lrange $status 1 end]
+    }
+    utl::info FLW 974 "Round $round, pass $pass: detailed routing with the other nets held took [expr {[clock seconds] - $start}] s in $held_round rounds, [llength $pass_released] held nets released."
+
+    # The routed nets' wires, from a database read from the scratch session's
+    # DEF. Wires are copied as the router wrote them; the vias they name must
+    # be this block's, in the same order.
+    set copied [dict create]
+    foreach name [dict keys $routed] {
+      dict set copied $name 1
+    }
+    foreach name $pass_released {
+      dict set copied $name 1
+    }
+    set db2 [odb::dbDatabase_create]
+    read_lefs $db2
+    odb::read_def [$db2 getTech] $dir/route_out.def
+    set block2 [[$db2 getChip] getBlock]
+    set vias [lmap via [$block getVias] {$via getName}]
+    set vias2 [lmap via [$block2 getVias] {$via getName}]
+    if {$vias ne $vias2} {
+      error "the routed DEF's vias differ from the block's: $vias2"
+    }
+    set decoder [odb::dbWireDecoder]
+    foreach name [dict keys $copied] {
+      set net [$block findNet $name]
+      set net2 [$block2 findNet $name]
+      if {$net eq "NULL" || $net2 eq "NULL" || [$net2 isSpecial]} {
+        error "routed net $name is missing from the routed DEF or special there"
+      }
+      if {[$net2 getWire] eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          error "routed net $name has no wires in the routed DEF"
+        }
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $decoder begin [$net2 getWire]
+      while {[set op [$decoder next]] != 12} {
+        if {$op == 9 || $op == 10} {
+          error "the routed wire of $name names a pin, which a copy cannot carry"
+        }
+      }
+      set wire [odb::dbWire_create $net]
+      $wire append [$net2 getWire]
+    }
+    odb::dbDatabase_destroy $db2
+    foreach name $pass_released {
+      if {$name ni $released} {
+        lappend released $name
+      }
+    }
+    utl::info FLW 975 "Round $round, pass $pass: wires of [dict size $copied] nets taken from the routed DEF, [llength $pass_released] of them released held nets."
+
+    # CHECK OF THE MERGED RESULT
+    # The router's own check on this block as it now stands, with every net
+    # an ordinary net again, in a session of its own. A held net that it names
+    # is released in the next pass.
+    set f [open $dir/check_boxes.txt w]
+    puts $f [join [check_boxes [dict keys $copied] $new_cells] \n]
+    close $f
+    write_db $dir/merged.odb
+    set ::env(ECO_CHECK_DB) $dir/merged.odb
+    set ::env(ECO_CHECK_BOXES) $dir/check_boxes.txt
+    set ::env(ECO_CHECK_REPORT) $dir/merged_drc.rpt
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/sat_eco_check.tcl >@ stdout 2>@ stderr
+    file delete $dir/merged.odb
+    set f [open $dir/merged_drc.rpt]
+    set text [read $f]
+    close $f
+    # A violation of one net alone is not counted: the release's own
+    # database has 49 of them in the same box (line ends and stubs of single
+    # nets), and sign-off's routing check passed it.
+    set violations [regexp -all {violation type} $text]
+    set pairs 0
+    set named {}
+    foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      set sources [regexp -all -inline {\S+} $sources]
+      if {[llength $sources] < 2} {
+        continue
+      }
+      incr pairs
+      foreach source $sources {
+        if {[regsub {^net:} $source {} name] && ![dict exists $routed $name] && $name ni $released && $name ni $named} {
+          lappend named $name
+        }
+      }
+    }
+    utl::info FLW 976 "Round $round, pass $pass: the check of the merged result found $violations violations, $pairs between two owners, and [llength $named] held nets in them: [join $named { }]"
+    if {![llength $named]} {
+      if {$pairs > 0} {
+        utl::warn FLW 979 "Round $round: $pairs violations between two owners, none of them a held net, are left ($dir/merged_drc.rpt)."
+      }
+      break
+    }
+    if {$pass >= $::eco_route_passes} {
+      utl::warn FLW 979 "Round $round: $pairs violations between two owners are left after $pass passes ($dir/merged_drc.rpt)."
+      break
+    }
+    set prerelease [concat $released $named]
+  }
   foreach name $released {
-    dict set routed $name 1
     lappend ::released_nets $name
   }
-  set db2 [odb::dbDatabase_create]
-  read_lefs $db2
-  odb::read_def [$db2 getTech] $dir/route_out.def
-  set block2 [[$db2 getChip] getBlock]
-  set vias [lmap via [$block getVias] {$via getName}]
-  set vias2 [lmap via [$block2 getVias] {$via getName}]
-  if {$vias ne $vias2} {
-    error "the routed DEF's vias differ from the block's: $vias2"
-  }
-  set decoder [odb::dbWireDecoder]
-  foreach name [dict keys $routed] {
-    set net [$block findNet $name]
-    set net2 [$block2 findNet $name]
-    if {$net eq "NULL" || $net2 eq "NULL" || [$net2 isSpecial]} {
-      error "routed net $name is missing from the routed DEF or special there"
-    }
-    if {[$net2 getWire] eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "routed net $name has no wires in the routed DEF"
-      }
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $decoder begin [$net2 getWire]
-    while {[set op [$decoder next]] != 12} {
-      if {$op == 9 || $op == 10} {
-        error "the routed wire of $name names a pin, which a copy cannot carry"
-      }
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append [$net2 getWire]
-  }
-  odb::dbDatabase_destroy $db2
-  utl::info FLW 975 "Round $round: wires of [dict size $routed] nets taken from the routed DEF, [llength $released] of them released held nets."
 }
 
 proc route_nets {nets round} {
