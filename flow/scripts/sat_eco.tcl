@@ -668,8 +668,9 @@ proc all_net_pins {} {
 # round is released and routed in the next; each one is listed. After the
 # copy back, the router's own check of the merged result (flow/scripts/
 # sat_eco_check.tcl), every net an ordinary net again, names what the held
-# view hid; a held net that it names in a violation between two owners is
-# released in a further pass.
+# view hid, against the same check of the release's final database in the
+# same boxes; the nets of a new violation between two owners are released
+# and routed again in a further pass, with every other wire kept.
 #
 # The margin, 0.1 um, is twice the reach of the widest M1 and M2 rules of
 # the kit's technology LEF (the M2 end-of-line keepout, 0.031 um along the
@@ -692,6 +693,29 @@ proc read_lefs {db} {
   foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}]] {
     odb::read_lef $db $lef
   }
+}
+
+# The violations of a check report, each as its type, its sources in order
+# and its box; a line that this does not read stops the ECO.
+proc read_violations {path} {
+  set f [open $path]
+  set lines [split [read $f] \n]
+  close $f
+  set violations {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^violation type: (.*)$} $line -> type]
+        || ![regexp {^\s*srcs:(.*)$} [lindex $lines [expr {$i + 1}]] -> sources]
+        || ![regexp {^\s*bbox = (.*)$} [lindex $lines [expr {$i + 2}]] -> box]} {
+      error "a line of $path that the ECO does not read: $line"
+    }
+    lappend violations [list $type [lsort [regexp -all -inline {\S+} $sources]] $box]
+    incr i 2
+  }
+  return $violations
 }
 
 # The boxes that the check of a merged result covers: each routed net's
@@ -782,16 +806,26 @@ proc route_held {nets round} {
   set start [clock seconds]
   set released {}
   for {set pass 1} {1} {incr pass} {
-    # The pass's inputs: the nets to route have no wires, the others keep
-    # theirs (nets released in a pass before included, with their new ones).
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # The pass's inputs. Pass 1 routes the nets that the change touches,
+    # which lose their wires, and releases the held nets beside new cells.
+    # A later pass keeps every wire but those of the nets in the new
+    # violations that the check of the merged result found, which it
+    # releases and routes again.
+    if {$pass == 1} {
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
+      set to_route [lmap net $nets {$net getName}]
+      set near_cells $new_cells
+    } else {
+      set to_route {}
+      set near_cells {}
     }
     set dir $top/pass_$pass
     file mkdir $dir
-    foreach {file names} [list touched.txt [lmap net $nets {$net getName}] newcells.txt $new_cells prerelease.txt $prerelease] {
+    foreach {file names} [list touched.txt $to_route newcells.txt $near_cells prerelease.txt $prerelease] {
       set f [open $dir/$file w]
       puts $f [join $names \n]
       close $f
@@ -836,7 +870,7 @@ proc route_held {nets round} {
     # DEF. Wires are copied as the router wrote them; the vias they name must
     # be this block's, in the same order.
     set copied [dict create]
-    foreach name [dict keys $routed] {
+    foreach name $to_route {
       dict set copied $name 1
     }
     foreach name $pass_released {
@@ -878,7 +912,7 @@ proc route_held {nets round} {
     }
     odb::dbDatabase_destroy $db2
     foreach name $pass_released {
-      if {$name ni $released} {
+      if {![dict exists $routed $name] && $name ni $released} {
         lappend released $name
       }
     }
@@ -886,50 +920,56 @@ proc route_held {nets round} {
 
     # CHECK OF THE MERGED RESULT
     # The router's own check on this block as it now stands, with every net
-    # an ordinary net again, in a session of its own. A held net that it names
-    # is released in the next pass.
+    # an ordinary net again, in a session of its own, and the same check of
+    # the release's final database in the same boxes. Only what the release
+    # does not have counts: the release has violations of its own there (49
+    # in the boxes of the ECO's first build, 8 of them between two nets), and
+    # sign-off's routing check passed it. The nets of a new violation between
+    # two owners, held or routed, are released in the next pass.
     set f [open $dir/check_boxes.txt w]
-    puts $f [join [check_boxes [dict keys $copied] $new_cells] \n]
+    puts $f [join [check_boxes [concat [dict keys $routed] $released] $new_cells] \n]
     close $f
     write_db $dir/merged.odb
-    set ::env(ECO_CHECK_DB) $dir/merged.odb
     set ::env(ECO_CHECK_BOXES) $dir/check_boxes.txt
-    set ::env(ECO_CHECK_REPORT) $dir/merged_drc.rpt
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/sat_eco_check.tcl >@ stdout 2>@ stderr
+    foreach {db report} [list $dir/merged.odb $dir/merged_drc.rpt $::env(SAT_ECO_BASE)/6_final.odb $dir/base_drc.rpt] {
+      set ::env(ECO_CHECK_DB) $db
+      set ::env(ECO_CHECK_REPORT) $report
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_scripts/sat_eco_check.tcl >@ stdout 2>@ stderr
+    }
     file delete $dir/merged.odb
-    set f [open $dir/merged_drc.rpt]
-    set text [read $f]
-    close $f
-    # A violation of one net alone is not counted: the release's own
-    # database has 49 of them in the same box (line ends and stubs of single
-    # nets), and sign-off's routing check passed it.
-    set violations [regexp -all {violation type} $text]
+    set merged [read_violations $dir/merged_drc.rpt]
+    set base [dict create]
+    foreach violation [read_violations $dir/base_drc.rpt] {
+      dict set base $violation 1
+    }
+    set new 0
     set pairs 0
     set named {}
-    foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-      set sources [regexp -all -inline {\S+} $sources]
+    foreach violation $merged {
+      if {[dict exists $base $violation]} {
+        continue
+      }
+      incr new
+      set sources [lindex $violation 1]
       if {[llength $sources] < 2} {
         continue
       }
       incr pairs
       foreach source $sources {
-        if {[regsub {^net:} $source {} name] && ![dict exists $routed $name] && $name ni $released && $name ni $named} {
+        if {[regsub {^net:} $source {} name] && $name ni $named} {
           lappend named $name
         }
       }
     }
-    utl::info FLW 976 "Round $round, pass $pass: the check of the merged result found $violations violations, $pairs between two owners, and [llength $named] held nets in them: [join $named { }]"
+    utl::info FLW 976 "Round $round, pass $pass: the check of the merged result found [llength $merged] violations, the release [dict size $base] in the same boxes; $new are new, $pairs of them between two owners, on [llength $named] nets: [join $named { }]"
     if {![llength $named]} {
-      if {$pairs > 0} {
-        utl::warn FLW 979 "Round $round: $pairs violations between two owners, none of them a held net, are left ($dir/merged_drc.rpt)."
-      }
       break
     }
     if {$pass >= $::eco_route_passes} {
-      utl::warn FLW 979 "Round $round: $pairs violations between two owners are left after $pass passes ($dir/merged_drc.rpt)."
+      utl::warn FLW 979 "Round $round: $pairs new violations between two owners are left after $pass passes ($dir/merged_drc.rpt)."
       break
     }
-    set prerelease [concat $released $named]
+    set prerelease $named
   }
   foreach name $released {
     lappend ::released_nets $name
