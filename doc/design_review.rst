@@ -328,14 +328,17 @@ is a run of the patched copy's testbench.
      - Routing keeps every existing wire and routes only the nets that the
        change touches, and repair works only on those nets.
      - the frozen check of the ECO's sign-off run, and the cells added,
-       moved and resized and the nets rerouted that the run records. Not
-       met in release 1.1: routing with the wires kept stopped on pins
-       without an access point (DRT-1231), so the ECO routes every signal
-       net again (18,987 rerouted). No hold buffer was needed, but setup at
-       SS on untouched paths lost 7.6 ps. Holding the other nets as fixed
-       metal instead rerouted 477 nets and lost 0.37 ps of untouched setup,
-       but left shorts between new and held metal that sign-off found
-       (Saturation ECO run record, Routing), so release 1.1 does not use it
+       moved and resized and the nets rerouted that the run records. Routing
+       with the wires kept as routable nets stopped on pins without an
+       access point (DRT-1231), so the ECO holds every other signal net as
+       fixed metal in scratch sessions of the router, releases the held nets
+       whose metal lies within 0.1 um of a new cell's shapes, and checks the
+       merged result with the router's own check against release 1.0.1's
+       database (Saturation ECO run record, Routing, starts 8 to 16). The
+       earlier build of release 1.1 (make signoff of commit 2e04ef8) routed
+       every signal net again and lost 7.6 ps of untouched setup; release
+       1.1 is now built with the held wires (make signoff of commit
+       c2db229), with the figures in the README's Release 1.1 table
    * - ER5
      - The two clears are two ring writes about 21 clk cycles apart. A step
        can start between them and saturate harmonic 4, and the later

@@ -172,6 +172,48 @@ that kind stopped in detailed routing on a pin with no access point::
        held wires over M2 shapes of new flops (SDFHx1 has M2 in its LEF);
        the other 43 lie between routed and held wires, 21 of them on a new
        net
+   * - 14
+     - as 13, and two additions: before round 1, every held net with metal
+       within 0.1 um of a new cell's pin or obstruction shapes on that
+       shape's layer is released; after the copy back, the router's own
+       check (drt::check_drc) runs on the merged database, every net
+       ordinary again, in a box round the routed nets and new cells, and a
+       held net that it names goes into a further pass (script not
+       committed)
+     - pass 1: 275 held nets released before routing, 5 after round 2, 0
+       violations after round 3; the merged check found 130 violations and
+       no short. Pass 2 released 572 held nets and pass 3 named 454 more;
+       stopped by us in pass 3, since the passes did not converge
+   * - 15
+     - as 14, with each held box of shape IOWIRE, which the router reads as
+       drawn (commit fb79f8c)
+     - pass 1: 275 released before routing; round 2: 7 violations after
+       1,446 s, 5 held nets released; round 3: 0 violations; wires of 738
+       nets taken back (458 touched, 280 released). Merged check: 64
+       violations, 11 between two nets, of which 8 are in the same check of
+       release 1.0.1's database in the same box. Pass 2 started on 17 nets
+       named and the 280 released, and was stopped by us
+   * - 16
+     - as 15, the merged check counting only what the same check of
+       release 1.0.1's database does not find in the same boxes, and a later
+       pass routing again only the nets of such violations between two
+       owners, every other wire kept (commit c2db229)
+     - round 1, pass 1 as start 15 (2,183 s); its merged check found 64
+       violations against the release's 49 in the same box, 17 new, 3 of
+       them between two nets (u_cfg_regs/_0125_ and _0219_ on M3, and two
+       pairs of new nets); pass 2 routed those 6 nets again in 74 s, and its
+       check left 8 new violations, each of one routed net alone, none
+       between two. The ECO's extraction then read hold +0.92 ps, under its
+       2 ps guard, so round 2's repair added 3 hold buffers on touched
+       endpoints. Round 2 released every held net within 0.1 um of the 287
+       new cells again, 657 of them, most of them nets that round 1 had
+       just routed beside those cells (the script does not tell round 1's
+       new cells from round 2's), routed them with the 6 nets of the
+       repair in 621 s, and a second pass routed 2 nets of one new
+       violation. After the ECO: setup +21.43 ps and hold +8.31 ps (its
+       own extraction, worst of both corners), no miss; 287 cells added, 0
+       moved, 0 resized, 352 fill cells gave way, 2,814 one-site fill cells
+       in the sites left free. 67 min for the whole stage (eight threads)
 
 The first stopped pin of starts 1 to 4 belongs to a scan enable net that
 the change does not touch, and the router loads it because its wires cross
@@ -182,30 +224,53 @@ on the same pin, so kept wires covering the access points are not the
 cause. The router raises DRT-1231 in FlexDRWorker::initNet_term_helper when
 none of a pin's access points lies inside the route box of the worker that
 loads the pin's net; why a worker loads such a net only when the release's
-wires are routable was not found. Starts 8 to 13 sidestep it: a net that
-the change does not touch is special there, so no worker loads it or its
-pins, and the router can neither stop on its pins nor rip up its wires. In
-the router's own view start 13 routed clean, but sign-off found faults
-between the routed wires and the held metal, so what the router saw of the
-held nets is not all that the database holds. Half the shorts are held
-wires that cross M2 shapes of new flops: held metal against a placed cell
-is fixed against fixed, which the router does not check, so those nets
-must be released before the first round (every held net with a shape on
-the new cells' layers inside their boxes). The shorts between routed and
-held wires are the router's own. One of them, read after the run: at
-(55.377, 197.055) um the routed scan enable net3188 has a VIA23 whose M2
-cover lies on the M2 wire (54.828 to 55.890 um, y = 197.046 to 197.064 um)
-of the held clock leaf clknet_2_3__leaf_u_cfg_cdc/g_entry[1].entry_clock.
-That segment is in the held metal of round 1's session (its special wires,
-read again from the same DEF), the via is in the last round's routed DEF,
-and net3188's entry in a DEF of the final database is the same text as in
-the routed DEF, so the copy back is exact and the router put a via on held
-metal without a marker. Why it does not check that case was not found.
-Both are left for the next attempt. The ECO of release 1.1 therefore stays the one of
-start 7, which routes every signal net again (18,987 nets rerouted), and
-setup on untouched paths lost 7.6 ps at SS there. The held-wire routing
-stays in the script behind SAT_ECO_KEEP_WIRES=1, off by default, for the
-next attempt; make sat-eco without it runs the commands of start 7.
+wires are routable was not found. A test outside the flow on start 15's
+inputs gave every untouched net's wires the DEF status FIXED instead of
+making the net special: the router stopped on the same pin
+(u_volt_buffer/g_word[22].value[92] SE, DRT-1231) at 20% of its first
+pass. Starts 8 to 16 sidestep it: a net that the change does not touch is
+special there, so no worker loads it or its pins, and the router can
+neither stop on its pins nor rip up its wires.
+
+Why starts 12 and 13 routed clean in the router's view but failed
+sign-off, found by the router's own check (drt::check_drc) on the
+databases, read in this order:
+
+- The router's check of start 13's final database, in a 10 x 10 um box
+  round the example below, found 69 violations; the same check of its last
+  routed DEF, where the held nets are special, found none.
+- The example of the run record before, a VIA23 of the routed scan enable
+  net3188 at (55.377, 197.055) um on the M2 wire of the held clock leaf
+  clknet_2_3__leaf_u_cfg_cdc/g_entry[1].entry_clock, is not a via put on
+  held metal: it is the access via of the SE pin of the new flop
+  u_cfg_regs/snapshot_sat_harmonic[10], whose M2 pin shape (54.373 to
+  55.391 um) the held wire crosses. So it is a held wire over a new cell's
+  shape, fixed against fixed, like the other 40 shorts; the record said
+  otherwise before and was wrong there.
+- Releasing every held net near the new cells' shapes before round 1
+  (start 14) took every short away, but the merged check still found 130
+  violations, 83 of them not in the same check of release 1.0.1's database
+  in the same box: 69 corner-spacing faults, 68 of them between a routed
+  and a held net, and end-of-line faults.
+- The router's reader (io::Parser::getSBoxCoords and updateNetRouting in
+  OpenROAD's drt source, read through the code search) takes a special box
+  of shape NONE as a path along its long side and extends it by half its
+  width at both ends. The held wires' boxes already held their ends, so in
+  the router's view every held wire end stood 9 nm beyond the metal. A
+  routed wire on the next track whose end lies within those 9 nm looked
+  like a parallel run, whose rule it met, while in the database it faces
+  the held wire's corner, closer than the corner rule's 20 nm. The check of
+  start 14's last routed DEF found 1 corner-spacing fault; the same DEF
+  with each held box given the shape IOWIRE, which the reader takes as
+  drawn, found 69, as the merged database.
+- Release 1.0.1's own database has 49 violations in the router's check in
+  start 15's box, 8 of them between two nets, and its sign-off passed;
+  none of the 8 is among the faults that sign-off found in start 13. So the
+  merged check counts only what the release's database does not have.
+
+Starts 15 and 16 hold every box as drawn, release the held nets near new
+cells first, and check the merged result against the release; start 16 is
+the ECO of release 1.1 (see Sign-off).
 
 The scratch sessions (flow/scripts/sat_eco_route.tcl) read the platform's
 LEF, the tile's LEF and the ECO's DEF, and write a DEF after each round. The
