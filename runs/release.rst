@@ -353,3 +353,62 @@ same 304 of 1,520 windows as every earlier run of the top. The commits after
 2e04ef8 change the hand-off's make file, an own check of the ECO (make
 untouched-slack), documents and runs/signoff.csv, which holds the figures
 that the --record run of make signoff wrote.
+
+Release 1.1, built again with the release's wires kept
+------------------------------------------------------
+
+Release 1.1 was built again when the saturation ECO could keep the
+release's wires (Saturation ECO, Routing, start 16). We ran `make signoff
+SIGNOFF_TOP_ARGS=--record` of commit c2db229 in the clone at /work/r101 on
+the same build folder from 20:55. Every stage of release 1.0.1 and the
+patched copy's synthesis were kept; the saturation ECO ran in 67 min on
+eight threads, and both sign-off runs passed (SIGNOFF PASS dps_tile, 29
+checks, 20:55 to 21:21; SIGNOFF PASS saola_dps_sat, 30 checks, 22:08 to
+23:06). Every own check passed and every -bad target failed as it must, and the
+target ended at 23:21 with "make signoff: every part passed".
+
+The tile's release run (four jobs, from commit c2db229, beside the ECO,
+21:21 to 21:48) passed on the databases of release 1.0.1::
+
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's release run (ten jobs, from commit 331c1f4, which adds the
+figures that make signoff recorded in runs/signoff.csv, beside make
+handoff and a CI dry run, 23:07 to 00:03) passed::
+
+    PASS  frozen       4 of 4 items passed, 215 s
+    PASS  routing      6 of 6 items passed, 762 s
+    PASS  lvs          7 of 7 items passed, 992 s
+    PASS  mutants      2 of 2 items passed, 1219 s
+    PASS  drc          3 of 3 items passed, 3398 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS saola_dps_sat: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its frozen figures are those of the run of make signoff (287 cells added,
+0 moved, removed or resized, 722 nets rerouted), and mutants were judged
+on the twelve runs of release 1.0.1 (100% of all, 90% of control), as at
+the first build's release run. Its drc ran on the same 304 of 1,520
+windows.
+
+make handoff (commit 331c1f4, after make signoff had ended, with the
+checkout clean; two earlier runs at commits c2db229 and 77c1a13 on the same
+databases passed too but their manifests name a checkout with uncommitted
+documents) passed::
+
+    MANIFEST.tsv: 32 views, commit 331c1f4d9197365d9e4c5a95c8269ff0515254ba
+    GDS without build date: saola_dps.gds, dps_tile.gds; no other build given
+    PASS clock_tree_path: ... clk in saola_dps_slow_max.lib: min_rise 547.3/547.3, max_rise 690.6/690.6, min_fall 602.4/602.4, max_fall 752.9/752.9 ...
+    PASS model_accuracy slow func: no port where the model is optimistic by more than 1.0 ps
+    handoff_check failed on the LEF without step_done, as it must
+    handoff_check failed on the LEF of release 1.0 at the notch, as it must
+    handoff_check failed on the Liberty of release 1.0 at the clock tree path, as it must
+    the model check failed on the model with step_done made faster, as it must
+    make handoff: every view written and checked
+
+model_accuracy passed at all six corners and modes. The fourteen views of
+the tile and the top's LEF and OVERLAP LEF are the same bytes as in the
+hand-off of release 1.0.1 (sha256 of each file compared with a copy of
+that hand-off); the top's Liberty, netlists, SDC, SPEF and GDS differ, as
+they must. The clk clock tree path of the Liberty is release 1.0.1's, since
+the ECO kept the clock tree's wires. No reference build was given, so the
+manifest compares the GDS with none.

@@ -53,11 +53,13 @@ ECO variant) and writes the variant sat:
 Routing
 -------
 
-The ECO keeps every wire of the release and routes only the nets that the
-change touches (455 in the first round: 278 new nets and 177 whose pins
-changed, that is the D nets of the 85 flops whose inputs the ECO takes
+The ECO is asked to keep every wire of the release and route only the nets
+that the change touches (455 in the first round: 278 new nets and 177 whose
+pins changed, that is the D nets of the 85 flops whose inputs the ECO takes
 over, the register outputs it reads, four clock leaves and two scan links;
-458 in the final script). The release's fill is taken out while the ECO
+458 in the final script). Release 1.1 as now built (start 16) keeps every
+other wire but those of held nets beside the new cells and of a few nets in
+faults that its own check found; the table gives each start. The release's fill is taken out while the ECO
 routes and put back as it stood, since the release was routed before its
 fill went in. Starts 1 to 7 left the release's wires on routable nets and
 let the router route the touched nets among them. Every start of
@@ -416,18 +418,86 @@ untouched-slack on that run, against the release run of release 1.0.1::
 
 So routing that keeps the release's wires would meet the 2 ps target, as
 the design review expected; these figures are of a database that failed
-sign-off and are not release figures. The build folder's ECO stage now
-holds that database; make builds the release's ECO again on the next run,
-since the script changed after it.
+sign-off and are not release figures.
+
+Release 1.1 is now built from start 16: `make signoff
+SIGNOFF_TOP_ARGS=--record` of commit c2db229 in the same clone, from
+20:55. A first invocation at commit fb79f8c (start 15) was stopped by us in
+the ECO's second pass. Every stage of release 1.0.1 and the patched copy's
+synthesis were kept (the base's final top is 6_final.odb sha256
+9416c914..., release 1.0.1's), and the ECO ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - saturation ECO (make sat-eco, eight threads)
+     - 20:55 to 22:02, 67 min, then its final stage to 22:08
+     - start 16 in the table above
+   * - dps_tile sign-off, five jobs, beside the ECO
+     - 20:55 to 21:21
+     - SIGNOFF PASS, 29 checks
+   * - saola_dps_sat sign-off, twelve jobs, --record
+     - 22:08 to 23:06, 58 min (drc 3,440 s)
+     - SIGNOFF PASS, 30 checks (record not applicable, since the run wrote
+       it); mutants 100% and 95% of control counting the extra bench, the
+       only survivor the known tile_mac_valid[11] (TW1)
+   * - own checks, one after another beside the top's sign-off
+     - 22:08 to 23:21, 73 min
+     - every check passed and every -bad target failed as it must; scan
+       shift with chain 12 at 3,370 flops and chain 15 at 695, flat timing
+       +1.1 ps setup at SS and +6.2 ps hold at FF; "make signoff: every
+       part passed" at 23:21
+
+From that run::
+
+    PASS  electrical   13 of 13 items passed, 178 s
+    PASS  slack        30 of 30 items passed, 192 s
+    PASS  frozen       4 of 4 items passed, 254 s
+    PASS  clocks       16 of 16 items passed, 564 s
+    PASS  routing      6 of 6 items passed, 874 s
+    PASS  ir           2 of 2 items passed, 915 s
+    PASS  lvs          7 of 7 items passed, 1102 s
+    PASS  drc          3 of 3 items passed, 3440 s
+    SIGNOFF PASS saola_dps_sat: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check's figures: cells_added 287, cells_moved 0, cells_removed
+0, cells_resized 0, nets_rerouted 722 (of 39,686 nets). Setup +20.99 ps at
+SS and hold +8.31 ps at FF, worst slew 279.8 ps (SS), drop 1.41% VDD and
+1.38% VSS, power 129.51 mW, clock skew 45.0 ps and port skew 19.2 ps, 0
+drc violations beyond the 17 stock classes on the same 304 of 1,520
+windows, and 0 router violations in the routing check. make handoff on
+these databases passed (Release runs, Release 1.1).
 
 Paths that the change leaves
 ----------------------------
 
 make untouched-slack compares the endpoint slacks of the ECO's sign-off run
-in make signoff of commit 2e04ef8 with those of the release run of release
-1.0.1 (func, setup at SS and hold at FF). An endpoint is left out when
-it is new or sits on one of the 458 nets whose pins the ECO changed, and the
-worst path of what is left is checked for touched nets::
+with those of the release run of release 1.0.1 (func, setup at SS and hold
+at FF). An endpoint is left out when it is new or sits on a net whose pins
+the ECO changed, and the worst path of what is left is checked for touched
+nets. On the sign-off run of make signoff of commit c2db229 (run by hand
+after the run's timing had ended, 16 s)::
+
+    461 nets touched, 74 new endpoints, 23 endpoints of the release on a touched net, 22461 left
+    worst setup of the endpoints left: 20.99 ps at u_volt_buffer/u_data_gate/gen_x5.gate/ENA from volt_ready, 21.54 ps before
+    its path: 31 pins, touched nets on it: none
+    PASS untouched_setup: 20.99 ps against 21.54 ps in the release, 0.55 ps lost, limit 2 ps
+    worst hold of the endpoints left: 8.30 ps at u_cfg_regs/merged_status$_SDFFE_PP0P_/SI from u_cfg_regs/snapshot_branch[56]$_DFFE_PP_/QN, 11.06 ps before
+    its path: 27 pins, touched nets on it: none
+    PASS untouched_hold: 8.30 ps against 9.84 ps in the release, 1.54 ps lost, limit 2 ps
+
+The worst setup is release 1.0.1's own worst path, volt_ready to the voltage
+buffer's data gate, 0.55 ps slower; the worst hold is a scan path in
+u_cfg_regs beside the new cells, whose nets were among those released and
+routed again. make untouched-slack-bad failed on a pins file cut short, as
+it must. The count of touched nets is 461 here against the ECO's 458, since
+the three hold buffers of the repair round changed three nets more.
+
+The first build of release 1.1, from make signoff of commit 2e04ef8, which
+routed every signal net again, gave::
 
     worst setup of the endpoints left: 13.97 ps at u_src_buffer/g_word[5].u_gate/gen_x5.gate/ENA from src_valid, 26.27 ps before
     its path: 30 pins, touched nets on it: none
@@ -447,24 +517,35 @@ both runs, func SS, setup.rpt). The worst setup of release 1.0.1, volt_ready
 to the voltage buffer's data gate, went from 21.54 to 19.39 ps. The
 endpoint slacks of the 22,461 endpoints left moved by -13.0 to +8.2 ps (1st
 and 99th percentile at SS), the median by 0.0 ps. Only routing that keeps
-the release's wires would meet this target.
+the release's wires would meet this target, which start 16 did.
 
 What failed or went unchecked
 -----------------------------
 
-- Kept-wire routing (ER4): missed. With the release's wires routable, the
-  router stops on pins without an access point (DRT-1231), cause not found.
-  With them held as fixed metal (starts 8 to 13), the router routed the
-  touched nets clean in its own view, but sign-off's routing and lvs checks
-  failed on shorts and spacing faults between new and held metal, cause
-  not found. The ECO of the release routes every signal net again
-  (nets_rerouted 18,987 of 39,686; the router gave the rest the same
-  wires), and the untouched paths' setup slack at SS fell by 7.57 ps,
-  beyond the 2 ps target.
-- make sat-eco with the default setting was not run again after the
-  held-wire code went in. Its routing commands are those of start 7, which
-  wrote the release's database twice byte for byte, but that is read from
-  the script, not shown by a run.
+- Kept-wire routing (ER4) is met only in part: 722 nets were rerouted
+  (sign-off's frozen figure), not the 458 that the change touched alone.
+  The others are held nets whose wires crossed or came within 0.1 um of a
+  new cell's pin or obstruction shapes, which the new cells' places made
+  unavoidable for a router that does not check fixed metal against cell
+  shapes, and the nets of faults that the ECO's own check found. Placing
+  the new cells away from held M1 and M2 metal was not tried.
+- Round 2 of start 16 released every held net beside the 287 new cells
+  again, 657 nets, most of which round 1 had just routed beside those
+  cells; a script that released only nets beside the repair's 3 cells would
+  have rerouted fewer. Not changed, since release 1.1 was built from this
+  script.
+- With the release's wires left as routable nets (starts 1 to 4) and with
+  them as FIXED wiring (a test outside the flow), the router stops on pins
+  without an access point (DRT-1231); the cause was not found.
+- The merged check counts violations of one net alone as the release's
+  kind and does not route for them: 8 such new ones remain after start 16
+  (line ends and stubs of routed nets), and sign-off's routing check passed.
+- make sat-eco with SAT_ECO_KEEP_WIRES=0 (every signal net routed again,
+  the first build of release 1.1) was not run again after the held-wire
+  code went in; its routing commands are those of start 7.
+- The FLW-0974 line of a pass gives the time since the first pass began,
+  not the pass's own time, and FLW-0993 counts nets that a later round
+  released again, so its 939 is not a count of distinct untouched nets.
 - The base's final databases were not built again from an empty folder for
   release 1.1. Their stages were kept because their inputs' content is that
   of release 1.0.1 (no file that they read changed since commit 807f7f5),
@@ -475,8 +556,8 @@ What failed or went unchecked
   reusable only from a checkout at the path that built it. This is left as
   it is in release 1.1, since a change of the key would build every stage
   again.
-- The frozen check's figures (cells_added 284, cells_moved 0,
-  cells_removed 0, cells_resized 0, nets_rerouted 18,987) are not in
+- The frozen check's figures (cells_added 287, cells_moved 0,
+  cells_removed 0, cells_resized 0, nets_rerouted 722) are not in
   runs/signoff.csv: signoff's record check failed the top's first release
   run on them, since it does not measure them (Release runs, Release 1.1),
   and a run of frozen and record tried again on 2026-12-27 gave record

@@ -17,20 +17,24 @@ are in runs/.
 ## Status
 
 Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a reset,
-as a functional ECO on the top of release 1.0.1) is signed off: SIGNOFF PASS
-saola_dps_sat (30 checks) and dps_tile (29 checks) in one `make signoff` of
-commit 2e04ef8, every own check of make signoff passing on the same
-databases, make handoff passing on them, and `signoff run --release` passing
-at both levels (dps_tile, 29 checks, from commit 2e04ef8; saola_dps_sat, 31
-checks, from commit 1f44bef, after a first run that failed on record alone).
-Two targets of the ECO are missed: routing keeps the release's wires (ER4),
-and untouched paths keep their setup slack to within 2 ps (7.6 ps lost at
-SS; make untouched-slack fails on it). A later ECO that holds the release's
-wires as fixed metal (`SAT_ECO_KEEP_WIRES=1 make sat-eco`, built at commit
-cd7f438) rerouted only 477 nets (its own count) and kept untouched slack
-within 2 ps (0.37 ps setup, 1.75 ps hold), but failed sign-off's routing
-and lvs checks on shorts between new and held metal, so release 1.1 stays
-as built. See Release 1.1 below. The table that follows gives the figures of release 1.0.1, on which release 1.1 was built;
+as a functional ECO on the top of release 1.0.1) is signed off as rebuilt
+with the release's wires kept: SIGNOFF PASS saola_dps_sat (30 checks) and
+dps_tile (29 checks) in one `make signoff` of commit c2db229, every own
+check of make signoff passing on the same databases, make handoff passing
+on them (commit 331c1f4), and `signoff run --release` passing at both
+levels (dps_tile, 29 checks, from commit c2db229; saola_dps_sat, 31 checks,
+from commit 331c1f4). The ECO holds every signal net that it does not
+route as fixed metal. Sign-off's frozen check counts 722 nets rerouted: the
+461 whose pins the change touched (3 of them by its hold buffers), and 261
+held nets whose wires crossed or came within 0.1 um of a new cell's shapes
+or took part in a fault that the ECO's own check of its result found. So
+the ER4 target, that only touched nets are rerouted, is met in part (see
+Release 1.1 below). Untouched paths keep their slack to within 2 ps (0.55
+ps of setup at SS and 1.54 ps of hold at FF lost; make untouched-slack
+passes). The first build of release 1.1 (make signoff of commit 2e04ef8),
+which routed every signal net again and lost 7.6 ps of untouched setup, is
+replaced; its record stays in runs/sat_eco.rst. The table that follows
+gives the figures of release 1.0.1, on which release 1.1 was built;
 Release 1.1 gives both side by side.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
@@ -162,9 +166,10 @@ Closed:
   model checked against the block at every port, GDS without build date),
   and the release runs at both levels (Release 1.0.1 below).
 - Release 1.1: SAT_HARMONIC and the mirror's reads after a reset, as a
-  functional ECO on the top of release 1.0.1, signed off in one `make
-  signoff` of its commit with the release runs and the hand-off (Release 1.1
-  below, which lists what it leaves open).
+  functional ECO on the top of release 1.0.1 that keeps the release's wires
+  but for 722 nets and its untouched slack to within 2 ps, signed off in
+  one `make signoff` of its commit with the release runs and the hand-off
+  (Release 1.1 below, which lists what it leaves open).
 - The surviving mutant proved unobservable and the add unit's operand-b
   forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
   `-bad` target, in CI).
@@ -306,7 +311,22 @@ The change is a functional ECO on the final top of release 1.0.1
   size, new cells go into spans of fill beside the logic they join with two
   sites of fill on each side, the new flops' clock pins join the nearest
   leaf of their domain, and the flops enter the nearest top chain of their
-  clock. It routes every signal net again from its guide (see below).
+  clock. Its repair added 3 hold buffers on touched endpoints (287 cells
+  in all).
+- Routing keeps the release's wires. The router runs in scratch sessions
+  (flow/scripts/sat_eco_route.tcl) on the ECO's DEF, where every signal net
+  that is not routed is a special net whose boxes are its wires, held as
+  fixed metal that the router reads as drawn. A held net whose metal lies
+  within 0.1 um of a new cell's pin or obstruction shapes is released and
+  routed again, since the router checks neither fixed metal nor cell shapes
+  against each other, and so is a held net left in a violation after a
+  round. After the wires are copied back, the router's own check of the
+  merged database (flow/scripts/sat_eco_check.tcl) is compared with the
+  same check of release 1.0.1's database in the same boxes, and the nets
+  of each new violation between two nets are routed again in a further
+  pass. With the release's wires left as routable nets the router stopped
+  on pins without an access point (DRT-1231), cause not found
+  (runs/sat_eco.rst, Routing, starts 1 to 16).
 - The sign-off configuration signoff/saola_dps_sat.toml includes the locked
   limits of saola_dps unchanged, with a [frozen] table against the final top
   of release 1.0.1 (placement, pins, pin order, outline). The bench keeps
@@ -326,60 +346,61 @@ pins, pin order, outline, supplies and abstract LEF (the same bytes), and
 every cell of release 1.0.1 with its place and size.
 
 Release 1.1 is built by one `make signoff SIGNOFF_TOP_ARGS=--record` of
-commit 2e04ef8 in a clone at /work/r101 on the build folder of release
-1.0.1: every stage of release 1.0.1 was kept, the ECO ran again and wrote
-the same database, netlist and GDS byte for byte as its run at commit
-a16d01b, and sign-off passed at both levels (SIGNOFF PASS saola_dps_sat, 30
-checks, and dps_tile, 29 checks). The base's final top database, netlist and
-GDS are those of release 1.0.1 (sha256 as in its release run's inputs and
-its hand-off manifest); they were kept, not built again. `make handoff`
-(commit b0cf220, on those databases) wrote every view and passed its
-manifest, GDS and load checks and its four bad-input checks, as in release
-1.0.1: the top's views come from the ECO's database, its LEF is the same
-bytes as release 1.0.1's (pins and outline unchanged), and the fourteen
-views of the tile are the same bytes as release 1.0.1's. The release commit
-is the one whose message begins "Release 1.1".
+commit c2db229 in a clone at /work/r101 on the build folder of release
+1.0.1: every stage of release 1.0.1 and the patched copy's synthesis were
+kept, the saturation ECO ran (67 min on eight threads), and sign-off passed
+at both levels (SIGNOFF PASS saola_dps_sat, 30 checks, and dps_tile, 29
+checks), with every own check of make signoff passing. The base's final
+top database, netlist and GDS are those of release 1.0.1 (sha256 as in its
+release run's inputs and its hand-off manifest); they were kept, not built
+again. `make handoff` (commit 331c1f4, on those databases) wrote every view
+and passed its manifest, GDS and load checks and its four bad-input checks,
+as in release 1.0.1: the top's views come from the ECO's database, its LEF
+and OVERLAP LEF are the same bytes as release 1.0.1's (pins and outline
+unchanged), and the fourteen views of the tile are the same bytes as
+release 1.0.1's. `signoff run --release` passed at both levels: dps_tile (29 checks, from
+commit c2db229) and saola_dps_sat (31 checks, from commit 331c1f4, the
+commit that holds the figures make signoff recorded) (runs/release.rst). The release commit is the one whose
+message begins "Release 1.1".
 
 | Figure | Release 1.0.1 | Release 1.1 | Run |
 | --- | --- | --- | --- |
-| Setup, worst (SS) | +21.5 ps, volt_ready to the voltage buffer's data gate | +14.0 ps, src_valid to source word 5's gate | sign-off runs: release 1.0.1's, and make signoff of commit 2e04ef8 |
-| Hold, worst (FF) | +9.8 ps, src_data[80] to the source buffer | +2.8 ps, u_broadcast/sat_first[11] to the new sat_harmonic[11] | same runs |
-| Worst slack of paths the change leaves (target: within 2 ps) | +21.5 ps setup, +9.8 ps hold | +14.0 ps setup (missed, 7.6 ps lost), +7.9 ps hold (1.9 ps lost) | make untouched-slack on the same runs |
-| Slew, worst (SS) | 279.8 ps | 278.1 ps | same runs |
+| Setup, worst (SS) | +21.5 ps, volt_ready to the voltage buffer's data gate | +21.0 ps, the same path | sign-off runs: release 1.0.1's, and make signoff of commit c2db229 |
+| Hold, worst (FF) | +9.8 ps, src_data[80] to the source buffer | +8.3 ps, u_cfg_regs/snapshot_branch[56] to merged_status's scan input | same runs |
+| Worst slack of paths the change leaves (target: within 2 ps) | +21.5 ps setup, +9.8 ps hold | +21.0 ps setup (0.55 ps lost), +8.3 ps hold (1.54 ps lost) | make untouched-slack on the same runs |
+| Slew, worst (SS) | 279.8 ps | 279.8 ps | same runs |
 | Static IR drop | 1.41% VDD, 1.38% VSS | 1.41% VDD, 1.38% VSS | same runs |
 | Power, workload at 943 ps | 129.45 mW | 129.51 mW | same runs |
-| Cells | 30,246 synthesized, 39,238 placed | 30,478 synthesized, 39,522 placed (284 added, 0 removed, resized or moved) | same runs (size, placement, frozen) |
-| Nets rerouted | - | 18,987 of 39,686 (ER4 target missed) | same run (frozen) |
-| Clock skew (sign-off, SS) | 45.2 ps, port 19.5 ps | 45.9 ps, port 17.6 ps | same runs (clocks) |
-| Clock tree, own report (SS) | clk 592.8 to 638.0 ps, ring_clk 183.2 to 196.0 ps | clk 591.3 to 637.2 ps (skew 45.9 ps, 24 more registers), ring_clk 186.7 to 199.2 ps (13 more) | make clock-report in make signoff of commits 807f7f5 and 2e04ef8 |
-| Port-path insertion, clk rise (SS) | 547.3 to 690.6 ps | 546.9 to 691.1 ps | same |
-| Flat timing of both levels' netlists and SPEF | +1.1 ps setup (SS), +6.2 ps hold (FF) | +1.1 ps setup (SS), +2.8 ps hold (FF) | make flat-timing in make signoff of commits 807f7f5 and 2e04ef8 |
+| Cells | 30,246 synthesized, 39,238 placed | 30,478 synthesized, 39,525 placed (287 added, 0 removed, resized or moved) | same runs (size, placement, frozen) |
+| Nets rerouted | - | 722 of 39,686: 461 touched by the change (3 of them by its hold buffers), the rest held nets beside new cells or in faults that the ECO's own check found | same run (frozen); make untouched-slack for the touched count |
+| Clock skew (sign-off, SS) | 45.2 ps, port 19.5 ps | 45.0 ps, port 19.2 ps | same runs (clocks) |
+| Clock tree, own report (SS) | clk 592.8 to 638.0 ps, ring_clk 183.2 to 196.0 ps | clk 592.9 to 638.0 ps (skew 45.0 ps, 24 more registers), ring_clk 184.8 to 198.0 ps (13 more) | make clock-report in make signoff of commits 807f7f5 and c2db229 |
+| Port-path insertion, clk rise (SS) | 547.3 to 690.6 ps | 547.3 to 690.6 ps | same |
+| Flat timing of both levels' netlists and SPEF | +1.1 ps setup (SS), +6.2 ps hold (FF) | +1.1 ps setup (SS), +6.2 ps hold (FF) | make flat-timing in make signoff of commits 807f7f5 and c2db229 |
 | Scan chains of the top | 12 to 14: 3,346, 3,096, 3,222 (clk); 15: 682 (ring_clk) | 12 to 14: 3,370, 3,096, 3,222; 15: 695; every chain shifts | make scan-shift-top in the same make signoff runs |
-| Mutants caught, top | 100%, 95% of control | 100%, 95% of control (19 of 20 with the extra bench; 90% with the twelve old runs alone) | sign-off runs: release 1.0.1's, and make signoff of commit 2e04ef8 |
-| Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 546.9 to 691.1 ps, equal to the port-path insertion to 0.1 ps | make handoff of releases 1.0.1 (commit 39bdae0) and 1.1 (commit b0cf220) |
+| Mutants caught, top | 100%, 95% of control | 100%, 95% of control (19 of 20 with the extra bench; 90% with the twelve old runs alone) | sign-off runs: release 1.0.1's, and make signoff of commit c2db229 |
+| Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 547.3 to 690.6 ps, equal to the port-path insertion to 0.1 ps | make handoff of releases 1.0.1 (commit 39bdae0) and 1.1 (commit 331c1f4) |
 
-![saola_dps of release 1.1, the saturation ECO's final database (the same bytes in make signoff of commit 2e04ef8 as in its run at commit a16d01b, from which the picture was drawn by flow/scripts/top_image.tcl)](doc/images/saola_dps_sat.png)
+![saola_dps of release 1.1, the saturation ECO's final database of make signoff of commit c2db229, drawn by flow/scripts/top_image.tcl](doc/images/saola_dps_sat.png)
 
 What is open in release 1.1:
 
-- Kept-wire routing (ER4). It stopped in four starts on scan enable pins
-  without an access point inside the router's worker box (DRT-1231), and we
-  did not find why. The ECO routes every signal net again, so the target
-  that only touched nets are rerouted is missed, and so is the target that
-  untouched paths keep their slack to within 2 ps: setup at SS lost 7.6 ps
-  on src_valid to a clock gate enable, a path that the change does not
-  touch, because its nets were routed again (runs/sat_eco.rst, Paths that
-  the change leaves). Hold at FF stays within 2 ps. A second way, with every
-  other signal net held as fixed metal in scratch sessions of the router
-  (flow/scripts/sat_eco_route.tcl, off by default), routed clean in the
-  router's view and met the slack target, but sign-off found 83 shorts on
-  M2 and 50 spacing faults between new and held metal: 40 of the shorts
-  are held wires over M2 shapes of new flops, which the router does not
-  check (fixed against fixed); the others are routed wires and vias that
-  the router put on held metal without a marker, and why was not found
-  (runs/sat_eco.rst, Routing, starts 8 to 13).
-- Hold at FF is +2.8 ps on the new path from a tile's registered saturation
-  flag to its sticky bit.
+- Kept-wire routing (ER4) is met in part. The ECO rerouted 722 nets, not
+  only the 461 whose pins the change touched: 261 more are held nets whose
+  wires crossed or came within 0.1 um of the new cells' pin or obstruction
+  shapes, where the new cells stand, and nets of faults that the ECO's own
+  check of its result found. The router checks neither held metal nor cell
+  shapes against each other, so those wires would have stayed as shorts
+  and spacing faults (they did in the builds at commits abe99a4 and
+  cd7f438). Placing new cells away from held M1 and M2 metal was not
+  tried. The ECO's second round released again the held nets beside all
+  new cells, most of them routed in its first round, where the nets beside
+  its 3 hold buffers would have done (runs/sat_eco.rst, Routing, starts 1
+  to 16, and What failed or went unchecked).
+- With the release's wires left as routable nets, or given as FIXED
+  wiring, the router stops on pins without an access point (DRT-1231); the
+  cause was not found, and the ECO holds the other nets as special nets
+  instead.
 - runs/signoff.csv holds the figures that sign-off's record measures, but
   not the frozen check's (cells added, moved, removed and resized, nets
   rerouted), as the change asked. With those five rows added, the top's
