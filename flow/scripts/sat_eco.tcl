@@ -423,14 +423,164 @@ set reserved [dict create]
 set released_nets {}
 set given_spans {}
 
-# The free span nearest (x, y) for a cell of the given width, searched over
-# rows within 20 um.
-proc free_span {x y width} {
+# HELD METAL NEAR A NEW CELL
+# The release's wires stay as they are (see ROUTING OF A ROUND), and a wire
+# of a net that the change does not touch within the margin of a new cell's
+# own shapes has to be routed again. So the cell goes, among the free places
+# near its target, to the nearest one where no such wire meets its signal
+# pin and obstruction shapes grown by the margin on their layers. Supply
+# pins are left out: they are the rails that the grid already draws along
+# every row. The margin, 0.05 um, is the reach of the widest M1 and M2 rules
+# of the kit's technology LEF (the M2 end-of-line keepout, 0.031 um along
+# the line with its 0.0125 um beside it, and the end-of-line spacing of
+# 0.025 um within 0.02 um), rounded up.
+set ::metal_margin 50
+set ::metal_bin 1000
+
+# A master's signal pin and obstruction shapes on routing and cut layers, in
+# its own frame: {layer x0 y0 x1 y1} each.
+proc master_shapes {master} {
+  if {[info exists ::master_shapes_cache($master)]} {
+    return $::master_shapes_cache($master)
+  }
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  lappend boxes {*}[$master getObstructions]
+  set shapes {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set ::master_shapes_cache($master) $shapes
+  return $shapes
+}
+
+# Those shapes where a cell at (x, y) in a row of the given orientation has
+# them, grown by the margin.
+proc placed_shapes {master x y orient} {
+  set h [$master getHeight]
+  set m $::metal_margin
+  set placed {}
+  foreach shape [master_shapes $master] {
+    lassign $shape layer x0 y0 x1 y1
+    switch $orient {
+      R0 {}
+      MX { lassign [list [expr {$h - $y1}] [expr {$h - $y0}]] y0 y1 }
+      default { error "row orientation $orient is not read" }
+    }
+    lappend placed [list $layer [expr {$x + $x0 - $m}] [expr {$y + $y0 - $m}] [expr {$x + $x1 + $m}] [expr {$y + $y1 + $m}]]
+  }
+  return $placed
+}
+
+# The signal wires of the block on the layers of the new cells' shapes, in
+# bins of 1 um: {x0 y0 x1 y1 net} each. Built again before each placement,
+# since the routes of round 1 are wires too by round 2.
+proc index_signal_metal {masters} {
+  set layers [dict create]
+  foreach master $masters {
+    foreach shape [master_shapes $master] {
+      dict set layers [lindex $shape 0] 1
+    }
+  }
+  set bin $::metal_bin
+  set index [dict create]
+  set count 0
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set rects {}
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] vx vy
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          foreach b [$via getBoxes] {
+            lappend rects [list [[$b getTechLayer] getName] [expr {[$b xMin] + $vx}] [expr {[$b yMin] + $vy}] [expr {[$b xMax] + $vx}] [expr {[$b yMax] + $vy}]]
+          }
+        } else {
+          lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      if {![dict exists $layers $layer]} {
+        continue
+      }
+      incr count
+      for {set ix [expr {$x0 / $bin}]} {$ix <= $x1 / $bin} {incr ix} {
+        for {set iy [expr {$y0 / $bin}]} {$iy <= $y1 / $bin} {incr iy} {
+          dict lappend index "$layer,$ix,$iy" [list $x0 $y0 $x1 $y1 $name]
+        }
+      }
+    }
+  }
+  set ::metal_index $index
+  utl::info FLW 994 "$count wire shapes on [join [lsort [dict keys $layers]] {, }] indexed for the placement of new cells."
+}
+
+# The nets whose wires meet a cell at (x, y), but for the cell's own nets,
+# which the change touches.
+proc metal_conflicts {inst x y orient} {
+  set bin $::metal_bin
+  set master [$inst getMaster]
+  set own [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set own [[$iterm getNet] getName] 1
+    }
+  }
+  set nets [dict create]
+  foreach shape [placed_shapes $master $x $y $orient] {
+    lassign $shape layer c0 d0 c1 d1
+    for {set ix [expr {$c0 / $bin}]} {$ix <= $c1 / $bin} {incr ix} {
+      for {set iy [expr {$d0 / $bin}]} {$iy <= $d1 / $bin} {incr iy} {
+        if {![dict exists $::metal_index "$layer,$ix,$iy"]} {
+          continue
+        }
+        foreach rect [dict get $::metal_index "$layer,$ix,$iy"] {
+          lassign $rect x0 y0 x1 y1 net
+          if {$x0 < $c1 && $x1 > $c0 && $y0 < $d1 && $y1 > $d0 && ![dict exists $own $net]} {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The free places for a cell of the given width near (x, y), searched over
+# rows within 20 um: each place in a gap, with its cost (the distance from
+# (x, y), along and across rows), sorted by cost and no more than the given
+# distance costlier than the nearest.
+proc free_places {x y width extra} {
   global rows blocked row_height padding site_width
-  set best ""
-  set best_cost 0
   set need [expr {$width + 2 * $padding}]
   set reach [um 20]
+  set gaps {}
+  set best ""
   foreach row_y [dict keys $rows] {
     set dy [expr {abs($row_y + $row_height / 2 - $y)}]
     if {$dy > $reach} {
@@ -443,9 +593,10 @@ proc free_span {x y width} {
     foreach stretch $stretches {
       lassign $stretch b0 b1
       if {$b0 - $start >= $need} {
-        # Inside the gap, the cell goes as near x as the gap allows.
+        # Inside the gap, the nearest place to x on the sites' grid.
         set lo [expr {$start + $padding}]
         set hi [expr {$b0 - $padding - $width}]
+        set lo [expr {$row_x0 + (($lo - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
         set cx [expr {$x - $width / 2}]
         set cx [expr {$cx < $lo ? $lo : ($cx > $hi ? $hi : $cx)}]
         set cx [expr {$row_x0 + (($cx - $row_x0) / $site_width) * $site_width}]
@@ -454,9 +605,9 @@ proc free_span {x y width} {
         }
         if {$cx <= $hi} {
           set cost [expr {abs($cx + $width / 2 - $x) + $dy}]
-          if {$best eq "" || $cost < $best_cost} {
-            set best [list $cx $row_y $orient]
-            set best_cost $cost
+          lappend gaps [list $lo $hi $cx $row_y $orient $dy]
+          if {$best eq "" || $cost < $best} {
+            set best $cost
           }
         }
       }
@@ -468,13 +619,50 @@ proc free_span {x y width} {
   if {$best eq ""} {
     error "no free span for a cell of [expr {$width / double([um 1])}] um near $x $y"
   }
-  return $best
+  set limit [expr {$best + $extra}]
+  set places {}
+  foreach gap $gaps {
+    lassign $gap lo hi cx row_y orient dy
+    foreach step [list -$site_width $site_width] {
+      for {set px [expr {$step > 0 ? $cx : $cx + $step}]} {$px >= $lo && $px <= $hi} {incr px $step} {
+        set cost [expr {abs($px + $width / 2 - $x) + $dy}]
+        if {$cost > $limit} {
+          break
+        }
+        lappend places [list $cost $px $row_y $orient]
+      }
+    }
+  }
+  return [lsort -real -index 0 $places]
+}
+
+# The nearest free place where no wire meets the cell, within 5 um of the
+# nearest free place of all; failing that, the place with the fewest nets
+# that meet it, the nearest of those.
+proc place_for {inst x y} {
+  set best ""
+  set best_nets {}
+  foreach place [free_places $x $y [[$inst getMaster] getWidth] [um 5]] {
+    lassign $place cost px row_y orient
+    set nets [metal_conflicts $inst $px $row_y $orient]
+    if {$best eq "" || [llength $nets] < [llength $best_nets]} {
+      set best [list $px $row_y $orient]
+      set best_nets $nets
+      if {![llength $nets]} {
+        break
+      }
+    }
+  }
+  return [list {*}$best $best_nets]
 }
 
 proc place_new_cell {inst x y} {
   global rows blocked fills padding given_way
   set width [[$inst getMaster] getWidth]
-  lassign [free_span $x $y $width] cx row_y orient
+  lassign [place_for $inst $x $y] cx row_y orient nets
+  if {[llength $nets]} {
+    utl::info FLW 995 "[$inst getName] meets the wires of [llength $nets] nets where it stands: [join $nets { }]"
+  }
   set x0 [expr {$cx - $padding}]
   set x1 [expr {$cx + $width + $padding}]
   set kept {}
@@ -518,6 +706,7 @@ set order {}
 foreach inst $new_cells {
   lappend order [list [llength [dict get $anchors [$inst getName]]] $inst]
 }
+index_signal_metal [lsort -unique [lmap inst $new_cells {$inst getMaster}]]
 foreach item [lsort -integer -decreasing -index 0 $order] {
   set inst [lindex $item 1]
   lassign [dict get $places [$inst getName]] x y
@@ -672,9 +861,11 @@ proc all_net_pins {} {
 # same boxes; the nets of a new violation between two owners are released
 # and routed again in a further pass, with every other wire kept.
 #
-# The margin, 0.1 um, is twice the reach of the widest M1 and M2 rules of
-# the kit's technology LEF (the M2 end-of-line keepout, 0.031 um along the
-# line with its 0.02 um within: about 0.05 um).
+# The margin is that of the placement (HELD METAL NEAR A NEW CELL), and only
+# the cells that are new since the last routing count: the nets routed in an
+# earlier round were routed with those cells in the router's view. Until
+# commit c2db229 the margin was 0.1 um, supply pins counted, and every new
+# cell counted in every round (runs record, Saturation ECO).
 #
 # SAT_ECO_KEEP_WIRES=0 routes every signal net again from its guide, as the
 # base's ECO does in a large round. With the release's wires left as
@@ -686,7 +877,8 @@ set ::eco_route_iterations 10
 set ::eco_route_first_iterations 5
 set ::eco_route_rounds 5
 set ::eco_route_passes 3
-set ::eco_route_margin 100
+set ::eco_route_margin $::metal_margin
+set ::cells_routed_beside [dict create]
 
 proc read_lefs {db} {
   odb::read_lef $db $::env(TECH_LEF)
@@ -797,9 +989,14 @@ proc route_held {nets round} {
     dict set routed [$net getName] 1
   }
   set new_cells {}
+  set fresh_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $::start_cells [$inst getName]]} {
       lappend new_cells [$inst getName]
+      if {![dict exists $::cells_routed_beside [$inst getName]]} {
+        lappend fresh_cells [$inst getName]
+        dict set ::cells_routed_beside [$inst getName] 1
+      }
     }
   }
   set prerelease {}
@@ -818,7 +1015,7 @@ proc route_held {nets round} {
         }
       }
       set to_route [lmap net $nets {$net getName}]
-      set near_cells $new_cells
+      set near_cells $fresh_cells
     } else {
       set to_route {}
       set near_cells {}
@@ -1124,7 +1321,11 @@ if {[misses] > 0} {
     lappend to_place $inst
   }
   set moved_cells [dict create]
+  if {[llength $to_place]} {
+    index_signal_metal [lsort -unique [lmap inst $to_place {$inst getMaster}]]
+  }
   foreach inst $to_place {
+    dict unset ::cells_routed_beside [$inst getName]
     lassign [center $inst] x y
     place_new_cell $inst $x $y
     dict set new_set [$inst getName] 1

@@ -273,9 +273,12 @@ if {$round == 1} {
   # Held metal and the new cells' own shapes are both fixed, and the router
   # checks neither against the other: held wires over a new flop's M2 and
   # beside its M1 went into sign-off as shorts and spacing faults. So every
-  # held net with a shape on a layer of a new cell's pins or obstructions,
-  # within the margin of one of them, is released before routing, as are
-  # the nets that the ECO's check of the merged result named.
+  # held net with a shape on a layer of a new cell's signal pins or
+  # obstructions, within the margin of one of them, is released before
+  # routing, as are the nets that the ECO's check of the merged result named.
+  # Supply pins are left out: they lie under the grid's rails, which every
+  # held wire already clears. The new cells are those placed since the last
+  # routing (newcells.txt).
   set margin $::env(ECO_ROUTE_MARGIN)
   set bin 1000
   set cell_shapes [dict create]
@@ -288,6 +291,9 @@ if {$round == 1} {
     incr cells
     set boxes {}
     foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
       foreach mpin [$mterm getMPins] {
         lappend boxes {*}[$mpin getGeometry]
       }
