@@ -216,6 +216,28 @@ that kind stopped in detailed routing on a pin with no access point::
        own extraction, worst of both corners), no miss; 287 cells added, 0
        moved, 0 resized, 352 fill cells gave way, 2,814 one-site fill cells
        in the sites left free. 67 min for the whole stage (eight threads)
+   * - 17
+     - as 16, with three changes (commit 8ef9412): a new cell goes to the
+       nearest free place, within 5 um of the nearest of all, where no
+       signal wire of the block meets its signal pin and obstruction shapes
+       grown by the margin on their layers; supply pins no longer count as a
+       cell's shapes, on the placement's side or the router's; the margin is
+       0.05 um, not 0.1; and a later round releases held nets beside the
+       cells placed since the last routing only
+     - placement: 271 of 284 new cells clear of the release's wires; 13
+       flops (12 SAT_HARMONIC snapshot flops in u_cfg_regs, beside
+       u_cfg_cdc, and mirror_valid) met the wires of 1 to 5 nets at their
+       best place. Round 1, pass 1: 35 held nets released before routing
+       (start 16: 275); round 2: 13 violations after 1,375 s, 10 held nets
+       released; round 3: 0 violations after 303 s; 1,761 s in all. Wires
+       of 505 nets taken back (460 touched, 45 released). The merged check
+       found 57 violations against the release's 49 in the same boxes, 8
+       new, none between two owners, so no second pass. The ECO's own
+       extraction read setup +21.43 ps and hold +3.75 ps (a new path, to
+       u_cfg_regs/sat_harmonic[11]), no miss under its 2 ps guard, so
+       round 2 did not run. 284 cells added, 0 moved, 0 resized, 345 fill
+       cells gave way, 2,933 one-site fill cells. 36 min for the ECO
+       (eight threads), then 5 min for its final stage
 
 The first stopped pin of starts 1 to 4 belongs to a scan enable net that
 the change does not touch, and the router loads it because its wires cross
@@ -271,8 +293,35 @@ databases, read in this order:
   merged check counts only what the release's database does not have.
 
 Starts 15 and 16 hold every box as drawn, release the held nets near new
-cells first, and check the merged result against the release; start 16 is
-the ECO of release 1.1 (see Sign-off).
+cells first, and check the merged result against the release; start 16 was
+the ECO of release 1.1 until start 17 replaced it (see Sign-off).
+
+Why start 16 routed 261 untouched nets again, from a script outside the
+flow (not committed) that read start 16's first routing DEF and listed each
+held net with metal within 0.1 um of a new cell's pin or obstruction
+shapes, with the layer, the shape and the distance. It found 268 nets (the
+ECO counted 275: the script measured a corner's distance diagonally, the
+ECO grows boxes square):
+
+- 214 nets by M1, every one a held via's M1 pad: those within 60 nm lay
+  beside the new cells' VDD and VSS pins, which are the grid's own M1
+  rails along every row, so the release's wires already cleared them; the
+  others lay 60 to 100 nm from signal pins, beyond the reach of the M1 and
+  M2 rules (the M2 end-of-line keepout, 0.031 um along the line, is the
+  widest).
+- 91 nets by M2, all at the 37 new scan flops: SDFHx1 has M2 shapes on
+  four of its six tracks (SE runs 1.02 um of its 1.35 um width), and 54
+  held M2 wires ran over them.
+- Without supply pins and at a margin of 0.05 um, 69 nets were left, all
+  M2 wires at new flops.
+
+So start 17 leaves supply pins out, takes 0.05 um as the margin, and places
+each new cell where the release's wires leave its shapes clear when such a
+place lies within 5 um of the nearest free place. Round 2 of start 16 had
+also released every held net beside all 287 new cells again, most of them
+routed in round 1 with those cells in view; start 17's later rounds count
+only cells placed since the last routing. Start 17 is the ECO of release
+1.1 (see Sign-off).
 
 The scratch sessions (flow/scripts/sat_eco_route.tcl) read the platform's
 LEF, the tile's LEF and the ECO's DEF, and write a DEF after each round. The

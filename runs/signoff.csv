@@ -38,18 +38,18 @@ saola_dps_sat,bench_nodes,8
 saola_dps_sat,bench_steady_end_ns,12670
 saola_dps_sat,bench_steady_start_ns,11826
 saola_dps_sat,bench_step_cycles,108
-saola_dps_sat,cell_area_um2,6917
+saola_dps_sat,cell_area_um2,6916.78
 saola_dps_sat,core_area_um2,147769
 saola_dps_sat,die_area_um2,148516
 saola_dps_sat,excepted_endpoints,516
 saola_dps_sat,exceptions,5
-saola_dps_sat,hold_slack_ns,0.008305
+saola_dps_sat,hold_slack_ns,0.003753
 saola_dps_sat,max_delays_ns,10.943
 saola_dps_sat,period_ns,0.943
-saola_dps_sat,power_mw,129.512
-saola_dps_sat,setup_slack_ns,0.020994
+saola_dps_sat,power_mw,129.511
+saola_dps_sat,setup_slack_ns,0.021896
 saola_dps_sat,step_cycle_margin,20
 saola_dps_sat,subsystem_nodes,8
 saola_dps_sat,synth_cells,30478
 saola_dps_sat,timed_endpoints,45444
-saola_dps_sat,wire_length_um,522277
+saola_dps_sat,wire_length_um,522304
