@@ -331,14 +331,19 @@ is a run of the patched copy's testbench.
        moved and resized and the nets rerouted that the run records. Routing
        with the wires kept as routable nets stopped on pins without an
        access point (DRT-1231), so the ECO holds every other signal net as
-       fixed metal in scratch sessions of the router, releases the held nets
-       whose metal lies within 0.1 um of a new cell's shapes, and checks the
-       merged result with the router's own check against release 1.0.1's
-       database (Saturation ECO run record, Routing, starts 8 to 16). The
-       earlier build of release 1.1 (make signoff of commit 2e04ef8) routed
-       every signal net again and lost 7.6 ps of untouched setup; release
-       1.1 is now built with the held wires (make signoff of commit
-       c2db229), with the figures in the README's Release 1.1 table
+       fixed metal in scratch sessions of the router, places new cells
+       where the release's wires leave their shapes clear when such a place
+       lies within 5 um, releases the held nets whose metal lies within
+       0.05 um of a new cell's signal shapes, and checks the merged result
+       with the router's own check against release 1.0.1's database
+       (Saturation ECO run record, Routing, starts 8 to 17). The first build
+       of release 1.1 (make signoff of commit 2e04ef8) routed every signal
+       net again and lost 7.6 ps of untouched setup; the second (commit
+       c2db229) rerouted 722 nets. Release 1.1 is now built from make
+       signoff of commit fb5b292: 505 nets rerouted, 460 of them touched,
+       35 held wires over or beside new flops' M2 shapes and 10 held nets in faults
+       after a round of the router, with the figures in the README's
+       Release 1.1 table
    * - ER5
      - The two clears are two ring writes about 21 clk cycles apart. A step
        can start between them and saturate harmonic 4, and the later

@@ -20,7 +20,7 @@ those databases the same from an empty build folder (Release runs, 1.0.1),
 and its make handoff gives the figures of the top's timing models, clock
 tree paths and abstract. Release 1.1 changed the top by an ECO (Release 1.1
 below). Its clock, clock tree path and scan figures come from make signoff
-of commit c2db229 and make handoff at commit 331c1f4 on those databases,
+of commit fb5b292 and make handoff at commit 223f182 on those databases,
 and the sections that give them say so. Pins, supplies, outline and the
 tile are unchanged.
 
@@ -505,7 +505,7 @@ bounded to one clk period with the clock latencies left out, and their hold
 checks are false paths. The chip needs no relation between the two clocks.
 
 The top's clock tree was measured on the final database of release 1.1
-(make clock-report in make signoff of commit c2db229) with its extracted
+(make clock-report in make signoff of commit fb5b292) with its extracted
 SPEF. Insertion is the arrival of the rising edge at a register's clock pin,
 midway between early and late. Release 1.0.1 read 592.8 to 638.0 ps for clk
 and 183.2 to 196.0 ps for ring_clk at SS.
@@ -518,13 +518,13 @@ and 183.2 to 196.0 ps for ring_clk at SS.
      - skew, all / port-path registers (ps)
      - ring_clk insertion (ps)
    * - SS
-     - 592.9 to 638.0, mean 618.2
+     - 592.9 to 638.0, mean 618.1
      - 45.0 / 33.5
-     - 184.8 to 198.0
+     - 185.0 to 198.2
    * - FF
-     - 361.7 to 390.0, mean 375.9
+     - 361.7 to 390.0, mean 375.8
      - 28.3 / 24.2
-     - 105.2 to 115.0
+     - 105.3 to 115.2
 
 The chip balances saola_dps by the clock tree path of its Liberty files.
 That path runs from the clock port to the registers that the ports are
@@ -548,40 +548,40 @@ with the clock ports driven by their BUFx4 as in sign-off.
    * - SS
      - 547.3 to 690.6
      - 602.4 to 752.9
-     - 172.1 to 204.3
-     - 191.9 to 225.1
+     - 172.3 to 203.3
+     - 192.1 to 224.2
    * - TT
      - 416.4 to 523.3
      - 442.4 to 554.6
-     - 124.4 to 147.2
-     - 133.0 to 156.2
+     - 124.5 to 146.8
+     - 133.1 to 156.2
    * - FF
      - 340.4 to 429.2
      - 352.1 to 448.1
-     - 98.4 to 116.1
-     - 101.3 to 119.5
+     - 98.4 to 116.3
+     - 101.4 to 119.8
 
-These are the values of make handoff at commit 331c1f4 on the
-databases of make signoff of commit c2db229 (release 1.1). clk reaches 3,247
+These are the values of make handoff at commit 223f182 on the
+databases of make signoff of commit fb5b292 (release 1.1). clk reaches 3,247
 port-path registers, twelve of them tile clock pins, and ring_clk 82, as in
 release 1.0.1. The clk values are release 1.0.1's, since the ECO kept the
-clock tree's wires; ring_clk's late values are up to 3.5 ps later (200.8 ps
-late rise at SS in release 1.0.1), since its leaves now carry 13 more
-flops. The load check compares each value in both files of each
+clock tree's wires; ring_clk's late rise at SS is 2.5 ps later (200.8 ps in
+release 1.0.1), since its leaves now carry 13 more flops. The load check compares each value in both files of each
 corner with the clock report's port_insertion line of that corner and fails
 beyond 0.1 ps. On the release 1.0 Liberty (371.3 to 415.6 ps rise at SS) it
 fails, as it must (``make handoff-check-bad-clock``).
 
 The hand-off SDC gives the same arrivals at one reference register for each
-corner: at SS in func, clk reaches it 578.3 ps early and 658.0 ps late, and
-at FF 352.2 ps early and 399.5 ps late (make handoff at commit 331c1f4;
-578.3 / 657.5 ps and 352.1 / 399.3 ps in release 1.0.1). A neighbour's
+corner: at SS in func, clk reaches it 579.0 ps early and 657.1 ps late, and
+at FF 352.3 ps early and 399.3 ps late (make handoff at commit 223f182;
+578.3 / 657.5 ps and 352.1 / 399.3 ps in release 1.0.1). The reference is
+the register nearest the mean arrival, so it can change with the ECO. A neighbour's
 register clocked earlier than ours gains the difference in setup on our
 inputs and loses it in hold, and on our outputs it loses the difference in
 setup. Our own port-path registers spread over 33.5 ps at SS, as in release
 1.0.1. Sign-off timed each port path with its own register's
 arrival, so that spread is covered inside the block, and its clocks check
-passed with a port skew of 19.2 ps (make signoff of commit c2db229; 19.5 ps
+passed with a port skew of 19.3 ps (make signoff of commit fb5b292; 19.5 ps
 in make signoff of commit c80f0e3).
 
 Port budgets
@@ -753,7 +753,7 @@ functional timing covers at any period of 943 ps or longer. The scan shift
 simulation passed every pattern through every chain of the signed-off top and
 tile (make scan-shift-top and make scan-shift-tile in make signoff of commit
 c80f0e3, and on the databases of release 1.1 in make signoff of commit
-c2db229, with the lengths above).
+fb5b292, with the lengths above).
 
 Power
 -----
@@ -762,7 +762,7 @@ At the workload with clk at 943 ps, sign-off read 8.79 mW for one tile (Tile
 clock tree and routing, Sign-off of the routed tile) and 129.4 mW for the
 block, of which 23.9 mW in the top's own cells (129.45 mW in make signoff
 of commit c80f0e3; 129.51 mW for release 1.1 in make signoff of commit
-c2db229). That is 185 mA a rail at 0.7 V.
+fb5b292). That is 185 mA a rail at 0.7 V.
 
 We analysed static IR drop only. There was no dynamic IR drop or simultaneous
 switching analysis, no electromigration or current density check, no crosstalk
@@ -778,7 +778,7 @@ Open items
 ----------
 
 Both levels of release 1.1 are signed off (SIGNOFF PASS at dps_tile and at
-saola_dps_sat in make signoff of commit c2db229, and in the release runs,
+saola_dps_sat in make signoff of commit fb5b292, and in the release runs,
 Release runs). The project's pending list holds one item, the frozen
 check's figures, which signoff's record cannot hold. Release 1.0.1 was
 signed off the same way (make signoff of commits c80f0e3 and 807f7f5). The
@@ -788,13 +788,16 @@ there.
 
 Release 1.1 leaves these open:
 
-- The ECO kept the release's wires but for 722 nets: the 461 that the
-  change touched, the held nets whose wires crossed or came within 0.1 um
-  of a new cell's shapes, and the nets of faults that its own check found.
-  Untouched paths kept their slack to within 2 ps (setup at SS +20.99 ps
-  against +21.54 ps, hold at FF +8.30 ps against +9.84 ps). Port timing at
-  the block's boundary is that of the views of release 1.1, which were
-  written from the ECO's database.
+- The ECO kept the release's wires but for 505 nets: the 460 that the
+  change touched, 35 held nets whose wires ran over or beside new flops' M2 shapes,
+  and 10 held nets left in faults after a round of its router. Untouched
+  paths kept their slack to within 2 ps (setup at SS +21.90 ps against
+  +21.54 ps, hold at FF +8.83 ps against +9.84 ps). Port timing at the
+  block's boundary is that of the views of release 1.1, which were written
+  from the ECO's database.
+- The block's worst hold at FF is +3.8 ps, on a new path inside the top
+  (u_broadcast/sat_first[11] to u_cfg_regs/sat_harmonic[11]); it does not
+  reach a port.
 - A read accepted in the first ring_clk cycles of rst_n can return a mix of
   values from before and after the reset (design review, EW1).
 - The mirror's age of 6 ring_clk cycles assumes synchronizers that resolve

@@ -412,3 +412,71 @@ that hand-off); the top's Liberty, netlists, SDC, SPEF and GDS differ, as
 they must. The clk clock tree path of the Liberty is release 1.0.1's, since
 the ECO kept the clock tree's wires. No reference build was given, so the
 manifest compares the GDS with none.
+
+Release 1.1, built again with new cells placed clear of held wires
+------------------------------------------------------------------
+
+Release 1.1 was built a third time when the saturation ECO placed its new
+cells where the release's wires leave them clear (Saturation ECO, Routing,
+start 17). We ran `make signoff SIGNOFF_TOP_ARGS=--record` of commit
+fb5b292 in the clone at /work/r101 on the same build folder from 00:39 on
+2026-12-28. Every stage of release 1.0.1 and the patched copy's synthesis
+were kept; the saturation ECO ran in 36 min on eight threads and its final
+stage in 5 min, and both sign-off runs passed (SIGNOFF PASS dps_tile, 29
+checks, 00:39 to 01:02; SIGNOFF PASS saola_dps_sat, 30 checks, 01:20 to
+02:15). Every own check passed and every -bad target failed as it must,
+and the target ended at 02:30 with "make signoff: every part passed".
+Commit 223f182 adds the figures that it recorded in runs/signoff.csv.
+
+Three runs then went side by side from commit 223f182, with the checkout
+clean, from 02:33: the top's release run (eight jobs), the tile's release
+run (three jobs) and make handoff (two jobs).
+
+The tile's release run passed on the databases of release 1.0.1
+(02:33 to 03:09)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dps_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's release run passed (02:33 to 03:46, beside a CI dry run from
+03:09)::
+
+    PASS  frozen       4 of 4 items passed, 227 s
+    PASS  routing      6 of 6 items passed, 842 s
+    PASS  lvs          7 of 7 items passed, 1085 s
+    PASS  mutants      2 of 2 items passed, 1657 s
+    PASS  drc          3 of 3 items passed, 4330 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS saola_dps_sat: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its frozen figures are those of the run of make signoff (284 cells added,
+0 moved, removed or resized, 505 nets rerouted), and mutants were judged on
+the twelve runs of release 1.0.1 (100% of all, 90% of control; the
+survivors are the known tile_mac_valid[11] and the mirror_sat_harmonic copy
+mutant that only the extra bench catches), as at the earlier release
+runs. Its drc
+ran on the same 304 of 1,520 windows.
+
+make handoff (02:33 to 02:46) passed::
+
+    MANIFEST.tsv: 32 views, commit 223f182241ac2a9dc8bff1c6fa38bf567daa9aed
+    GDS without build date: saola_dps.gds, dps_tile.gds; no other build given
+    PASS clock_tree_path: Liberty/clock report (ps): clk in saola_dps_slow_written.lib: min_rise 547.3/547.3, max_rise 690.6/690.6, min_fall 602.4/602.4, max_fall 752.9/752.9; ring_clk in saola_dps_slow_written.lib: min_rise 172.3/172.3, max_rise 203.3/203.3, min_fall 192.1/192.1, max_fall 224.2/224.2; ...
+    PASS model_accuracy slow func: no port where the model is optimistic by more than 1.0 ps
+    handoff_check failed on the LEF without step_done, as it must
+    handoff_check failed on the LEF of release 1.0 at the notch, as it must
+    handoff_check failed on the Liberty of release 1.0 at the clock tree path, as it must
+    the model check failed on the model with step_done made faster, as it must
+    make handoff: every view written and checked
+
+model_accuracy passed at all six corners and modes. The fourteen views of
+the tile and the top's LEF and OVERLAP LEF are the same bytes as in the
+hand-off of release 1.0.1 (sha256 of each file compared with a copy of
+that hand-off); the top's Liberty, netlists, SDC, SPEF and GDS differ, as
+they must. The clk clock tree path of the Liberty is release 1.0.1's, since
+the ECO kept the clock tree's wires; ring_clk's late rise at SS is 203.3 ps
+(200.8 ps in release 1.0.1, 204.3 ps in the build before). No reference
+build was given, so the manifest compares the GDS with none.
+
+The release runs and make handoff of the build before (make signoff of
+commit c2db229) stay recorded above; that build is replaced.

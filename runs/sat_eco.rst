@@ -40,7 +40,10 @@ ECO variant) and writes the variant sat:
   loads of its outputs, found by relaxation for cells that join only new
   cells, and then to the nearest span of a row within 20 um where only fill
   stands, with two sites of fill kept on each side so that no new cell abuts
-  a cell of the release. The fill cells in a span give way and are listed
+  a cell of the release. Since start 17 it takes the nearest such place,
+  within 5 um of the nearest of all, where no wire of the release meets its
+  signal pin and obstruction shapes grown by 0.05 um (see Routing). The
+  fill cells in a span give way and are listed
   (results/.../sat/sat_eco_fill.txt). Sign-off's placement check does not
   count fill, so the [frozen] table lists none: with all 349 listed it
   failed on names that match no change.
@@ -48,7 +51,11 @@ ECO variant) and writes the variant sat:
   (u_cfg_regs for clk, u_ring_node for ring_clk), none of which is gated.
 - The 24 clk flops enter chain 12 ahead of u_cfg_regs/branch[23], and the 13
   ring_clk flops enter chain 15 ahead of u_ring_node/mirror_branch[63], in
-  nearest-neighbor order, each taking that flop's scan enable net.
+  nearest-neighbor order, each taking that flop's scan enable net (start
+  7). Starts 16 and 17 put the clk flops ahead of u_cfg_regs/converter[0],
+  and start 17, with the flops placed anew, the ring_clk flops ahead of
+  u_ring_node/pending_data[10] (the ECO's log, FLW-0982); the chains keep
+  their lengths.
 
 Routing
 -------
@@ -57,9 +64,10 @@ The ECO is asked to keep every wire of the release and route only the nets
 that the change touches (455 in the first round: 278 new nets and 177 whose
 pins changed, that is the D nets of the 85 flops whose inputs the ECO takes
 over, the register outputs it reads, four clock leaves and two scan links;
-458 in the final script). Release 1.1 as now built (start 16) keeps every
-other wire but those of held nets beside the new cells and of a few nets in
-faults that its own check found; the table gives each start. The release's fill is taken out while the ECO
+458 in start 16, 460 in start 17, whose placement differs). Release 1.1 as
+now built (start 17) keeps every other wire but those of 35 held nets that
+ran over or beside new flops' shapes and of 10 held nets in faults after a round of
+the router; the table gives each start. The release's fill is taken out while the ECO
 routes and put back as it stood, since the release was routed before its
 fill went in. Starts 1 to 7 left the release's wires on routable nets and
 let the router route the touched nets among them. Every start of
@@ -252,7 +260,7 @@ wires are routable was not found. A test outside the flow on start 15's
 inputs gave every untouched net's wires the DEF status FIXED instead of
 making the net special: the router stopped on the same pin
 (u_volt_buffer/g_word[22].value[92] SE, DRT-1231) at 20% of its first
-pass. Starts 8 to 16 sidestep it: a net that the change does not touch is
+pass. Starts 8 to 17 sidestep it: a net that the change does not touch is
 special there, so no worker loads it or its pins, and the router can
 neither stop on its pins nor rip up its wires.
 
@@ -321,7 +329,10 @@ place lies within 5 um of the nearest free place. Round 2 of start 16 had
 also released every held net beside all 287 new cells again, most of them
 routed in round 1 with those cells in view; start 17's later rounds count
 only cells placed since the last routing. Start 17 is the ECO of release
-1.1 (see Sign-off).
+1.1 (see Sign-off). The same script on start 17's first routing DEF, with
+supply pins left out and a margin of 0.05 um, found the 35 nets that start
+17 released before routing, each an M2 wire over (31) or within 0.05 um of
+(4) the M2 shapes of a new SDFHx1.
 
 The scratch sessions (flow/scripts/sat_eco_route.tcl) read the platform's
 LEF, the tile's LEF and the ECO's DEF, and write a DEF after each round. The
@@ -469,7 +480,7 @@ So routing that keeps the release's wires would meet the 2 ps target, as
 the design review expected; these figures are of a database that failed
 sign-off and are not release figures.
 
-Release 1.1 is now built from start 16: `make signoff
+Release 1.1 was then built from start 16: `make signoff
 SIGNOFF_TOP_ARGS=--record` of commit c2db229 in the same clone, from
 20:55. A first invocation at commit fb79f8c (start 15) was stopped by us in
 the ECO's second pass. Every stage of release 1.0.1 and the patched copy's
@@ -520,6 +531,62 @@ drc violations beyond the 17 stock classes on the same 304 of 1,520
 windows, and 0 router violations in the routing check. make handoff on
 these databases passed (Release runs, Release 1.1).
 
+Release 1.1 is now built from start 17: `make signoff
+SIGNOFF_TOP_ARGS=--record` of commit fb5b292 (the ECO's scripts as at
+commit 8ef9412) in the same clone, from 00:39 on 2026-12-28. A first
+`make sat-eco` of commit 8ef9412 was stopped by us three minutes in, so
+that the tile's sign-off could run beside the ECO in make signoff. Every
+stage of release 1.0.1 and the patched copy's synthesis were kept, and the
+ECO ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - saturation ECO (make sat-eco, eight threads)
+     - 00:39 to 01:15, 36 min, then its final stage to 01:20
+     - start 17 in the table above
+   * - dps_tile sign-off, five jobs, beside the ECO
+     - 00:39 to 01:02
+     - SIGNOFF PASS, 29 checks
+   * - saola_dps_sat sign-off, twelve jobs, --record
+     - 01:20 to 02:15, 55 min (drc 3,253 s)
+     - SIGNOFF PASS, 30 checks (record not applicable, since the run wrote
+       it); mutants 100% and 95% of control counting the extra bench
+   * - own checks, one after another beside the top's sign-off
+     - 01:20 to 02:30, 70 min
+     - every check passed and every -bad target failed as it must; scan
+       shift with chains 12 to 15 at 3,370, 3,096, 3,222 and 695 flops,
+       flat timing +1.1 ps setup at SS and +3.8 ps hold at FF; "make
+       signoff: every part passed" at 02:30
+
+From that run::
+
+    PASS  slack        30 of 30 items passed, 183 s
+    PASS  frozen       4 of 4 items passed, 220 s
+    PASS  clocks       16 of 16 items passed, 489 s
+    PASS  routing      6 of 6 items passed, 740 s
+    PASS  ir           2 of 2 items passed, 777 s
+    PASS  lvs          7 of 7 items passed, 998 s
+    PASS  mutants      2 of 2 items passed, 1057 s
+    PASS  drc          3 of 3 items passed, 3253 s
+    SIGNOFF PASS saola_dps_sat: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check's figures: cells_added 284, cells_moved 0, cells_removed
+0, cells_resized 0, nets_rerouted 505 (460 touched, the 45 held nets that
+the ECO's log lists under FLW-0993). Setup +21.90 ps at SS, on release
+1.0.1's own worst path (volt_ready to the voltage buffer's data gate), and
+hold +3.75 ps at FF, on a new path (u_broadcast/sat_first[11] to
+u_cfg_regs/sat_harmonic[11], +17.6 ps at SS); worst slew 279.8 ps (SS),
+drop 1.41% VDD and 1.38% VSS, power 129.51 mW, clock skew 45.0 ps and port
+skew 19.3 ps, 0 drc violations beyond the stock classes on the same 304 of
+1,520 windows, and 0 router violations in the routing check. The
+ECO's own extraction had read hold +3.75 ps too, above its 2 ps guard, so
+no hold buffer went in. make handoff on these databases passed (Release
+runs, Release 1.1).
+
 Paths that the change leaves
 ----------------------------
 
@@ -527,8 +594,25 @@ make untouched-slack compares the endpoint slacks of the ECO's sign-off run
 with those of the release run of release 1.0.1 (func, setup at SS and hold
 at FF). An endpoint is left out when it is new or sits on a net whose pins
 the ECO changed, and the worst path of what is left is checked for touched
-nets. On the sign-off run of make signoff of commit c2db229 (run by hand
-after the run's timing had ended, 16 s)::
+nets. On the sign-off run of make signoff of commit fb5b292 (start 17, run by
+hand after the run's timing had ended)::
+
+    460 nets touched, 74 new endpoints, 23 endpoints of the release on a touched net, 22461 left
+    worst setup of the endpoints left: 21.90 ps at u_volt_buffer/u_data_gate/gen_x5.gate/ENA from volt_ready, 21.54 ps before
+    its path: 28 pins, touched nets on it: none
+    PASS untouched_setup: 21.90 ps against 21.54 ps in the release, -0.36 ps lost, limit 2 ps
+    460 nets touched, 74 new endpoints, 26 endpoints of the release on a touched net, 22444 left
+    worst hold of all endpoints: 3.75 ps at u_cfg_regs/sat_harmonic[11]$_SDFFE_PP0P_/D
+    worst hold of the endpoints left: 8.83 ps at u_ring_node/pending_data[7]$_DFFE_PP_/SI from u_ring_node/pending_data[4]$_DFFE_PP_/QN, 11.55 ps before
+    its path: 10 pins, touched nets on it: none
+    PASS untouched_hold: 8.83 ps against 9.84 ps in the release, 1.02 ps lost, limit 2 ps
+
+The worst setup is release 1.0.1's own worst path, 0.36 ps faster; the
+worst hold left is a scan path in the ring node with no touched net on it,
+11.55 ps in the release; why it lost 2.7 ps was not traced, and it stays
+within the target since the release's worst was 9.84 ps. make untouched-slack-bad failed
+on a pins file cut short, as it must. Start 16, on the sign-off run of make
+signoff of commit c2db229 (16 s)::
 
     461 nets touched, 74 new endpoints, 23 endpoints of the release on a touched net, 22461 left
     worst setup of the endpoints left: 20.99 ps at u_volt_buffer/u_data_gate/gen_x5.gate/ENA from volt_ready, 21.54 ps before
@@ -538,12 +622,11 @@ after the run's timing had ended, 16 s)::
     its path: 27 pins, touched nets on it: none
     PASS untouched_hold: 8.30 ps against 9.84 ps in the release, 1.54 ps lost, limit 2 ps
 
-The worst setup is release 1.0.1's own worst path, volt_ready to the voltage
-buffer's data gate, 0.55 ps slower; the worst hold is a scan path in
-u_cfg_regs beside the new cells, whose nets were among those released and
-routed again. make untouched-slack-bad failed on a pins file cut short, as
-it must. The count of touched nets is 461 here against the ECO's 458, since
-the three hold buffers of the repair round changed three nets more.
+There the worst setup was the same path, 0.55 ps slower, and the worst hold
+a scan path in u_cfg_regs beside the new cells, whose nets were among those
+released and routed again. Its count of touched nets was 461 against the
+ECO's 458, since the three hold buffers of its repair round changed three
+nets more.
 
 The first build of release 1.1, from make signoff of commit 2e04ef8, which
 routed every signal net again, gave::
@@ -566,35 +649,52 @@ both runs, func SS, setup.rpt). The worst setup of release 1.0.1, volt_ready
 to the voltage buffer's data gate, went from 21.54 to 19.39 ps. The
 endpoint slacks of the 22,461 endpoints left moved by -13.0 to +8.2 ps (1st
 and 99th percentile at SS), the median by 0.0 ps. Only routing that keeps
-the release's wires would meet this target, which start 16 did.
+the release's wires would meet this target, which starts 16 and 17 did.
 
 What failed or went unchecked
 -----------------------------
 
-- Kept-wire routing (ER4) is met only in part: 722 nets were rerouted
-  (sign-off's frozen figure), not the 458 that the change touched alone.
-  The others are held nets whose wires crossed or came within 0.1 um of a
-  new cell's pin or obstruction shapes, which the new cells' places made
-  unavoidable for a router that does not check fixed metal against cell
-  shapes, and the nets of faults that the ECO's own check found. Placing
-  the new cells away from held M1 and M2 metal was not tried.
-- Round 2 of start 16 released every held net beside the 287 new cells
-  again, 657 nets, most of which round 1 had just routed beside those
-  cells; a script that released only nets beside the repair's 3 cells would
-  have rerouted fewer. Not changed, since release 1.1 was built from this
-  script.
+- Kept-wire routing (ER4) is met but for 45 nets: 505 nets were rerouted
+  (sign-off's frozen figure), 460 of them touched by the change. 35 are
+  held nets whose M2 wires ran over (31) or within 0.05 um of (4) the M2
+  shapes of 13 new flops (12
+  SAT_HARMONIC snapshot flops beside u_cfg_cdc, and mirror_valid) where
+  they stand; no free place within 5 um of the nearest was clear of the
+  release's wires for them. 10 were held nets left in faults with routed
+  wires after round 2. A script outside the flow (not committed) searched
+  start 17's first routing DEF for each of the 13 flops alone: each has a
+  place clear of the release's wires 4.4 to 11.3 um from where it stands
+  (mirror_valid 4.4 um, the snapshot flops 5.2 to 11.3 um), so a search
+  reach of about 12 um might clear them, if they do not take each other's
+  places and the longer wires keep their paths' slack. That build was not
+  run: with its sign-off, release runs and hand-off it would not have
+  ended within this session.
+- Placement checks a new cell's shapes against the wires of every net
+  but its own, the nets that the change will touch included, so a cell can
+  go further than needed; how often that happened was not counted.
+- The placement's FLW-0995 message has the same number as the one-site
+  fill message of the same script.
+- The worst hold at FF of release 1.1, +3.75 ps, is on a new path
+  (sat_first[11] to sat_harmonic[11]). The ECO repairs only under its 2 ps
+  guard, so it added no buffer; the build before had added 3 hold buffers
+  at +0.92 ps and ended at +8.31 ps.
+- Start 16's round 2 released every held net beside all 287 new cells
+  again (657 nets, most of them routed in round 1). Start 17 counts only
+  cells placed since the last routing, but its round 2 did not run, so that
+  code has not run in a build.
 - With the release's wires left as routable nets (starts 1 to 4) and with
   them as FIXED wiring (a test outside the flow), the router stops on pins
   without an access point (DRT-1231); the cause was not found.
 - The merged check counts violations of one net alone as the release's
   kind and does not route for them: 8 such new ones remain after start 16
-  (line ends and stubs of routed nets), and sign-off's routing check passed.
+  and 8 after start 17, and sign-off's routing check passed both.
 - make sat-eco with SAT_ECO_KEEP_WIRES=0 (every signal net routed again,
   the first build of release 1.1) was not run again after the held-wire
   code went in; its routing commands are those of start 7.
 - The FLW-0974 line of a pass gives the time since the first pass began,
   not the pass's own time, and FLW-0993 counts nets that a later round
-  released again, so its 939 is not a count of distinct untouched nets.
+  released again, so start 16's 939 is not a count of distinct untouched
+  nets (start 17's 45 are distinct, since only one round routed).
 - The base's final databases were not built again from an empty folder for
   release 1.1. Their stages were kept because their inputs' content is that
   of release 1.0.1 (no file that they read changed since commit 807f7f5),
@@ -610,7 +710,9 @@ What failed or went unchecked
   runs/signoff.csv: signoff's record check failed the top's first release
   run on them, since it does not measure them (Release runs, Release 1.1),
   and a run of frozen and record tried again on 2026-12-27 gave record
-  ERROR "the checks that ran gave no figure".
+  ERROR "the checks that ran gave no figure". On 2026-12-28 a run of
+  size, frozen and record with the five rows in place compared
+  synth_cells alone.
 - The mirror's age of 6 ring_clk cycles does not hold with a synchronizer
   that resolves one cycle late: mirror_age fails on a build with the
   randomly delayed synchronizers (outside the flow). This is in release

@@ -18,24 +18,27 @@ are in runs/.
 
 Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a reset,
 as a functional ECO on the top of release 1.0.1) is signed off as rebuilt
-with the release's wires kept: SIGNOFF PASS saola_dps_sat (30 checks) and
-dps_tile (29 checks) in one `make signoff` of commit c2db229, every own
-check of make signoff passing on the same databases, make handoff passing
-on them (commit 331c1f4), and `signoff run --release` passing at both
-levels (dps_tile, 29 checks, from commit c2db229; saola_dps_sat, 31 checks,
-from commit 331c1f4). The ECO holds every signal net that it does not
-route as fixed metal. Sign-off's frozen check counts 722 nets rerouted: the
-461 whose pins the change touched (3 of them by its hold buffers), and 261
-held nets whose wires crossed or came within 0.1 um of a new cell's shapes
-or took part in a fault that the ECO's own check of its result found. So
-the ER4 target, that only touched nets are rerouted, is met in part (see
-Release 1.1 below). Untouched paths keep their slack to within 2 ps (0.55
-ps of setup at SS and 1.54 ps of hold at FF lost; make untouched-slack
-passes). The first build of release 1.1 (make signoff of commit 2e04ef8),
-which routed every signal net again and lost 7.6 ps of untouched setup, is
-replaced; its record stays in runs/sat_eco.rst. The table that follows
-gives the figures of release 1.0.1, on which release 1.1 was built;
-Release 1.1 gives both side by side.
+with its new cells placed clear of the release's wires: SIGNOFF PASS
+saola_dps_sat (30 checks) and dps_tile (29 checks) in one `make signoff` of
+commit fb5b292, every own check of make signoff passing on the same
+databases, make handoff passing on them, and `signoff run --release`
+passing at both levels (Release 1.1 below gives the commits). The ECO holds
+every signal net that it does not route as fixed metal. Sign-off's frozen
+check counts 505 nets rerouted: the 460 whose pins the change touched, and
+45 held nets: 35 whose M2 wires ran over (31) or within 0.05 um of (4)
+the M2 shapes of 13 new flops that
+found no clear place within 5 um of their logic, and 10 left in faults
+with routed wires after the router's second round. The ER4 target,
+that only touched nets are rerouted, is thus met but for those 45 (722 in
+the build before, see Release 1.1 below). Untouched paths keep their slack
+to within 2 ps (0.36 ps of setup at SS gained, 1.02 ps of hold at FF lost;
+make untouched-slack passes). The worst hold at FF is +3.8 ps, on a new
+path into SAT_HARMONIC. The two earlier builds of release 1.1 (make signoff
+of commit 2e04ef8, which routed every signal net again and lost 7.6 ps of
+untouched setup, and of commit c2db229, which rerouted 722 nets) are
+replaced; their records stay in runs/sat_eco.rst and runs/release.rst. The
+table that follows gives the figures of release 1.0.1, on which release 1.1
+was built; Release 1.1 gives both side by side.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
 of commit 807f7f5 from an empty build folder, in a clean clone: both levels
@@ -167,9 +170,9 @@ Closed:
   and the release runs at both levels (Release 1.0.1 below).
 - Release 1.1: SAT_HARMONIC and the mirror's reads after a reset, as a
   functional ECO on the top of release 1.0.1 that keeps the release's wires
-  but for 722 nets and its untouched slack to within 2 ps, signed off in
-  one `make signoff` of its commit with the release runs and the hand-off
-  (Release 1.1 below, which lists what it leaves open).
+  but for 505 nets (460 touched) and its untouched slack to within 2 ps,
+  signed off in one `make signoff` of its commit with the release runs and
+  the hand-off (Release 1.1 below, which lists what it leaves open).
 - The surviving mutant proved unobservable and the add unit's operand-b
   forward tested (`make mac-valid-proof`, `make cadd-forward`, each with a
   `-bad` target, in CI).
@@ -308,25 +311,29 @@ The change is a functional ECO on the final top of release 1.0.1
 - `make sat-eco` maps the ECO's logic (284 cells, 37 of them flops and 6
   reset buffers) and puts it into the final top of release 1.0.1
   (flow/scripts/sat_eco.tcl): every cell of the release keeps its place and
-  size, new cells go into spans of fill beside the logic they join with two
-  sites of fill on each side, the new flops' clock pins join the nearest
-  leaf of their domain, and the flops enter the nearest top chain of their
-  clock. Its repair added 3 hold buffers on touched endpoints (287 cells
-  in all).
+  size, and new cells go into spans of fill beside the logic they join,
+  with two sites of fill on each side. Each goes to the nearest such place,
+  within 5 um of the nearest of all, where no wire of the release meets its
+  signal pin and obstruction shapes grown by 0.05 um, the reach of the
+  kit's M1 and M2 rules; 271 of the 284 found one. The new flops' clock
+  pins join the nearest leaf of their domain, and the flops enter the
+  nearest top chain of their clock. Its extraction found no miss under its
+  2 ps guard, so its repair round did not run.
 - Routing keeps the release's wires. The router runs in scratch sessions
   (flow/scripts/sat_eco_route.tcl) on the ECO's DEF, where every signal net
   that is not routed is a special net whose boxes are its wires, held as
   fixed metal that the router reads as drawn. A held net whose metal lies
-  within 0.1 um of a new cell's pin or obstruction shapes is released and
-  routed again, since the router checks neither fixed metal nor cell shapes
-  against each other, and so is a held net left in a violation after a
-  round. After the wires are copied back, the router's own check of the
-  merged database (flow/scripts/sat_eco_check.tcl) is compared with the
-  same check of release 1.0.1's database in the same boxes, and the nets
-  of each new violation between two nets are routed again in a further
-  pass. With the release's wires left as routable nets the router stopped
-  on pins without an access point (DRT-1231), cause not found
-  (runs/sat_eco.rst, Routing, starts 1 to 16).
+  within 0.05 um of a new cell's signal pin or obstruction shapes is
+  released and routed again, since the router checks neither fixed metal
+  nor cell shapes against each other, and so is a held net left in a
+  violation after a round. After the wires are copied back, the router's
+  own check of the merged database (flow/scripts/sat_eco_check.tcl) is
+  compared with the same check of release 1.0.1's database in the same
+  boxes, and the nets of each new violation between two nets would be
+  routed again in a further pass (none was needed). With the release's
+  wires left as routable nets the router stopped on pins without an access
+  point (DRT-1231), cause not found (runs/sat_eco.rst, Routing, starts 1 to
+  17).
 - The sign-off configuration signoff/saola_dps_sat.toml includes the locked
   limits of saola_dps unchanged, with a [frozen] table against the final top
   of release 1.0.1 (placement, pins, pin order, outline). The bench keeps
@@ -346,57 +353,65 @@ pins, pin order, outline, supplies and abstract LEF (the same bytes), and
 every cell of release 1.0.1 with its place and size.
 
 Release 1.1 is built by one `make signoff SIGNOFF_TOP_ARGS=--record` of
-commit c2db229 in a clone at /work/r101 on the build folder of release
+commit fb5b292 in a clone at /work/r101 on the build folder of release
 1.0.1: every stage of release 1.0.1 and the patched copy's synthesis were
-kept, the saturation ECO ran (67 min on eight threads), and sign-off passed
-at both levels (SIGNOFF PASS saola_dps_sat, 30 checks, and dps_tile, 29
-checks), with every own check of make signoff passing. The base's final
-top database, netlist and GDS are those of release 1.0.1 (sha256 as in its
-release run's inputs and its hand-off manifest); they were kept, not built
-again. `make handoff` (commit 331c1f4, on those databases) wrote every view
-and passed its manifest, GDS and load checks and its four bad-input checks,
-as in release 1.0.1: the top's views come from the ECO's database, its LEF
-and OVERLAP LEF are the same bytes as release 1.0.1's (pins and outline
-unchanged), and the fourteen views of the tile are the same bytes as
-release 1.0.1's. `signoff run --release` passed at both levels: dps_tile (29 checks, from
-commit c2db229) and saola_dps_sat (31 checks, from commit 331c1f4, the
-commit that holds the figures make signoff recorded) (runs/release.rst). The release commit is the one whose
-message begins "Release 1.1".
+kept, the saturation ECO ran (36 min on eight threads, then 5 min for its
+final stage), and sign-off passed at both levels (SIGNOFF PASS
+saola_dps_sat, 30 checks, and dps_tile, 29 checks), with every own check of
+make signoff passing. The base's final top database, netlist and GDS are
+those of release 1.0.1 (sha256 as in its release run's inputs and its
+hand-off manifest); they were kept, not built again. `make handoff` (commit
+223f182, on those databases) wrote every view and passed its manifest, GDS
+and load checks and its four bad-input checks, as in release 1.0.1: the
+top's views come from the ECO's database, its LEF and OVERLAP LEF are the
+same bytes as release 1.0.1's (pins and outline unchanged), and the
+fourteen views of the tile are the same bytes as release 1.0.1's. `signoff
+run --release` passed at both levels from commit 223f182, which holds the
+figures that make signoff recorded: dps_tile (29 checks) and saola_dps_sat
+(31 checks) (runs/release.rst). The release commit is the one whose message
+begins "Release 1.1". The build before, from make signoff of commit
+c2db229 (722 nets rerouted, 3 hold buffers, hold +8.3 ps at FF), made the
+same checks pass and is replaced; its figures are in runs/sat_eco.rst.
 
 | Figure | Release 1.0.1 | Release 1.1 | Run |
 | --- | --- | --- | --- |
-| Setup, worst (SS) | +21.5 ps, volt_ready to the voltage buffer's data gate | +21.0 ps, the same path | sign-off runs: release 1.0.1's, and make signoff of commit c2db229 |
-| Hold, worst (FF) | +9.8 ps, src_data[80] to the source buffer | +8.3 ps, u_cfg_regs/snapshot_branch[56] to merged_status's scan input | same runs |
-| Worst slack of paths the change leaves (target: within 2 ps) | +21.5 ps setup, +9.8 ps hold | +21.0 ps setup (0.55 ps lost), +8.3 ps hold (1.54 ps lost) | make untouched-slack on the same runs |
+| Setup, worst (SS) | +21.5 ps, volt_ready to the voltage buffer's data gate | +21.9 ps, the same path | sign-off runs: release 1.0.1's, and make signoff of commit fb5b292 |
+| Hold, worst (FF) | +9.8 ps, src_data[80] to the source buffer | +3.8 ps, a new path: u_broadcast/sat_first[11] to u_cfg_regs/sat_harmonic[11] | same runs |
+| Worst slack of paths the change leaves (target: within 2 ps) | +21.5 ps setup, +9.8 ps hold | +21.9 ps setup (0.36 ps gained), +8.8 ps hold (1.02 ps lost) | make untouched-slack on the same runs |
 | Slew, worst (SS) | 279.8 ps | 279.8 ps | same runs |
 | Static IR drop | 1.41% VDD, 1.38% VSS | 1.41% VDD, 1.38% VSS | same runs |
 | Power, workload at 943 ps | 129.45 mW | 129.51 mW | same runs |
-| Cells | 30,246 synthesized, 39,238 placed | 30,478 synthesized, 39,525 placed (287 added, 0 removed, resized or moved) | same runs (size, placement, frozen) |
-| Nets rerouted | - | 722 of 39,686: 461 touched by the change (3 of them by its hold buffers), the rest held nets beside new cells or in faults that the ECO's own check found | same run (frozen); make untouched-slack for the touched count |
-| Clock skew (sign-off, SS) | 45.2 ps, port 19.5 ps | 45.0 ps, port 19.2 ps | same runs (clocks) |
-| Clock tree, own report (SS) | clk 592.8 to 638.0 ps, ring_clk 183.2 to 196.0 ps | clk 592.9 to 638.0 ps (skew 45.0 ps, 24 more registers), ring_clk 184.8 to 198.0 ps (13 more) | make clock-report in make signoff of commits 807f7f5 and c2db229 |
+| Cells | 30,246 synthesized, 39,238 placed | 30,478 synthesized, 39,522 placed (284 added, 0 removed, resized or moved) | same runs (size, placement, frozen) |
+| Nets rerouted | - | 505: 460 touched by the change, 35 held nets whose M2 wires ran over or within 0.05 um of new flops' M2 shapes, 10 held nets left in faults after the router's second round | same run (frozen); make untouched-slack for the touched count, the ECO's log for the rest |
+| Clock skew (sign-off, SS) | 45.2 ps, port 19.5 ps | 45.0 ps, port 19.3 ps | same runs (clocks) |
+| Clock tree, own report (SS) | clk 592.8 to 638.0 ps, ring_clk 183.2 to 196.0 ps | clk 592.9 to 638.0 ps (skew 45.0 ps, 24 more registers), ring_clk 185.0 to 198.2 ps (13 more) | make clock-report in make signoff of commits 807f7f5 and fb5b292 |
 | Port-path insertion, clk rise (SS) | 547.3 to 690.6 ps | 547.3 to 690.6 ps | same |
-| Flat timing of both levels' netlists and SPEF | +1.1 ps setup (SS), +6.2 ps hold (FF) | +1.1 ps setup (SS), +6.2 ps hold (FF) | make flat-timing in make signoff of commits 807f7f5 and c2db229 |
+| Flat timing of both levels' netlists and SPEF | +1.1 ps setup (SS), +6.2 ps hold (FF) | +1.1 ps setup (SS), +3.8 ps hold (FF, the new path above) | make flat-timing in make signoff of commits 807f7f5 and fb5b292 |
 | Scan chains of the top | 12 to 14: 3,346, 3,096, 3,222 (clk); 15: 682 (ring_clk) | 12 to 14: 3,370, 3,096, 3,222; 15: 695; every chain shifts | make scan-shift-top in the same make signoff runs |
-| Mutants caught, top | 100%, 95% of control | 100%, 95% of control (19 of 20 with the extra bench; 90% with the twelve old runs alone) | sign-off runs: release 1.0.1's, and make signoff of commit c2db229 |
-| Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 547.3 to 690.6 ps, equal to the port-path insertion to 0.1 ps | make handoff of releases 1.0.1 (commit 39bdae0) and 1.1 (commit 331c1f4) |
+| Mutants caught, top | 100%, 95% of control | 100%, 95% of control (19 of 20 with the extra bench) | sign-off runs: release 1.0.1's, and make signoff of commit fb5b292 |
+| Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 547.3 to 690.6 ps, equal to the port-path insertion to 0.1 ps | make handoff of releases 1.0.1 (commit 39bdae0) and 1.1 (commit 223f182) |
 
-![saola_dps of release 1.1, the saturation ECO's final database of make signoff of commit c2db229, drawn by flow/scripts/top_image.tcl](doc/images/saola_dps_sat.png)
+![saola_dps of release 1.1, the saturation ECO's final database of make signoff of commit fb5b292, drawn by flow/scripts/top_image.tcl](doc/images/saola_dps_sat.png)
 
 What is open in release 1.1:
 
-- Kept-wire routing (ER4) is met in part. The ECO rerouted 722 nets, not
-  only the 461 whose pins the change touched: 261 more are held nets whose
-  wires crossed or came within 0.1 um of the new cells' pin or obstruction
-  shapes, where the new cells stand, and nets of faults that the ECO's own
-  check of its result found. The router checks neither held metal nor cell
-  shapes against each other, so those wires would have stayed as shorts
-  and spacing faults (they did in the builds at commits abe99a4 and
-  cd7f438). Placing new cells away from held M1 and M2 metal was not
-  tried. The ECO's second round released again the held nets beside all
-  new cells, most of them routed in its first round, where the nets beside
-  its 3 hold buffers would have done (runs/sat_eco.rst, Routing, starts 1
-  to 16, and What failed or went unchecked).
+- Kept-wire routing (ER4) is met but for 45 nets. The ECO rerouted 505
+  nets, not only the 460 whose pins the change touched. 35 are held nets
+  whose M2 wires ran over (31) or within 0.05 um of (4) the M2 shapes of
+  13 new scan flops (SDFHx1 has
+  M2 on four of its six tracks); those flops found no place within 5 um of
+  their logic that the release's wires left clear, and a held wire over a
+  cell's shape is a short that the router does not check. The other 10
+  were held nets left in faults with routed wires after the router's
+  second round. Searched one at a time outside the flow, each of the 13
+  flops has a clear place 4.4 to 11.3 um from where it stands, so a wider
+  search might clear them at the cost of longer wires; that build was not
+  run (runs/sat_eco.rst, Routing, starts 1 to 17, and What failed or went
+  unchecked).
+- The worst hold at FF, +3.8 ps, is on a new path (u_broadcast/sat_first[11]
+  to u_cfg_regs/sat_harmonic[11]). The ECO repairs hold only under a 2 ps
+  guard in its own extraction, which read +3.75 ps, so no hold buffer went
+  in. The flat timing of both levels reads the same +3.8 ps.
 - With the release's wires left as routable nets, or given as FIXED
   wiring, the router stops on pins without an access point (DRT-1231); the
   cause was not found, and the ECO holds the other nets as special nets
@@ -407,9 +422,10 @@ What is open in release 1.1:
   first release run failed on record ("5 recorded figures were not
   measured"), so they stand in the sign-off runs' reports, in the table
   above and in runs/sat_eco.rst instead, and the item is on signoff/pending
-  with a 'tool:' reason. Tried again with the same signoff 1.6d: a run of
-  frozen and record with the five rows in place gave record ERROR "the
-  checks that ran gave no figure".
+  with a 'tool:' reason. Tried again with the same signoff 1.6d on
+  2026-12-27 and 2026-12-28: with the five rows in place, a run of frozen
+  and record gave record ERROR "the checks that ran gave no figure", and a
+  run of size, frozen and record compared synth_cells alone.
 - Three stage keys hold the checkout's absolute path (the tile's settings,
   and the base files of both ECOs), so a build folder is reused only from a
   checkout at the path that built it.
