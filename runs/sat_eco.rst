@@ -666,9 +666,19 @@ What failed or went unchecked
   place clear of the release's wires 4.4 to 11.3 um from where it stands
   (mirror_valid 4.4 um, the snapshot flops 5.2 to 11.3 um), so a search
   reach of about 12 um might clear them, if they do not take each other's
-  places and the longer wires keep their paths' slack. That build was not
-  run: with its sign-off, release runs and hand-off it would not have
-  ended within this session.
+  places and the longer wires keep their paths' slack. Start 18 tried it
+  outside the release: start 17's scripts with 12 um in place of 5 um, as
+  an uncommitted copy, in a scratch variant (satx) of the same build
+  folder. 11 snapshot flops still met the wires of one net each (they took
+  each other's clear places), so 11 held nets were released before
+  routing; rounds 2 and 3 released 12 and 1 more, round 4 ended with 0
+  violations, wires of 486 nets were taken back (462 touched, 24
+  released), and the merged check found 6 new violations, none between two
+  owners. The run then stopped at its extraction, because the copy lacked
+  top_eco_extract.tcl, which the ECO sources from its own folder; so its
+  timing, sign-off and frozen count are unknown. A wider search thus
+  halves the released nets but does not end them, and it was not made the
+  release's script.
 - Placement checks a new cell's shapes against the wires of every net
   but its own, the nets that the change will touch included, so a cell can
   go further than needed; how often that happened was not counted.

@@ -404,9 +404,11 @@ What is open in release 1.1:
   cell's shape is a short that the router does not check. The other 10
   were held nets left in faults with routed wires after the router's
   second round. Searched one at a time outside the flow, each of the 13
-  flops has a clear place 4.4 to 11.3 um from where it stands, so a wider
-  search might clear them at the cost of longer wires; that build was not
-  run (runs/sat_eco.rst, Routing, starts 1 to 17, and What failed or went
+  flops has a clear place 4.4 to 11.3 um from where it stands. A trial with
+  a 12 um search (start 18, outside the release, stopped at its extraction
+  by a missing script in its copy) still released 24 held nets: 11 flops
+  took each other's clear places, and the router released 13 more
+  (runs/sat_eco.rst, Routing, starts 1 to 18, and What failed or went
   unchecked).
 - The worst hold at FF, +3.8 ps, is on a new path (u_broadcast/sat_first[11]
   to u_cfg_regs/sat_harmonic[11]). The ECO repairs hold only under a 2 ps
