@@ -60,6 +60,7 @@ module dps_broadcast
   input  logic [HARMONICS-1:0][31:0]             tile_volt_value,
   input  logic [HARMONICS-1:0]                   tile_sat_flag,
   output logic [383:0]                           voltage,
+  output logic [HARMONICS-1:0]                   saturated_tiles,
   output logic                                   saturation
 );
 
@@ -214,5 +215,7 @@ module dps_broadcast
       saturation <= |sat_first;
     end
   end
+
+  assign saturated_tiles = sat_first;
 
 endmodule

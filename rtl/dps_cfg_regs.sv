@@ -11,6 +11,7 @@ module dps_cfg_regs
   output logic                  apply_pending,
 
   input  logic                  saturation,
+  input  logic [HARMONICS-1:0]  saturated_tiles,
   input  logic                  merged,
   input  logic                  busy,
 
@@ -30,12 +31,14 @@ module dps_cfg_regs
   output logic                  snapshot_merged,
   output logic                  snapshot_busy,
   output logic [3:0]            snapshot_converter,
-  output logic [NODES-1:0][7:0] snapshot_branch
+  output logic [NODES-1:0][7:0] snapshot_branch,
+  output logic [HARMONICS-1:0]  snapshot_sat_harmonic
 );
 
   localparam logic [15:0] CONTROL_ADDRESS = 16'h0000;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0001;
   localparam logic [15:0] CONVERTER_ADDRESS = 16'h0002;
+  localparam logic [15:0] SAT_HARMONIC_ADDRESS = 16'h0004;
   localparam logic [11:0] BRANCH_PAGE = 12'h001;
   localparam logic [3:0] COEF_PAGE = 4'h1;
   localparam logic [8:0] COEF_HALVES = 9'(2 * COEF_WORDS);
@@ -68,10 +71,12 @@ module dps_cfg_regs
   logic status_write;
   logic converter_write;
   logic branch_write;
+  logic sat_harmonic_write;
 
   assign control_write = apply_valid & (apply_address == CONTROL_ADDRESS);
   assign status_write = apply_valid & (apply_address == STATUS_ADDRESS);
   assign converter_write = apply_valid & (apply_address == CONVERTER_ADDRESS) & ({1'b0, apply_data[3:0]} < 5'(NODES));
+  assign sat_harmonic_write = apply_valid & (apply_address == SAT_HARMONIC_ADDRESS);
   assign branch_write = apply_valid & (apply_address[15:4] == BRANCH_PAGE) & ({1'b0, apply_address[3:0]} < 5'(NODES));
 
   // TOPOLOGY AND CONTROL
@@ -122,6 +127,26 @@ module dps_cfg_regs
     end
   end
 
+  // SATURATION PER HARMONIC
+  // Each bit is set one cycle before SAT, from the same registered tile flag.
+  // A STATUS write that clears SAT clears every bit, so SAT is never left set
+  // with no harmonic to rescale. In a cycle where SAT's own set wins over
+  // that write, the write leaves the bits too, since their set came one
+  // cycle earlier.
+  logic [HARMONICS-1:0] sat_harmonic;
+
+  for (genvar t = 0; t < HARMONICS; t++) begin : g_sat_harmonic
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        sat_harmonic[t] <= 1'b0;
+      end else if (saturated_tiles[t]) begin
+        sat_harmonic[t] <= 1'b1;
+      end else if ((sat_harmonic_write & apply_data[t]) | (status_write & apply_data[0] & !saturation)) begin
+        sat_harmonic[t] <= 1'b0;
+      end
+    end
+  end
+
   // COEFFICIENT WRITE
   // Tile 15 addresses all twelve tiles at once.
   assign coef_write = apply_valid & (apply_address[15:12] == COEF_PAGE) & (apply_address[11:8] < 4'(HARMONICS) | apply_address[11:8] == 4'hf) & ({1'b0, apply_address[7:0]} < COEF_HALVES);
@@ -132,6 +157,8 @@ module dps_cfg_regs
   // MIRROR SNAPSHOT
   // The snapshot is reloaded whenever the synchronized request differs from
   // the acknowledge, and is left alone otherwise so the ring side can copy it.
+  // rst_n returns it to the registers' reset values, so a copy taken after
+  // the reset never shows a value from before it.
   logic request_core;
   logic refresh;
 
@@ -154,13 +181,22 @@ module dps_cfg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (refresh) begin
+    if (reset) begin
+      snapshot_hold <= 1'b0;
+      snapshot_saturation <= 1'b0;
+      snapshot_merged <= 1'b0;
+      snapshot_busy <= 1'b0;
+      snapshot_converter <= 4'd0;
+      snapshot_branch <= {NODES{8'hff}};
+      snapshot_sat_harmonic <= '0;
+    end else if (refresh) begin
       snapshot_hold <= hold;
       snapshot_saturation <= sat_status;
       snapshot_merged <= merged_status;
       snapshot_busy <= busy;
       snapshot_converter <= {1'b0, converter};
       snapshot_branch <= branch;
+      snapshot_sat_harmonic <= sat_harmonic;
     end
   end
 

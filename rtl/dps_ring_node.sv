@@ -23,7 +23,8 @@ module dps_ring_node
   input  logic                  snapshot_merged,
   input  logic                  snapshot_busy,
   input  logic [3:0]            snapshot_converter,
-  input  logic [NODES-1:0][7:0] snapshot_branch
+  input  logic [NODES-1:0][7:0] snapshot_branch,
+  input  logic [HARMONICS-1:0]  snapshot_sat_harmonic
 );
 
   localparam logic [15:0] STATUS_ADDRESS = 16'h0001;
@@ -62,6 +63,9 @@ module dps_ring_node
   assign data_word = take & (word_count == 2'd2);
 
   // HEADER DECODE
+  // Reads of the clk registers are refused while the node sees rst_n and
+  // until the mirror's first copy after either reset.
+  logic       mirror_valid;
   logic       header_taken;
   logic       header_read;
   logic [3:0] header_hops;
@@ -76,7 +80,7 @@ module dps_ring_node
 
   always_comb begin
     if (header_read) begin
-      accept = !core_reset_seen;
+      accept = !core_reset_seen & mirror_valid;
     end else begin
       accept = ring_open & !ring_full;
     end
@@ -152,6 +156,7 @@ module dps_ring_node
   logic                  mirror_busy;
   logic [3:0]            mirror_converter;
   logic [NODES-1:0][7:0] mirror_branch;
+  logic [HARMONICS-1:0]  mirror_sat_harmonic;
 
   dps_sync #(
     .WIDTH(1)
@@ -172,6 +177,7 @@ module dps_ring_node
       mirror_busy <= 1'b0;
       mirror_converter <= 4'd0;
       mirror_branch <= {NODES{8'hff}};
+      mirror_sat_harmonic <= '0;
     end else if (copy) begin
       mirror_request <= !mirror_request;
       mirror_hold <= snapshot_hold;
@@ -180,6 +186,15 @@ module dps_ring_node
       mirror_busy <= snapshot_busy;
       mirror_converter <= snapshot_converter;
       mirror_branch <= snapshot_branch;
+      mirror_sat_harmonic <= snapshot_sat_harmonic;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset | core_reset_seen) begin
+      mirror_valid <= 1'b0;
+    end else if (copy) begin
+      mirror_valid <= 1'b1;
     end
   end
 
@@ -193,6 +208,7 @@ module dps_ring_node
       16'h0001: read_value = {12'h000, mirror_busy, mirror_merged, overflow, mirror_saturation};
       16'h0002: read_value = {12'h000, mirror_converter};
       16'h0003: read_value = 16'(NODES);
+      16'h0004: read_value = {4'h0, mirror_sat_harmonic};
       default: begin
         if ((address[15:4] == 12'h001) & ({1'b0, address[3:0]} < 5'(NODES))) begin
           read_value = {8'h00, mirror_branch[address[2:0]]};

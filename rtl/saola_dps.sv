@@ -161,7 +161,9 @@ module saola_dps
   logic                  snapshot_busy;
   logic [3:0]            snapshot_converter;
   logic [NODES-1:0][7:0] snapshot_branch;
+  logic [HARMONICS-1:0]  snapshot_sat_harmonic;
   logic                  saturation;
+  logic [HARMONICS-1:0]  saturated_tiles;
   logic                  coef_write;
   logic [3:0]            coef_tile;
   logic [CFG_ADDR_W-1:0] coef_half;
@@ -187,7 +189,8 @@ module saola_dps
     .snapshot_merged(snapshot_merged),
     .snapshot_busy(snapshot_busy),
     .snapshot_converter(snapshot_converter),
-    .snapshot_branch(snapshot_branch)
+    .snapshot_branch(snapshot_branch),
+    .snapshot_sat_harmonic(snapshot_sat_harmonic)
   );
 
   dps_cfg_cdc u_cfg_cdc (
@@ -219,6 +222,7 @@ module saola_dps
     .pop_data(pop_data),
     .apply_pending(apply_pending),
     .saturation(saturation),
+    .saturated_tiles(saturated_tiles),
     .merged(merged),
     .busy(busy),
     .hold(hold),
@@ -235,7 +239,8 @@ module saola_dps
     .snapshot_merged(snapshot_merged),
     .snapshot_busy(snapshot_busy),
     .snapshot_converter(snapshot_converter),
-    .snapshot_branch(snapshot_branch)
+    .snapshot_branch(snapshot_branch),
+    .snapshot_sat_harmonic(snapshot_sat_harmonic)
   );
 
   // BROADCAST
@@ -323,6 +328,7 @@ module saola_dps
     .tile_volt_value(tile_volt_value),
     .tile_sat_flag(tile_sat_flag),
     .voltage(voltage),
+    .saturated_tiles(saturated_tiles),
     .saturation(saturation)
   );
 
