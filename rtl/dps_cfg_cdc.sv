@@ -17,6 +17,7 @@ module dps_cfg_cdc (
   output logic [31:0] pop_data,
   output logic        clk_empty,
   output logic        clk_cleared,
+  output logic        core_clear,
   output logic        ring_reset_seen
 );
 
@@ -116,6 +117,27 @@ module dps_cfg_cdc (
     assign entry[e] = value;
   end
 
+  // CLK-SIDE CLEAR
+  // The ring side reads the read pointer here and the snapshot and acknowledge
+  // of dps_cfg_regs. rst_n clears them only from the 20th clk edge after the
+  // port register first holds it, when the ring side sees the reset image even
+  // after one late synchronizer resolution and so takes nothing from them.
+  // Pops stop from the port register on. A shift register, so that it is
+  // defined after CLEAR_DELAY cycles of reset whatever it held before.
+  localparam int CLEAR_DELAY = 19;
+
+  logic [CLEAR_DELAY-1:0] clear_delay;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      clear_delay <= {clear_delay[CLEAR_DELAY-2:0], 1'b1};
+    end else begin
+      clear_delay <= '0;
+    end
+  end
+
+  assign core_clear = core_reset & clear_delay[CLEAR_DELAY-1];
+
   // READ SIDE
 
   assign clk_cleared = core_reset | ring_reset_seen;
@@ -125,7 +147,7 @@ module dps_cfg_cdc (
   assign pop_data = entry[read_binary[3:0]];
 
   always_ff @(posedge clk) begin
-    if (clk_cleared) begin
+    if (core_clear | ring_reset_seen) begin
       read_binary <= 5'd0;
       read_gray <= 5'd0;
     end else if (pop) begin

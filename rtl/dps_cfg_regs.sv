@@ -4,6 +4,7 @@ module dps_cfg_regs
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  core_clear,
   input  logic                  ring_reset_seen,
 
   input  logic                  pop,
@@ -157,8 +158,10 @@ module dps_cfg_regs
   // MIRROR SNAPSHOT
   // The snapshot is reloaded whenever the synchronized request differs from
   // the acknowledge, and is left alone otherwise so the ring side can copy it.
-  // rst_n returns it to the registers' reset values, so a copy taken after
-  // the reset never shows a value from before it.
+  // rst_n stops the reloads from the port register on, and returns the
+  // snapshot and the acknowledge to their reset values only once the ring
+  // side sees the reset (core_clear), so a copy taken before the reset is
+  // never a mix and one taken after it never shows a value from before it.
   logic request_core;
   logic refresh;
 
@@ -173,7 +176,7 @@ module dps_cfg_regs
   assign refresh = (request_core != mirror_acknowledge) & !reset & !ring_reset_seen;
 
   always_ff @(posedge clk) begin
-    if (reset | ring_reset_seen) begin
+    if (core_clear | ring_reset_seen) begin
       mirror_acknowledge <= 1'b0;
     end else if (refresh) begin
       mirror_acknowledge <= request_core;
@@ -181,7 +184,7 @@ module dps_cfg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (core_clear) begin
       snapshot_hold <= 1'b0;
       snapshot_saturation <= 1'b0;
       snapshot_merged <= 1'b0;

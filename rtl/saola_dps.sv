@@ -151,6 +151,7 @@ module saola_dps
   logic [31:0]           pop_data;
   logic                  clk_empty;
   logic                  clk_cleared;
+  logic                  core_clear;
   logic                  ring_reset_seen;
   logic                  apply_pending;
   logic                  mirror_request;
@@ -209,6 +210,7 @@ module saola_dps
     .pop_data(pop_data),
     .clk_empty(clk_empty),
     .clk_cleared(clk_cleared),
+    .core_clear(core_clear),
     .ring_reset_seen(ring_reset_seen)
   );
 
@@ -217,6 +219,7 @@ module saola_dps
   dps_cfg_regs u_cfg_regs (
     .clk(clk),
     .reset(core_reset),
+    .core_clear(core_clear),
     .ring_reset_seen(ring_reset_seen),
     .pop(pop),
     .pop_data(pop_data),
