@@ -21,7 +21,6 @@ include flow/top.mk
 include flow/top_eco.mk
 include flow/top_checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 include scripts/reports.mk
 
 # FUNCTION SIGN-OFF
@@ -68,23 +67,20 @@ ci: model-test signoff-function signoff-coverage signoff-mutants cadd-forward ca
 # are built here, since the top is built on them; the top's views are written
 # by make handoff from the signed-off databases.
 SIGNOFF_FULL_JOBS ?= 12
-# The tile is signed off on its ECO result, the top on the saturation ECO
-# of release 1.1, built on the routed top of release 1.0.1 (the base's ECO
-# variant), and the top integrates the tile's ECO views.
+# The tile is signed off on its ECO result and the top on the ECO result of
+# its routed database, and the top integrates the tile's ECO views.
 SIGNOFF_TILE_RESULTS = build/flow/dps_tile/results/asap7/dps_tile/eco
-SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/sat
-SIGNOFF_TOP_CONFIG = signoff/saola_dps_sat.toml
+SIGNOFF_TOP_RESULTS = build/flow/saola_dps/results/asap7/saola_dps/eco
+SIGNOFF_TOP_CONFIG = signoff/saola_dps.toml
 # SIGNOFF_TOP_ARGS=--record renews the top's figures in runs/signoff.csv.
 SIGNOFF_TOP_ARGS ?=
 SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
   tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \
-  sat-xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
+  xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
 
 signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-final
 	$(MAKE) top-eco
-	$(MAKE) sat-synth
-	$(MAKE) sat-eco
 
 # The tile's sign-off run needs nothing of the top, so it runs beside the top's
 # build on threads of its own. The top's run reads the tile's passing report, so
@@ -99,7 +95,7 @@ signoff: tile-abstract tile-eco
 	    > build/logs/signoff_dps_tile.log 2>&1 ) & \
 	tile=$$!; \
 	failed=""; \
-	$(MAKE) top-final && $(MAKE) top-eco && $(MAKE) sat-synth && $(MAKE) sat-eco || failed="$$failed levels"; \
+	$(MAKE) top-final && $(MAKE) top-eco || failed="$$failed levels"; \
 	echo "$$(date +%T) top built"; \
 	wait $$tile || failed="$$failed dps_tile"; \
 	tail -n 3 build/logs/signoff_dps_tile.log; \
@@ -114,8 +110,8 @@ signoff: tile-abstract tile-eco
 	    echo "$$(date +%T) $$check done"; \
 	  done ) > build/logs/signoff_own.log 2>&1 & \
 	own=$$!; \
-	signoff run $(SIGNOFF_TOP_CONFIG) $(SIGNOFF_TOP_ARGS) -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps_sat || failed="$$failed saola_dps_sat"; \
-	echo "$$(date +%T) saola_dps_sat sign-off done"; \
+	signoff run $(SIGNOFF_TOP_CONFIG) $(SIGNOFF_TOP_ARGS) -j $(SIGNOFF_FULL_JOBS) --out build/signoff/saola_dps || failed="$$failed saola_dps"; \
+	echo "$$(date +%T) saola_dps sign-off done"; \
 	wait $$own; \
 	grep -E '^(PASS|FAIL) |as it must|passed,|^[0-9:]+ ' build/logs/signoff_own.log; \
 	if [ -f build/logs/signoff_own.failed ]; then failed="$$failed $$(tr '\n' ' ' < build/logs/signoff_own.failed)"; fi; \

@@ -61,7 +61,7 @@ handoff-views: $(HANDOFF_TOP_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
 # several loaded, the fast view gets the slow clock-to-output. The slow
 # session also writes the abstract LEF. The tools' own first versions (those
 # of release 1.0) stay in $(HANDOFF_WORK) with the suffix _stock.
-HANDOFF_ABSTRACT = $(TOP_SAT_ECO_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/scripts/top_abstract.tcl) \
+HANDOFF_ABSTRACT = $(TOP_ECO_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/scripts/top_abstract.tcl) \
   ABSTRACT_OUT=$(abspath $(HANDOFF_OUT)) ABSTRACT_WORK=$(abspath $(HANDOFF_WORK))
 HANDOFF_ABSTRACT_slow = CORNERS=slow
 HANDOFF_ABSTRACT_fast = CORNERS=fast
