@@ -115,10 +115,11 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # The flow leaves scan_en free only so that repair sees the shift paths from
-# flop to flop. scan_en itself is held at 0 in func and timed at the 10 ns
-# shift period in shift, where sign-off checks it. Its setup at the functional
-# period means nothing, and its fanout of every scan flop in the top and the
-# tiles cannot meet it, so the flow leaves that check out.
+# flop to flop. Sign-off holds scan_en at 0 in func and at 1 in shift, so no
+# path starts at it there. make scan-en-timing times it at the 10 ns shift
+# period on the final databases instead. Its setup at the functional period
+# means nothing, and its fanout of every scan flop in the top and the tiles
+# cannot meet it, so the flow leaves that check out.
 if {!$signoff_mode} {
   set_false_path -setup -from [get_ports scan_en]
 }
