@@ -782,6 +782,57 @@ module saola_dps_tb;
     end
   end
 
+  // CROSSING STATE UNDER RESET
+  // The ring side reads the crossing's read pointer and the mirror snapshot in ring_clk. Either may change
+  // under rst_n only once the ring side sees the reset, and the snapshot only while the ring side waits for a
+  // new one. The ring-side values are taken at the clk edge that makes the change, and the clk values at the
+  // falling edges on either side of it, because a sample at the rising edge would race the update. A pointer
+  // cleared for ring_rst_n is exempt, because the ring side is then in its own reset and takes nothing.
+  localparam int SNAPSHOT_BITS = 8 + 8 * dps_pkg::NODES + HARMONICS;
+
+  logic [SNAPSHOT_BITS-1:0] snapshot_now;
+  logic [SNAPSHOT_BITS-1:0] snapshot_last;
+  logic [4:0]               pointer_last;
+  bit                       core_reset_last = 1'b1;
+  bit                       ring_sees_reset = 1'b1;  // core_reset_seen at the last clk edge
+  bit                       ring_waits = 1'b1;  // synchronized acknowledge differs from the request
+  bit                       ring_own_reset = 1'b1;  // ring reset port or image register
+  bit                       hold_checking = 1'b0;
+
+  assign snapshot_now = {dut.u_cfg_regs.snapshot_hold, dut.u_cfg_regs.snapshot_saturation,
+                         dut.u_cfg_regs.snapshot_merged, dut.u_cfg_regs.snapshot_busy,
+                         dut.u_cfg_regs.snapshot_converter, dut.u_cfg_regs.snapshot_branch,
+                         dut.u_cfg_regs.snapshot_sat_harmonic};
+
+  always @(posedge clk) begin : crossing_ring_view
+    ring_sees_reset = dut.u_cfg_cdc.core_reset_seen === 1'b1;
+    ring_waits = dut.u_ring_node.acknowledge_ring !== dut.u_ring_node.mirror_request;
+    ring_own_reset = dut.ring_reset !== 1'b0 || dut.u_cfg_cdc.ring_reset_image !== 1'b0;
+  end
+
+  always @(negedge clk) begin : crossing_hold_check
+    if (hold_checking) begin
+      if (dut.u_cfg_cdc.read_gray !== pointer_last && core_reset_last && !ring_sees_reset && !ring_own_reset) begin
+        fail($sformatf("read pointer changed from %05b to %05b under rst_n before the ring side saw the reset",
+                       pointer_last, dut.u_cfg_cdc.read_gray));
+      end
+      if (snapshot_now !== snapshot_last && core_reset_last && !ring_sees_reset) begin
+        fail($sformatf("mirror snapshot changed from %h to %h under rst_n before the ring side saw the reset",
+                       snapshot_last, snapshot_now));
+      end
+      if (snapshot_now !== snapshot_last && !ring_waits && !ring_sees_reset) begin
+        fail($sformatf("mirror snapshot changed from %h to %h while the ring side could copy it", snapshot_last,
+                       snapshot_now));
+      end
+    end
+    pointer_last = dut.u_cfg_cdc.read_gray;
+    snapshot_last = snapshot_now;
+    core_reset_last = dut.core_reset === 1'b1;
+    if (cycle >= 3 && ring_cycle >= 4) begin
+      hold_checking = 1'b1;
+    end
+  end
+
   // RING HOST
   // One process drives the ring and serves the rest of the bench in order. Verilator inlines every task
   // into its caller, so the packet code lives here once and callers only post requests.
