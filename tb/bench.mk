@@ -45,7 +45,7 @@ bench: $(BENCH_DIR)/obj/bench
 # at random, for the reset and crossing runs.
 SYNC_DIR := build/bench_sync
 SYNC_FILES := sim/asap7_icg_models.sv $(filter-out rtl/dps_sync.sv,$(BENCH_RTL)) sim/dps_sync_random.sv tb/saola_dps_tb.sv
-SYNC_RUNS := reset_core reset_ring reset_both replay race overflow
+SYNC_RUNS := reset_core reset_ring reset_both replay race overflow reset_pointer_race
 
 .PHONY: bench-sync
 

@@ -3202,6 +3202,125 @@ module saola_dps_tb;
     settle();
   endtask
 
+  // RESET AGAINST THE READ POINTER
+  // The crossing is left empty with both pointers at 16 (Gray 11000), then rst_n falls. The ring side's
+  // synchronizer of the clk reset image is made to resolve one ring_clk cycle late, and the read pointer's on
+  // time, by forcing their first stages. Ring edges are counted from the first one after the image rises
+  // (edge 1). Where the clk side clears the read pointer with the image, the ring side sees the cleared
+  // pointer from edge 2 and the reset only from edge 3, so a write header that reaches the node at edge 3 would
+  // be refused as full with the crossing empty. That edge comes first, and the edges around it follow. The
+  // header must come back taken, accepted or refused with OVERFLOW unchanged, and STATUS must read OVERFLOW 0
+  // after the reset.
+  localparam int RACE_ROUNDS = 5;
+  localparam logic [15:0] ADDR_UNUSED = 16'h0005;
+
+  int race_edges [RACE_ROUNDS] = '{3, 2, 4, 5, 6};
+
+  task automatic fill_pointers();
+    int branch;
+    int writes;
+    writes = 0;
+    while (dut.u_cfg_cdc.write_binary !== 5'd16 && writes < 2 * CROSSING_DEPTH + 4) begin
+      branch = random_range(0, nodes - 1);
+      if (writes % 3 == 0) begin
+        ring_write(ADDR_CONVERTER, 16'(random_range(1, nodes - 1)));
+      end else begin
+        ring_write(ADDR_BRANCH + 16'(branch), {8'h00, 8'(random_range(0, 254))});
+      end
+      settle();
+      writes++;
+    end
+    wait_ring_cycles(4);
+  endtask
+
+  task automatic pointer_race_campaign();
+    int          ticket;
+    int          race_edge;
+    real         image_edge;
+    real         header_time;
+    logic [4:0]  pointer_value;
+    logic [15:0] value;
+    bit          overflow_before;
+    bit          overflow_after;
+    bit          seen_late;
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      race_edge = race_edges[round];
+      fill_pointers();
+      if (dut.u_cfg_cdc.write_gray !== 5'b11000 || dut.u_cfg_cdc.read_gray !== 5'b11000
+          || dut.u_cfg_cdc.read_gray_ring !== 5'b11000 || dut.u_cfg_cdc.write_gray_clk !== 5'b11000
+          || !sequencer_idle()) begin
+        fail($sformatf("reset_pointer_race round %0d: pointers not at 16 with the crossing empty (write %05b, read %05b)",
+                       round, dut.u_cfg_cdc.write_gray, dut.u_cfg_cdc.read_gray));
+        continue;
+      end
+      overflow_before = dut.u_ring_node.overflow;
+
+      // rst_n from the first clk edge after a ring edge, so the image rises 2 clk cycles later, within the ring cycle
+      @(posedge ring_clk);
+      image_edge = $realtime + RING_PERIOD_NS;
+      @(posedge clk);
+      fork
+        core_reset_pulse(1'b0);
+        begin
+          @(negedge ring_clk);
+          force dut.u_cfg_cdc.u_core_reset_sync.meta = 1'b0;
+          if (race_edge == 2) begin
+            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+          end
+          @(negedge ring_clk);
+          pointer_value = dut.u_cfg_cdc.read_gray;
+          force dut.u_cfg_cdc.u_read_pointer_sync.meta = pointer_value;
+          if (race_edge == 3) begin
+            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+          end
+          @(negedge ring_clk);
+          release dut.u_cfg_cdc.u_read_pointer_sync.meta;
+          force dut.u_cfg_cdc.u_core_reset_sync.meta = 1'b1;
+          seen_late = dut.u_cfg_cdc.core_reset_seen === 1'b0;
+          if (race_edge == 4) begin
+            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+          end
+          @(negedge ring_clk);
+          release dut.u_cfg_cdc.u_core_reset_sync.meta;
+          seen_late = seen_late && dut.u_cfg_cdc.core_reset_seen === 1'b1;
+          if (race_edge > 5) begin
+            repeat (race_edge - 5) @(negedge ring_clk);
+          end
+          if (race_edge >= 5) begin
+            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+          end
+          host_wait(ticket);
+          overflow_after = dut.u_ring_node.overflow;
+        end
+      join
+
+      header_time = host_times[ticket % 256] - 2.0 * RING_PERIOD_NS;
+      $display("reset_pointer_race: header at ring edge %0.1f after the image rose, read pointer %05b, reset seen from edge 3 %b, taken %b accepted %b, OVERFLOW %b to %b",
+               (header_time - image_edge) / RING_PERIOD_NS + 1.0, pointer_value, seen_late, host_taken[ticket % 256],
+               host_accepted[ticket % 256], overflow_before, overflow_after);
+      if (header_time < image_edge + real'(race_edge - 1) * RING_PERIOD_NS - 0.001
+          || header_time > image_edge + real'(race_edge - 1) * RING_PERIOD_NS + 0.001 || !seen_late) begin
+        fail($sformatf("reset_pointer_race round %0d: header or reset image not at the intended ring edges", round));
+      end
+      if (!host_taken[ticket % 256]) begin
+        fail($sformatf("reset_pointer_race: write header at ring edge %0d of rst_n not taken", race_edge));
+      end else if (!host_accepted[ticket % 256] && overflow_after != overflow_before) begin
+        fail($sformatf("reset_pointer_race: write header at ring edge %0d of rst_n refused as full with the crossing empty",
+                       race_edge));
+      end
+
+      settle();
+      quiet_for_reads();
+      read_status(value);
+      if (value[1] !== 1'b0) begin
+        fail($sformatf("reset_pointer_race: STATUS %04h after rst_n with the write header at ring edge %0d, OVERFLOW set with the crossing empty",
+                       value, race_edge));
+        ring_write(ADDR_STATUS, STATUS_OVERFLOW);
+        settle();
+      end
+    end
+  endtask
+
   int race_offset = 0;
 
   task automatic run_case(string name);
@@ -3370,6 +3489,7 @@ module saola_dps_tb;
       "sat_clear": cases.push_back("sat_clear");
       "hold_sequence": cases.push_back("sat_hold");
       "mirror_age": cases.push_back("sat_age");
+      "reset_pointer_race": pointer_race_campaign();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
