@@ -3210,11 +3210,13 @@ module saola_dps_tb;
   // pointer from edge 2 and the reset only from edge 3, so a write header that reaches the node at edge 3 would
   // be refused as full with the crossing empty. That edge comes first, and the edges around it follow. The
   // header must come back taken, accepted or refused with OVERFLOW unchanged, and STATUS must read OVERFLOW 0
-  // after the reset.
-  localparam int RACE_ROUNDS = 5;
+  // after the reset. Reads of BRANCH[0] follow at the same edges, with 0x00 written before the reset. An
+  // accepted one must return 0x00 or the reset value 0xFF, never a mix of the two.
+  localparam int RACE_ROUNDS = 9;
+  localparam int RACE_WRITES = 5;
   localparam logic [15:0] ADDR_UNUSED = 16'h0005;
 
-  int race_edges [RACE_ROUNDS] = '{3, 2, 4, 5, 6};
+  int race_edges [RACE_ROUNDS] = '{3, 2, 4, 5, 6, 2, 3, 4, 5};
 
   task automatic fill_pointers();
     int branch;
@@ -3243,10 +3245,17 @@ module saola_dps_tb;
     bit          overflow_before;
     bit          overflow_after;
     bit          seen_late;
+    int          kind;
+    logic [15:0] filler;
     for (int round = 0; round < RACE_ROUNDS; round++) begin
       race_edge = race_edges[round];
+      kind = round < RACE_WRITES ? HOST_WRITE_ONCE : HOST_READ_ONCE;
+      filler = 16'(random32());
       fill_pointers();
-      if (dut.u_cfg_cdc.write_gray !== 5'b11000 || dut.u_cfg_cdc.read_gray !== 5'b11000
+      if (kind == HOST_READ_ONCE) begin
+        ring_write(ADDR_BRANCH, 16'h0000);
+        quiet_for_reads();
+      end else if (dut.u_cfg_cdc.write_gray !== 5'b11000 || dut.u_cfg_cdc.read_gray !== 5'b11000
           || dut.u_cfg_cdc.read_gray_ring !== 5'b11000 || dut.u_cfg_cdc.write_gray_clk !== 5'b11000
           || !sequencer_idle()) begin
         fail($sformatf("reset_pointer_race round %0d: pointers not at 16 with the crossing empty (write %05b, read %05b)",
@@ -3265,20 +3274,20 @@ module saola_dps_tb;
           @(negedge ring_clk);
           force dut.u_cfg_cdc.u_core_reset_sync.meta = 1'b0;
           if (race_edge == 2) begin
-            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+            ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           @(negedge ring_clk);
           pointer_value = dut.u_cfg_cdc.read_gray;
           force dut.u_cfg_cdc.u_read_pointer_sync.meta = pointer_value;
           if (race_edge == 3) begin
-            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+            ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           @(negedge ring_clk);
           release dut.u_cfg_cdc.u_read_pointer_sync.meta;
           force dut.u_cfg_cdc.u_core_reset_sync.meta = 1'b1;
           seen_late = dut.u_cfg_cdc.core_reset_seen === 1'b0;
           if (race_edge == 4) begin
-            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+            ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           @(negedge ring_clk);
           release dut.u_cfg_cdc.u_core_reset_sync.meta;
@@ -3287,7 +3296,7 @@ module saola_dps_tb;
             repeat (race_edge - 5) @(negedge ring_clk);
           end
           if (race_edge >= 5) begin
-            ticket = host_post(HOST_WRITE_ONCE, ADDR_UNUSED, 16'(random32()));
+            ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           host_wait(ticket);
           overflow_after = dut.u_ring_node.overflow;
@@ -3295,15 +3304,23 @@ module saola_dps_tb;
       join
 
       header_time = host_times[ticket % 256] - 2.0 * RING_PERIOD_NS;
-      $display("reset_pointer_race: header at ring edge %0.1f after the image rose, read pointer %05b, reset seen from edge 3 %b, taken %b accepted %b, OVERFLOW %b to %b",
-               (header_time - image_edge) / RING_PERIOD_NS + 1.0, pointer_value, seen_late, host_taken[ticket % 256],
-               host_accepted[ticket % 256], overflow_before, overflow_after);
+      $display("reset_pointer_race: %0s header at ring edge %0.1f after the image rose, read pointer %05b, reset seen from edge 3 %b, taken %b accepted %b, data %04h, OVERFLOW %b to %b",
+               kind == HOST_READ_ONCE ? "read" : "write", (header_time - image_edge) / RING_PERIOD_NS + 1.0,
+               pointer_value, seen_late, host_taken[ticket % 256], host_accepted[ticket % 256],
+               host_values[ticket % 256], overflow_before, overflow_after);
       if (header_time < image_edge + real'(race_edge - 1) * RING_PERIOD_NS - 0.001
           || header_time > image_edge + real'(race_edge - 1) * RING_PERIOD_NS + 0.001 || !seen_late) begin
         fail($sformatf("reset_pointer_race round %0d: header or reset image not at the intended ring edges", round));
       end
       if (!host_taken[ticket % 256]) begin
-        fail($sformatf("reset_pointer_race: write header at ring edge %0d of rst_n not taken", race_edge));
+        fail($sformatf("reset_pointer_race: header at ring edge %0d of rst_n not taken", race_edge));
+      end else if (kind == HOST_READ_ONCE) begin
+        value = host_values[ticket % 256];
+        if (host_accepted[ticket % 256] ? value !== 16'h0000 && value !== 16'h00FF : value !== filler) begin
+          fail($sformatf("reset_pointer_race: read of BRANCH[0] at ring edge %0d of rst_n %s gives %04h, expected %s",
+                         race_edge, host_accepted[ticket % 256] ? "accepted" : "refused", value,
+                         host_accepted[ticket % 256] ? "0000 or 00ff" : $sformatf("%04h", filler)));
+        end
       end else if (!host_accepted[ticket % 256] && overflow_after != overflow_before) begin
         fail($sformatf("reset_pointer_race: write header at ring edge %0d of rst_n refused as full with the crossing empty",
                        race_edge));
