@@ -76,7 +76,7 @@ SIGNOFF_TOP_CONFIG = signoff/saola_dps.toml
 SIGNOFF_TOP_ARGS ?=
 SIGNOFF_OWN = cell-count cell-count-bad clock-report clock-report-bad flat-timing flat-timing-bad \
   tile-floorplan-check tile-floorplan-check-bad top-floorplan-check top-floorplan-check-bad \
-  xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad
+  xreset xreset-bad scan-shift-tile scan-shift-top scan-shift-bad scan-en-timing scan-en-timing-bad
 
 signoff-levels: tile-abstract tile-eco
 	$(MAKE) top-final

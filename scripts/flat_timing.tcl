@@ -16,6 +16,11 @@ set mode func
 if { [info exists ::env(SIGNOFF_MODE)] } {
   set mode $::env(SIGNOFF_MODE)
 }
+# FLAT_SCAN_EN=1 times scan_en alone; keep_case leaves the SDC's case on it.
+set scan_en_run 0
+if { [info exists ::env(FLAT_SCAN_EN)] } {
+  set scan_en_run $::env(FLAT_SCAN_EN)
+}
 
 set failures 0
 proc verdict { item passed detail } {
@@ -130,7 +135,6 @@ verdict sdc_read [expr { !$read_error && [llength $sdc_warnings] == 0 }] \
 set_propagated_clock [all_clocks]
 puts [format "constraints read at %.0f s" [sta::elapsed_run_time]]
 
-# SLACK
 # A path crosses a tile boundary when its pins lie in more than one of the
 # top and the tile copies.
 proc owner { name } {
@@ -148,6 +152,84 @@ foreach tile $tiles {
 }
 set tile_names [lsort -dictionary $tile_names]
 
+# SCAN ENABLE
+# Sign-off holds scan_en by case analysis, so no path starts at it there. The
+# case is lifted here, and every scan and clock gate enable that scan_en
+# reaches is timed from its port budget, setup and hold.
+if { $scan_en_run ne "0" } {
+  set port [get_ports scan_en]
+  if { $scan_en_run ne "keep_case" } {
+    unset_case_analysis $port
+  }
+  set enable_pins [get_pins -hierarchical -filter "lib_pin_name == SE" *]
+  set reached [dict create]
+  set other {}
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if { [get_property $pin lib_pin_name] eq "SE" } {
+      dict set reached [get_full_name $pin] $pin
+    } else {
+      lappend other [get_full_name $pin]
+    }
+  }
+  set unreached 0
+  foreach pin $enable_pins {
+    if { ![dict exists $reached [get_full_name $pin]] } {
+      incr unreached
+    }
+  }
+  verdict scan_en_reach [expr { [dict size $reached] > 0 && $unreached == 0 }] \
+    "[dict size $reached] SE pins reached of [llength $enable_pins], $unreached not reached, [llength $other] other endpoints[some $other]"
+
+  set worst [dict create setup 1e30 hold 1e30]
+  set worst_pin [dict create setup {} hold {}]
+  set latest [dict create]
+  set untimed {}
+  dict for {name pin} $reached {
+    set owner [owner $name]
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if { ![string is double -strict $slack] || abs($slack) > 1e6 } {
+        lappend untimed "$name $check"
+        continue
+      }
+      if { $slack < [dict get $worst $check] } {
+        dict set worst $check $slack
+        dict set worst_pin $check $name
+      }
+    }
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set arrival [get_property $pin $property]
+      if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
+        if { ![dict exists $latest $owner] || $arrival > [lindex [dict get $latest $owner] 0] } {
+          dict set latest $owner [list $arrival $name]
+        }
+      }
+    }
+  }
+  verdict scan_en_timed [expr { [llength $untimed] == 0 }] \
+    "[llength $untimed] of [expr { 2 * [dict size $reached] }] setup and hold checks untimed[some $untimed]"
+  foreach check {setup hold} {
+    set slack [dict get $worst $check]
+    verdict scan_en_$check [expr { [llength $untimed] == 0 && $slack < 1e29 && $slack >= 0 }] \
+      [format "worst slack %.1f ps at %s" $slack [dict get $worst_pin $check]]
+  }
+  dict for {owner entry} $latest {
+    puts [format "  %-20s latest scan_en arrival %7.1f ps at %s" $owner {*}$entry]
+  }
+  set top_latest [expr { [dict exists $latest top] ? [lindex [dict get $latest top] 0] : "none" }]
+  set tile_latest 0.0
+  foreach tile $tile_names {
+    if { [dict exists $latest $tile] } {
+      set tile_latest [expr { max($tile_latest, [lindex [dict get $latest $tile] 0]) }]
+    }
+  }
+  verdict scan_en_settling [expr { [dict size $latest] > 0 }] \
+    [format "latest arrival from the clk edge, port budget included: top %s ps, tiles %.1f ps, reported only" \
+    [expr { $top_latest eq "none" ? "none" : [format %.1f $top_latest] }] $tile_latest]
+  finish
+}
+
+# SLACK
 foreach {check side} {setup max hold min} {
   set slack_text [captured report_worst_slack -$side -digits 1]
   set tns_text [captured report_tns -$side -digits 1]

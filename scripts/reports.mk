@@ -156,6 +156,27 @@ flat-timing-bad:
 	grep -q '^FAIL setup' $(REPORT_OUT)/flat_bad_func_slow.log
 	@echo "flat_timing failed on the tile SPEF with a thousandfold capacitance unit, as it must"
 
+# SCAN ENABLE TIMING
+# Flat, in shift, with the case analysis on scan_en lifted: setup at the slow
+# corner and hold at the fast one, both judged in each session.
+.PHONY: scan-en-timing scan-en-timing-bad
+
+scan-en-timing:
+	@mkdir -p $(REPORT_OUT)
+	@status=0; \
+	$(foreach corner,slow fast,FLAT_SCAN_EN=1 $(call flat_run,scan_en,$(FLAT_TILE_SPEF),shift,$(corner))) \
+	exit $$status
+
+# With the SDC's case analysis left on scan_en no enable is timed, which is
+# how sign-off sees it, so the check must fail.
+scan-en-timing-bad:
+	@mkdir -p $(REPORT_OUT)
+	@status=0; \
+	FLAT_SCAN_EN=keep_case $(call flat_run,scan_en_bad,$(FLAT_TILE_SPEF),shift,fast) \
+	if [ $$status -eq 0 ]; then echo "scan-en-timing passed with scan_en held by case analysis"; exit 1; fi
+	grep -q '^FAIL scan_en_timed' $(REPORT_OUT)/flat_scan_en_bad_shift_fast.log
+	@echo "scan-en-timing failed with scan_en held by case analysis, as it must"
+
 # ALL REPORTS
 .PHONY: reports reports-bad
 
