@@ -464,7 +464,9 @@ time to reach them directly.
        reset values. The source and voltage buffers are emptied, the pending
        start request is dropped, and a step in progress is abandoned without
        step_done. The crossing is emptied on both sides, and writes that were
-       in it are discarded. The ring node refuses writes while it sees rst_n,
+       in it are discarded. The snapshot and the crossing's read pointer are
+       cleared only once the ring side sees the reset (Configuration crossing
+       and reset lengths). The ring node refuses writes while it sees rst_n,
        and reads until the mirror's first copy after the reset. The
        coefficient stores and the ring side's other contents are kept.
    * - ring_rst_n alone
@@ -502,6 +504,19 @@ read pointer. A synchronizer pair can differ by one clk cycle, against a
 ring_clk period of 5.3 clk cycles. Writes are refused from the first cycle of
 ring_rst_n.
 
+rst_n has the opposite hazard, because the ring side reads state of the clk
+side: the read pointer, the snapshot and the acknowledge. Cleared as soon as
+the clk side sees rst_n, the read pointer could reach the ring side before
+the reset image and read as a full crossing, and a copy could take a snapshot
+half cleared. Pops and snapshot loads therefore stop from the port register,
+but the three are cleared only from the 20th clk edge after the edge that
+first samples rst_n low (edge 0). The image register asserts at edge 1, and
+the ring side sees it by 16.9 cycles after edge 0 (10.6 for its synchronizer
+and 5.3 for one late resolution), so it takes nothing from the clk side by
+then. The 3.1 cycles left over cover the snapshot's paths into the mirror.
+The clear is a shift register of 19 flops, so it is defined after 19 cycles
+of reset whatever it held before.
+
 The minimum lengths cover the round trip through the far side.
 
 .. list-table::
@@ -524,8 +539,25 @@ The minimum lengths cover the round trip through the far side.
      - 20.9
    * - margin for one late synchronizer resolution on each side
      - 6.3
+   * - write pointer cleared on both sides
+     - 27.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - rst_n alone, read pointer, in clk cycles from edge 0
+     - Worst case
+   * - read pointer cleared
+     - 20
+   * - ring synchronizer, with one late resolution
+     - 15.9
+   * - read pointer cleared on the ring side
+     - 35.9
+   * - ring side stops seeing the reset, at the earliest (L cycles of rst_n,
+       port register, image register, one ring_clk period)
+     - L + 6.3
    * - minimum rst_n
-     - 32 (27.2 rounded up)
+     - 32 (L of 29.6 or more, and 27.2 above, rounded up)
 
 .. list-table::
    :header-rows: 1
@@ -648,14 +680,12 @@ again. The snapshot is stable while the ring side copies it. A full round
 trip takes at most 6 ring_clk cycles, so a read returns values at most 6
 ring_clk cycles old, and never a mix of two snapshots.
 
-rst_n clears the snapshot to the registers' reset values. The ring node marks
-its mirror valid with a flag, which ring_rst_n clears and which stays clear
-while the ring side sees rst_n, and it refuses every read until the mirror's
-first copy after either reset. The interface notes give the longest refusal
-after each reset and the one exception to the rule above. At the start of
-rst_n the snapshot is cleared before the ring side sees the reset, and a copy
-in that window can mix old and reset values (saola-dps interface, Reads after
-a reset).
+rst_n clears the snapshot to the registers' reset values once the ring side
+sees the reset, so a copy never takes a snapshot being cleared. The ring node
+marks its mirror valid with a flag, which ring_rst_n clears and which stays
+clear while the ring side sees rst_n, and it refuses every read until the
+mirror's first copy after either reset. The interface notes give the longest
+refusal after each reset (saola-dps interface, Reads after a reset).
 
 Main sizes and margins
 ----------------------
