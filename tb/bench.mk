@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 BENCH_DIR := build/bench
 BENCH_JOBS ?= 3
 BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_FILES := sim/asap7_icg_models.sv $(BENCH_RTL) tb/saola_dps_tb.sv
+BENCH_FILES := sim/asap7_icg_models.sv $(BENCH_RTL) sim/crossing_probe.sv tb/saola_dps_tb.sv
 BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 .PHONY: bench
@@ -44,7 +44,7 @@ bench: $(BENCH_DIR)/obj/bench
 # The same bench on a build whose synchronizers resolve a change one cycle late
 # at random, for the reset and crossing runs.
 SYNC_DIR := build/bench_sync
-SYNC_FILES := sim/asap7_icg_models.sv $(filter-out rtl/dps_sync.sv,$(BENCH_RTL)) sim/dps_sync_random.sv tb/saola_dps_tb.sv
+SYNC_FILES := sim/asap7_icg_models.sv $(filter-out rtl/dps_sync.sv,$(BENCH_RTL)) sim/dps_sync_random.sv sim/crossing_probe.sv tb/saola_dps_tb.sv
 SYNC_RUNS := reset_core reset_ring reset_both replay race overflow reset_pointer_race
 
 .PHONY: bench-sync

@@ -321,6 +321,7 @@ module saola_dps_tb;
 
   // ring statistics
   int accepted_count = 0;
+  int accepted_at_reset = 0;  // accepted_count when the last reset began, both pointers then 0
   int refused_count = 0;
   int refused_full_first = -1;  // accepted writes before the first refusal, overflow run
   int flood_accept_base = 0;
@@ -782,57 +783,6 @@ module saola_dps_tb;
     end
   end
 
-  // CROSSING STATE UNDER RESET
-  // The ring side reads the crossing's read pointer and the mirror snapshot in ring_clk. Either may change
-  // under rst_n only once the ring side sees the reset, and the snapshot only while the ring side waits for a
-  // new one. The ring-side values are taken at the clk edge that makes the change, and the clk values at the
-  // falling edges on either side of it, because a sample at the rising edge would race the update. A pointer
-  // cleared for ring_rst_n is exempt, because the ring side is then in its own reset and takes nothing.
-  localparam int SNAPSHOT_BITS = 8 + 8 * dps_pkg::NODES + HARMONICS;
-
-  logic [SNAPSHOT_BITS-1:0] snapshot_now;
-  logic [SNAPSHOT_BITS-1:0] snapshot_last;
-  logic [4:0]               pointer_last;
-  bit                       core_reset_last = 1'b1;
-  bit                       ring_sees_reset = 1'b1;  // core_reset_seen at the last clk edge
-  bit                       ring_waits = 1'b1;  // synchronized acknowledge differs from the request
-  bit                       ring_own_reset = 1'b1;  // ring reset port or image register
-  bit                       hold_checking = 1'b0;
-
-  assign snapshot_now = {dut.u_cfg_regs.snapshot_hold, dut.u_cfg_regs.snapshot_saturation,
-                         dut.u_cfg_regs.snapshot_merged, dut.u_cfg_regs.snapshot_busy,
-                         dut.u_cfg_regs.snapshot_converter, dut.u_cfg_regs.snapshot_branch,
-                         dut.u_cfg_regs.snapshot_sat_harmonic};
-
-  always @(posedge clk) begin : crossing_ring_view
-    ring_sees_reset = dut.u_cfg_cdc.core_reset_seen === 1'b1;
-    ring_waits = dut.u_ring_node.acknowledge_ring !== dut.u_ring_node.mirror_request;
-    ring_own_reset = dut.ring_reset !== 1'b0 || dut.u_cfg_cdc.ring_reset_image !== 1'b0;
-  end
-
-  always @(negedge clk) begin : crossing_hold_check
-    if (hold_checking) begin
-      if (dut.u_cfg_cdc.read_gray !== pointer_last && core_reset_last && !ring_sees_reset && !ring_own_reset) begin
-        fail($sformatf("read pointer changed from %05b to %05b under rst_n before the ring side saw the reset",
-                       pointer_last, dut.u_cfg_cdc.read_gray));
-      end
-      if (snapshot_now !== snapshot_last && core_reset_last && !ring_sees_reset) begin
-        fail($sformatf("mirror snapshot changed from %h to %h under rst_n before the ring side saw the reset",
-                       snapshot_last, snapshot_now));
-      end
-      if (snapshot_now !== snapshot_last && !ring_waits && !ring_sees_reset) begin
-        fail($sformatf("mirror snapshot changed from %h to %h while the ring side could copy it", snapshot_last,
-                       snapshot_now));
-      end
-    end
-    pointer_last = dut.u_cfg_cdc.read_gray;
-    snapshot_last = snapshot_now;
-    core_reset_last = dut.core_reset === 1'b1;
-    if (cycle >= 3 && ring_cycle >= 4) begin
-      hold_checking = 1'b1;
-    end
-  end
-
   // RING HOST
   // One process drives the ring and serves the rest of the bench in order. Verilator inlines every task
   // into its caller, so the packet code lives here once and callers only post requests.
@@ -1206,6 +1156,7 @@ module saola_dps_tb;
       wait (core_reset_request);
       resets_active++;
       rst_n <= 1'b0;
+      accepted_at_reset = accepted_count;
       harmonic_shadow = '0;
       sat_shadow = 1'b0;
       repeat (3) @(posedge clk);
@@ -1254,6 +1205,7 @@ module saola_dps_tb;
       wait (ring_reset_request);
       resets_active++;
       ring_rst_n <= 1'b0;
+      accepted_at_reset = accepted_count;
       if (ring_reset_probe) begin
         ring_reserved = 1'b1;
       end
@@ -3203,34 +3155,35 @@ module saola_dps_tb;
   endtask
 
   // RESET AGAINST THE READ POINTER
-  // The crossing is left empty with both pointers at 16 (Gray 11000), then rst_n falls. The ring side's
-  // synchronizer of the clk reset image is made to resolve one ring_clk cycle late, and the read pointer's on
-  // time, by forcing their first stages. Ring edges are counted from the first one after the image rises
-  // (edge 1). Where the clk side clears the read pointer with the image, the ring side sees the cleared
-  // pointer from edge 2 and the reset only from edge 3, so a write header that reaches the node at edge 3 would
-  // be refused as full with the crossing empty. That edge comes first, and the edges around it follow. The
-  // header must come back taken, accepted or refused with OVERFLOW unchanged, and STATUS must read OVERFLOW 0
-  // after the reset. Reads of BRANCH[0] follow at the same edges, with 0x00 written before the reset. An
-  // accepted one must return 0x00 or the reset value 0xFF, never a mix of the two.
+  // The crossing is left empty with both pointers at 16, then rst_n falls. In the project's own builds a bound
+  // probe makes the ring side's synchronizer of the clk reset image resolve one ring_clk cycle late and the read
+  // pointer's on time, and checks the pointers before the reset. Ring edges are counted from the first one
+  // after the image rises (edge 1). Where the clk side clears the read pointer with the image, the ring side
+  // sees the cleared pointer from edge 2 and the reset only from edge 3, so a write header that reaches the node
+  // at edge 3 would be refused as full with the crossing empty. That edge comes first, and the edges around it
+  // follow. The header must come back taken, and STATUS must read OVERFLOW 0 after the reset. Reads of
+  // BRANCH[0] follow at the same edges, with 0x00 written before the reset. An accepted one must return 0x00 or
+  // the reset value 0xFF, never a mix of the two.
   localparam int RACE_ROUNDS = 9;
   localparam int RACE_WRITES = 5;
   localparam logic [15:0] ADDR_UNUSED = 16'h0005;
 
   int race_edges [RACE_ROUNDS] = '{3, 2, 4, 5, 6, 2, 3, 4, 5};
 
+  // Both pointers are 0 after a reset and move once for every accepted write, so the count since the last reset
+  // brings them to 16 (modulo 32). BRANCH[0] is left alone for the read rounds.
   task automatic fill_pointers();
     int branch;
     int writes;
-    writes = 0;
-    while (dut.u_cfg_cdc.write_binary !== 5'd16 && writes < 2 * CROSSING_DEPTH + 4) begin
-      branch = random_range(0, nodes - 1);
-      if (writes % 3 == 0) begin
+    writes = (CROSSING_DEPTH - (accepted_count - accepted_at_reset)) & (2 * CROSSING_DEPTH - 1);
+    for (int index = 0; index < writes; index++) begin
+      branch = random_range(1, nodes - 1);
+      if (index % 3 == 0) begin
         ring_write(ADDR_CONVERTER, 16'(random_range(1, nodes - 1)));
       end else begin
         ring_write(ADDR_BRANCH + 16'(branch), {8'h00, 8'(random_range(0, 254))});
       end
       settle();
-      writes++;
     end
     wait_ring_cycles(4);
   endtask
@@ -3240,29 +3193,24 @@ module saola_dps_tb;
     int          race_edge;
     real         image_edge;
     real         header_time;
-    logic [4:0]  pointer_value;
     logic [15:0] value;
-    bit          overflow_before;
-    bit          overflow_after;
-    bit          seen_late;
     int          kind;
     logic [15:0] filler;
     for (int round = 0; round < RACE_ROUNDS; round++) begin
       race_edge = race_edges[round];
       kind = round < RACE_WRITES ? HOST_WRITE_ONCE : HOST_READ_ONCE;
       filler = 16'(random32());
-      fill_pointers();
       if (kind == HOST_READ_ONCE) begin
         ring_write(ADDR_BRANCH, 16'h0000);
+        fill_pointers();
         quiet_for_reads();
-      end else if (dut.u_cfg_cdc.write_gray !== 5'b11000 || dut.u_cfg_cdc.read_gray !== 5'b11000
-          || dut.u_cfg_cdc.read_gray_ring !== 5'b11000 || dut.u_cfg_cdc.write_gray_clk !== 5'b11000
-          || !sequencer_idle()) begin
-        fail($sformatf("reset_pointer_race round %0d: pointers not at 16 with the crossing empty (write %05b, read %05b)",
-                       round, dut.u_cfg_cdc.write_gray, dut.u_cfg_cdc.read_gray));
+      end else begin
+        fill_pointers();
+      end
+      if (!sequencer_idle()) begin
+        fail($sformatf("reset_pointer_race round %0d: sequencer busy before the reset", round));
         continue;
       end
-      overflow_before = dut.u_ring_node.overflow;
 
       // rst_n from the first clk edge after a ring edge, so the image rises 2 clk cycles later, within the ring cycle
       @(posedge ring_clk);
@@ -3272,26 +3220,18 @@ module saola_dps_tb;
         core_reset_pulse(1'b0);
         begin
           @(negedge ring_clk);
-          force dut.u_cfg_cdc.u_core_reset_sync.meta = 1'b0;
           if (race_edge == 2) begin
             ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           @(negedge ring_clk);
-          pointer_value = dut.u_cfg_cdc.read_gray;
-          force dut.u_cfg_cdc.u_read_pointer_sync.meta = pointer_value;
           if (race_edge == 3) begin
             ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           @(negedge ring_clk);
-          release dut.u_cfg_cdc.u_read_pointer_sync.meta;
-          force dut.u_cfg_cdc.u_core_reset_sync.meta = 1'b1;
-          seen_late = dut.u_cfg_cdc.core_reset_seen === 1'b0;
           if (race_edge == 4) begin
             ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           @(negedge ring_clk);
-          release dut.u_cfg_cdc.u_core_reset_sync.meta;
-          seen_late = seen_late && dut.u_cfg_cdc.core_reset_seen === 1'b1;
           if (race_edge > 5) begin
             repeat (race_edge - 5) @(negedge ring_clk);
           end
@@ -3299,38 +3239,37 @@ module saola_dps_tb;
             ticket = host_post(kind, kind == HOST_READ_ONCE ? ADDR_BRANCH : ADDR_UNUSED, filler);
           end
           host_wait(ticket);
-          overflow_after = dut.u_ring_node.overflow;
         end
       join
-
-      header_time = host_times[ticket % 256] - 2.0 * RING_PERIOD_NS;
-      $display("reset_pointer_race: %0s header at ring edge %0.1f after the image rose, read pointer %05b, reset seen from edge 3 %b, taken %b accepted %b, data %04h, OVERFLOW %b to %b",
-               kind == HOST_READ_ONCE ? "read" : "write", (header_time - image_edge) / RING_PERIOD_NS + 1.0,
-               pointer_value, seen_late, host_taken[ticket % 256], host_accepted[ticket % 256],
-               host_values[ticket % 256], overflow_before, overflow_after);
-      if (header_time < image_edge + real'(race_edge - 1) * RING_PERIOD_NS - 0.001
-          || header_time > image_edge + real'(race_edge - 1) * RING_PERIOD_NS + 0.001 || !seen_late) begin
-        fail($sformatf("reset_pointer_race round %0d: header or reset image not at the intended ring edges", round));
-      end
-      if (!host_taken[ticket % 256]) begin
-        fail($sformatf("reset_pointer_race: header at ring edge %0d of rst_n not taken", race_edge));
-      end else if (kind == HOST_READ_ONCE) begin
-        value = host_values[ticket % 256];
-        if (host_accepted[ticket % 256] ? value !== 16'h0000 && value !== 16'h00FF : value !== filler) begin
-          fail($sformatf("reset_pointer_race: read of BRANCH[0] at ring edge %0d of rst_n %s gives %04h, expected %s",
-                         race_edge, host_accepted[ticket % 256] ? "accepted" : "refused", value,
-                         host_accepted[ticket % 256] ? "0000 or 00ff" : $sformatf("%04h", filler)));
-        end
-      end else if (!host_accepted[ticket % 256] && overflow_after != overflow_before) begin
-        fail($sformatf("reset_pointer_race: write header at ring edge %0d of rst_n refused as full with the crossing empty",
-                       race_edge));
-      end
 
       settle();
       quiet_for_reads();
       read_status(value);
+      header_time = host_times[ticket % 256] - 2.0 * RING_PERIOD_NS;
+      $display("reset_pointer_race: %0s header at ring edge %0.1f after the image rose, taken %b accepted %b, data %04h, STATUS %04h after the reset",
+               kind == HOST_READ_ONCE ? "read" : "write", (header_time - image_edge) / RING_PERIOD_NS + 1.0,
+               host_taken[ticket % 256], host_accepted[ticket % 256], host_values[ticket % 256], value);
+      if (header_time < image_edge + real'(race_edge - 1) * RING_PERIOD_NS - 0.001
+          || header_time > image_edge + real'(race_edge - 1) * RING_PERIOD_NS + 0.001) begin
+        fail($sformatf("reset_pointer_race round %0d: header not at the intended ring edge", round));
+      end
+      if (!host_taken[ticket % 256]) begin
+        fail($sformatf("reset_pointer_race: header at ring edge %0d of rst_n not taken", race_edge));
+      end else if (kind == HOST_READ_ONCE) begin
+        if (host_accepted[ticket % 256] ? host_values[ticket % 256] !== 16'h0000 && host_values[ticket % 256] !== 16'h00FF
+            : host_values[ticket % 256] !== filler) begin
+          fail($sformatf("reset_pointer_race: read of BRANCH[0] at ring edge %0d of rst_n %s gives %04h, expected %s",
+                         race_edge, host_accepted[ticket % 256] ? "accepted" : "refused", host_values[ticket % 256],
+                         host_accepted[ticket % 256] ? "0000 or 00ff" : $sformatf("%04h", filler)));
+        end
+      end else if (!host_accepted[ticket % 256] && value[1] !== 1'b0) begin
+        fail($sformatf("reset_pointer_race: write header at ring edge %0d of rst_n refused as full with the crossing empty",
+                       race_edge));
+      end
+
+      // OVERFLOW survives rst_n, so it is cleared for the next round
       if (value[1] !== 1'b0) begin
-        fail($sformatf("reset_pointer_race: STATUS %04h after rst_n with the write header at ring edge %0d, OVERFLOW set with the crossing empty",
+        fail($sformatf("reset_pointer_race: STATUS %04h after rst_n with the header at ring edge %0d, OVERFLOW set with the crossing empty",
                        value, race_edge));
         ring_write(ADDR_STATUS, STATUS_OVERFLOW);
         settle();
