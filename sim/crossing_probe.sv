@@ -62,6 +62,7 @@ module crossing_probe
   bit                       ring_sees_reset = 1'b1;  // core_reset_seen at the last clk edge
   bit                       ring_waits = 1'b1;       // acknowledge differs from the request
   bit                       ring_own_reset = 1'b1;   // ring reset port or image register
+  bit                       ring_node_reset = 1'b1;  // ring reset port register
   bit                       checking = 1'b0;
   int                       clk_edges = 0;
   int                       ring_edges = 0;
@@ -77,10 +78,14 @@ module crossing_probe
     ring_sees_reset = core_reset_seen === 1'b1;
     ring_waits = acknowledge_ring !== mirror_request;
     ring_own_reset = ring_reset !== 1'b0 || ring_reset_image !== 1'b0;
+    ring_node_reset = ring_reset !== 1'b0;
   end
 
   // A pointer cleared for ring_rst_n is left out, because the ring side is
-  // then in its own reset and takes nothing.
+  // then in its own reset and takes nothing. So is a snapshot reload while
+  // the ring node's reset register is set, since that reset forces the
+  // request to 1 and can make it equal a stale acknowledge, but no copy is
+  // taken until the register clears.
   always @(negedge clk) begin
     if (checking) begin
       if (read_gray !== pointer_last && core_reset_last && !ring_sees_reset && !ring_own_reset) begin
@@ -91,7 +96,7 @@ module crossing_probe
         fail($sformatf("mirror snapshot changed from %h to %h under rst_n before the ring side saw the reset",
                        snapshot_last, snapshot_now));
       end
-      if (snapshot_now !== snapshot_last && !ring_waits && !ring_sees_reset) begin
+      if (snapshot_now !== snapshot_last && !ring_waits && !ring_sees_reset && !ring_node_reset) begin
         fail($sformatf("mirror snapshot changed from %h to %h while the ring side could copy it", snapshot_last,
                        snapshot_now));
       end
