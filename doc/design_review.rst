@@ -257,9 +257,10 @@ Change after release
 The change after release, saturation status per harmonic (release 1.1), was
 reviewed in the same way against the requirements, the plan and the interface
 notes, and gave findings ER1 to ER5. Working the patched RTL cycle by cycle
-for the interface notes then showed two more faults, EW1 and EW2. EW2 is
-fixed in the RTL patch of release 1.1, and EW1 stays. A bench run named below
-is a run of the patched copy's testbench.
+for the interface notes then showed two more faults, EW1 and EW2, and a
+later reading of the crossing under rst_n showed EW3, which has the same
+cause as EW1. EW2 is fixed in release 1.1, and EW1 and EW3 in the release
+after it, whose top is built anew from its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +365,15 @@ is a run of the patched copy's testbench.
        bits and some reset bits. Release 1.0.1 has the same window without
        the mix.
      - low
-     - None in release 1.1. The interface notes state what such a read
-       returns. Clearing the snapshot only once the ring side must see the
-       reset (about 20 clk cycles into rst_n, within its minimum of 32)
-       would close the mix.
-     - none: a zero-delay simulation cannot show the mix, and the window is
-       argued from the RTL
+     - Fixed after release 1.1. rst_n clears the snapshot, the acknowledge
+       and the crossing's read pointer only from the 20th clk edge after the
+       edge that first samples it, when the ring side sees the reset even
+       after a late synchronizer resolution, and loads no snapshot from that
+       edge on. A copy in the window takes a snapshot from before the reset.
+     - bench assertion in every run: the snapshot changes under rst_n only
+       once the ring side sees the reset, and only while the ring side waits
+       for it; run reset_pointer_race reads BRANCH in the window. A
+       zero-delay simulation cannot show the mix itself
    * - EW2
      - A STATUS write with bit 0 set waits in the crossing during a step
        whose last add saturates in tile t, so sat_flag is high in the cycle
@@ -384,3 +388,19 @@ is a run of the patched copy's testbench.
        is high. SAT and bit t then both stay set.
      - bench run sat_clear, with a STATUS clear written during a step whose
        last add saturates
+   * - EW3
+     - With both crossing pointers at 16 and the crossing empty, rst_n
+       cleared the read pointer at the edge at which the clk reset image
+       rose. If the ring side's synchronizer of the image resolves one
+       ring_clk cycle after the pointer's, the ring side sees a read pointer
+       of 0 without the reset for one cycle, and a write header in that
+       cycle is refused as full and sets OVERFLOW, which rst_n keeps.
+     - medium
+     - Fixed with EW1: the read pointer is cleared only once the ring side
+       sees the reset, and pops still stop from the port register. The
+       minimum rst_n of 32 clk cycles is derived again with the read
+       pointer's round trip (29.6 cycles).
+     - delayed-synchronizer run reset_pointer_race, which fails on the RTL
+       of release 1.1 (header refused as full, STATUS 0x0002 after the
+       reset); bench assertion that the read pointer changes under rst_n
+       only once the ring side sees the reset
