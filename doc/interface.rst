@@ -401,116 +401,6 @@ resolution). The clk side loads no snapshot from that edge on and clears it
 only from the 20th clk edge after it, when the ring side sees the reset, so
 such a read returns a snapshot from before the reset.
 
-Where requests meet).
-
-Saturation record
-~~~~~~~~~~~~~~~~~
-
-A clear written during a step waits in the crossing and is applied after
-step_done, so it erases the bits that the step set. For a complete record the
-host uses HOLD:
-
-1. write CONTROL with HOLD set;
-2. read CONTROL until HOLD reads 1;
-3. read SAT_HARMONIC, and STATUS if SAT is wanted;
-4. write the bits read back to SAT_HARMONIC, or write STATUS with bit 0 set to
-   clear SAT and all twelve bits;
-5. write CONTROL with HOLD clear.
-
-The sequence is complete because of the cycle counts below, which we derived
-from the RTL and the step timing. Let d be the clk cycle in which step_done is
-high.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Event
-   * - d
-     - sat_flag of the step's last add (the injection at t = N^2 + 2N + 19),
-       the last operation of the step that can saturate
-   * - d + 1
-     - busy low, so a write waiting in the crossing is popped; the registered
-       flag is high
-   * - d + 2
-     - the bit of that flag reads 1; the popped write (HOLD) is applied at the
-       end of this cycle
-   * - d + 3
-     - SAT and HOLD read 1; the earliest snapshot that shows HOLD = 1 is
-       loaded at the end of this cycle
-
-A write is popped only while no step runs, so HOLD is applied at the end of
-cycle d + 2 of the last step before it, or later. Each snapshot that shows
-HOLD = 1 therefore already holds every bit of the steps before it, with one
-cycle to spare, and SAT, with none. No step starts in the cycle in which a
-write is applied, nor while HOLD is set, so no bit can be set between the read
-in step 3 and the clear in step 4, and the sequence loses no bit.
-
-Before it sets HOLD again, the host reads CONTROL until HOLD reads 0. The
-mirror can be 6 ring_clk cycles old, so soon after a release it can still
-show the HOLD of the previous sequence, while a step that started after the
-release is running.
-
-Reads after a reset
-~~~~~~~~~~~~~~~~~~~
-
-rst_n clears the snapshot to the registers' reset values once the ring side
-sees the reset. The ring node keeps a flag that marks its mirror valid. ring_rst_n clears the flag, and so does
-every cycle in which the ring side sees rst_n. The mirror's first copy after
-the reset sets it again, and reads are refused until then. Writes follow
-their own rule (Configuration ring).
-
-The first copy after ring_rst_n comes from a snapshot loaded after the reset.
-The first copy after rst_n holds the registers' reset values, or a snapshot
-loaded after the reset. From then on, reads follow the mirror's usual age. The
-longest refusal after each reset, for the clocks of the specification, is
-derived from the synchronizers and the request and acknowledge handshake:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset alone
-     - Reads accepted from
-     - With one late synchronizer resolution
-   * - ring_rst_n
-     - ring_clk cycle 5, counting the first cycle with ring_rst_n high as
-       cycle 0 (words are taken from cycle 2)
-     - cycle 6 (30 ns)
-   * - rst_n
-     - 15.9 ns after the clk edge that first samples rst_n high (one clk
-       cycle and three ring_clk cycles)
-     - 20.9 ns
-
-After ring_rst_n, the ring reset image falls at the end of cycle 1. The clk
-side's synchronizer stops showing it within two clk cycles (three with a late
-resolution). The snapshot is loaded and the acknowledge toggles at the end of
-the next clk cycle, at most 3.8 ns after the image fell, so before the end of
-cycle 2. The ring side's synchronizer shows the acknowledge in cycle 3, and
-the copy is taken at the end of cycle 4. A late resolution on the ring side
-adds one cycle.
-
-After rst_n, the clk reset image falls one clk cycle after the first edge
-that samples rst_n high. The ring side's synchronizer stops showing the reset
-at its second ring_clk edge after that, and the copy is taken at the next
-edge. If the ring side is waiting for a new snapshot, the clk side loads it in
-the first cycle out of reset, and its acknowledge passes the same kind of
-synchronizer in parallel. When both resets are asserted, each figure counts
-from the end of its own reset, and the later one applies.
-
-At the start of rst_n there is a narrow window in which reads are still
-accepted. The snapshot is cleared at the clk edge one cycle after the edge
-that first samples rst_n low (call it edge e). The ring side starts to refuse
-reads only from its second ring_clk edge after e (the third with a late
-resolution), up to 10 ns (15 ns) later. A read whose header arrives before
-then is accepted, and its data word takes the mirror as it stands two cycles
-later. The mirror then holds either a copy from before the reset, or a copy
-taken at the first or second ring_clk edge after e (or the third), which
-holds the reset values.
-If a copy edge falls within the setup and hold window of e, each bit of the
-copy can hold its old value or its reset value, so one read can return a mix
-of the two. The testbench must accept any of these for a read whose header
-arrives in the window.
-
 Where requests meet
 -------------------
 
