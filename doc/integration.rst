@@ -706,7 +706,9 @@ only between steps, in the order accepted. A group of writes that must not
 straddle a step start, such as the two halves of a coefficient word, is
 bracketed by setting and clearing CONTROL.HOLD (saola-dps specification,
 Configuration writes). After rst_n the host reloads the topology and CONTROL
-and repeats every write sent since the last step start.
+and repeats every write sent after the start of the step before the last one,
+since a write sent just before a step start can wait in the crossing through
+that step.
 
 A step is requested by step_start and ends with a one-cycle pulse on
 step_done. With the block idle and ready it takes N^2 + 2N + 28 cycles from

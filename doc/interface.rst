@@ -110,20 +110,25 @@ step_start is a request. The block records it in every cycle in which its
 internal reset is deasserted, from the first cycle in which rst_n is high. A
 request starts one step as soon as the step start condition holds. A
 step_start that arrives while a request is pending is merged with it (one
-step) and sets STATUS.START_MERGED. A step_start during a step is pending for
-the next step. step_done is high for exactly one cycle at the end of each
+step) and sets STATUS.START_MERGED. A step_start that the port register holds
+in the cycle s in which a pending request starts a step is merged with that
+request and sets START_MERGED. A step_start during a step is pending for the
+next step. step_done is high for exactly one cycle at the end of each
 step, N^2 + 2N + 28 cycles after the step_start that started it when the
 block was idle and ready. A step abandoned by rst_n gives no step_done.
 
 Reset at the ports
 ~~~~~~~~~~~~~~~~~~
 
-- While rst_n is low and in the cycle after it rises, src_ready, volt_valid
-  and step_done are low. src_ready can first be high in the second cycle
-  after rst_n rises, so the earliest source word is taken then.
-- While ring_rst_n is low and in the cycle after it rises, ring_out_strobe is
-  low and ring words are dropped. The first word taken is one that arrives in
-  the second cycle after ring_rst_n rises.
+- src_ready, volt_valid and step_done are low from the cycle after the first
+  clk edge that samples rst_n low through the cycle after it rises. A source
+  word taken in the cycle in which rst_n is first low is discarded with the
+  buffer. src_ready can first be high in the second cycle after rst_n rises,
+  so the earliest source word is taken then.
+- A ring word that arrives in a cycle with ring_rst_n low is dropped, and
+  ring_out_strobe is low from the cycle after the first ring_clk edge that
+  samples ring_rst_n low through the cycle after it rises. The first word
+  taken is one that arrives in the second cycle after ring_rst_n rises.
 - Reads on the ring are refused for a few cycles more after either reset, as
   given in Reads after a reset.
 
@@ -172,7 +177,9 @@ the ring side is not cleared by either reset. The accepted write enters the
 crossing in the cycle after its data word, once the strobe has fallen, so that
 a burst of more than three words can still be dropped. A write refused because the crossing
 is full sets STATUS.OVERFLOW. A write refused for a reset does not. The host
-repeats every write whose packet returns without ACCEPTED.
+repeats every write whose packet returns without ACCEPTED. It repeats a
+refused write together with every write that it sent after it, in their
+order.
 
 The target of a read accepts it only while its mirror is valid, which is
 never while the ring side sees rst_n (Reads after a reset). The rule holds for
@@ -182,17 +189,23 @@ refused read passes its data word unchanged and leaves OVERFLOW as it was.
 
 A burst with the strobe high for fewer or more than three cycles is not a
 packet. Nothing in it is applied and its words are forwarded, with the header
-changed as decided at its first word.
+changed as decided at its first word, and the third word of an accepted read
+is replaced as in a packet.
 
 Register map
 ------------
 
 Addresses are 16 bits. A write applies between steps in the clk domain, in
 the order in which the writes were accepted. Reads of clk registers return the
-mirror, at most 6 ring_clk cycles old when each synchronizer resolves in two
-cycles. A synchronizer that resolves one cycle late makes the mirror older than
-that (seen with the testbench's randomly delayed synchronizers, whose mirror
-age run fails; the figure for that case is not derived).
+mirror, at most 6 ring_clk cycles older than the ring_clk edge that takes the
+read's data word, or 7 with one late resolution on each synchronizer of the
+handshake. A copy toggles the request, the clk side loads the next snapshot
+2 to 3 clk cycles later (4 with a late resolution), within the same ring_clk
+cycle, and the ring side copies that snapshot at the third ring_clk edge after
+the copy that requested it (the fourth with a late resolution). A read still
+takes the older copy at the edge of the next one, so its value can be two
+round trips less 2 clk cycles old, and one late resolution on the acknowledge
+lengthens one of the two round trips by a ring_clk cycle.
 Nor is the mirror ever newer than its copies allow. The clk side loads the
 snapshot at an edge after the one that changes a register, and the ring side
 copies it into every clk register's mirror at one edge, the third ring_clk
@@ -223,7 +236,8 @@ change.
      - CONVERTER
      - RW
      - 0x0000
-     - bits [3:0] converter node. A write of N or more is ignored.
+     - bits [3:0] converter node. A write whose bits [3:0] are N or more is
+       ignored.
    * - 0x0003
      - NODES
      - R

@@ -443,14 +443,20 @@ Clocks, resets and modes
 The modes are func (scan_en = 0) and shift (scan_en = 1, both clocks at
 10 ns). A scan chain never mixes clocks, so no lockup latch is needed.
 
+The function holds with clk at 943 ps or slower and ring_clk at 5 ns or
+slower. The reset lengths and the mirror's age are given for the rated
+periods.
+
 Resets are synchronous and active low. rst_n serves clk and ring_rst_n serves
 ring_clk. Each is registered at its port, and the logic behind it sees the
 registered copy, so the logic leaves reset one cycle after the port rises.
+The ring node also drops a word that arrives in any cycle with the ring_rst_n
+port low.
 The tiles get rst_n through two more register stages of the broadcast and a
 register at the tile edge. src_ready, volt_valid and step_done are masked by
-a copy of the port register kept beside each output, so they fall in the
-cycle after rst_n is first sampled low. The rst_n port's budget leaves no
-time to reach them directly.
+a copy of the port register kept beside each output, so they are low from
+the cycle after the first clk edge that samples rst_n low. The rst_n port's
+budget leaves no time to reach them directly.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +470,8 @@ time to reach them directly.
        reset values. The source and voltage buffers are emptied, the pending
        start request is dropped, and a step in progress is abandoned without
        step_done. The crossing is emptied on both sides, and writes that were
-       in it are discarded. The snapshot and the crossing's read pointer are
+       in it are discarded, and so is a write popped in the cycle in which
+       rst_n is first low. The snapshot and the crossing's read pointer are
        cleared only once the ring side sees the reset (Configuration crossing
        and reset lengths). The ring node refuses writes while it sees rst_n,
        and reads until the mirror's first copy after the reset. The
@@ -480,9 +487,11 @@ time to reach them directly.
      - The union of the two.
 
 After rst_n the host reloads the topology and CONTROL, and repeats every write
-that it sent after the last step start. Coefficients applied before that are
-kept. After ring_rst_n alone the host repeats every write that it sent after
-the last step start.
+that it sent after the start of the step before the last one, since a write
+sent just before a step start can wait in the crossing through that step.
+Coefficients applied before that are kept. After ring_rst_n alone the host
+repeats every write that it sent after the start of the step before the last
+one, for the same reason.
 
 Configuration crossing and reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,9 +685,11 @@ registers. The clk side copies its readable registers into a snapshot register
 when a request toggle from the ring side arrives through a synchronizer, and
 then toggles an acknowledge. The ring side copies the snapshot into the
 mirror when the synchronized acknowledge toggles, and toggles the request
-again. The snapshot is stable while the ring side copies it. A full round
-trip takes at most 6 ring_clk cycles, so a read returns values at most 6
-ring_clk cycles old, and never a mix of two snapshots.
+again. The snapshot is stable while the ring side copies it. A round trip
+takes 3 ring_clk cycles, so a read returns values at most 6 ring_clk cycles
+older than the ring_clk edge that takes its data word (7 with one late
+resolution on each synchronizer of the handshake), and never a mix of two
+snapshots.
 
 rst_n clears the snapshot to the registers' reset values once the ring side
 sees the reset, so a copy never takes a snapshot being cleared. The ring node
