@@ -16,11 +16,13 @@ Changes
   the same cycles as before, and the bench passes unchanged.
 - The per-tile copies of the broadcast's second stage are kept. Synthesis had
   merged them into one set of registers for all twelve tiles.
-- scan_en is held at 0 in func and timed at 10 ns in shift by sign-off. In the
-  flow its setup at 943 ps is left out (`set_false_path -setup`, flow only),
-  because repair_design drives every scan flop of the top from one net, a
-  chain of BUFx24 repeaters about 2.5 ns long at SS. That delay still has to
-  fit the 10 ns shift period, where sign-off times it.
+- scan_en is held at 0 in func and at 1 in shift by sign-off's case
+  analysis, so sign-off times no path from it. In the flow its setup at
+  943 ps is left out (`set_false_path -setup`, flow only), because
+  repair_design drives every scan flop of the top from one net, a chain of
+  BUFx24 repeaters about 2.5 ns long at SS, a placement estimate with ideal
+  clocks. That delay still has to fit the 10 ns shift period, which make
+  scan-en-timing checks on the final databases.
 
 The first run with these changes gave a worst slack of -313 ps on the voltage
 buffer's output word and -279 ps on the sequencer's coefficient address::

@@ -453,9 +453,9 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make test` | model tests, then `signoff run --only lock,design,bench` at both levels |
 | `make ci` | what CI runs: the above, coverage, mutants, the tile flow through placement with its own checks, the tile's placed views, `signoff run --early` at both levels, the top through placement with its floorplan and scan check |
 | `make signoff` | every level to GDS, `signoff run` on the tile and the top, then the project's own checks; outside CI |
-| `make reports`, `make xreset`, `make scan-shift-tile`, `make scan-shift-top` | the project's own checks, each with a `-bad` target that must fail |
+| `make reports`, `make xreset`, `make scan-shift-tile`, `make scan-shift-top`, `make scan-en-timing` | the project's own checks, each with a `-bad` target that must fail |
 | `make bench` | the twelve bench runs in our own Verilator build |
-| `make bench-sync` | the reset and crossing runs with synchronizers that resolve one cycle late at random |
+| `make bench-sync` | the reset and crossing runs with synchronizers that resolve one cycle late at random, and reset_pointer_race with the ring side's reset image synchronizer late on purpose |
 | `make cases` | regenerates tests/cases from the model |
 | `make tile-place`, `make top-place`, `make tile-final`, `make top-final` | the flow of each level through placement or to GDS |
 | `make tile-eco` | the ECO on the routed tile, written as the variant eco with its GDS and views; the tile's sign-off reads it |
@@ -464,13 +464,6 @@ Yosys with read_slang, OpenROAD, Icarus Verilog and Python 3 with pytest.
 | `make top-eco-abstract` | the top's timing model and abstract from the ECO result into its results folder, one corner a session |
 | `make handoff` | every hand-off view of both levels from the signed-off databases, with a manifest, the GDS check, the integrator's load check and its four `handoff-check-bad*` targets |
 | `make cadd-forward`, `make mac-valid-proof` | the add unit's forward test and the proof of the surviving mutant, each with a `-bad` target |
-| `make eco-copy` | the copy of rtl/ and tb/ with the patches of release 1.1 applied, in build/eco/src |
-| `make eco-bench` | the eighteen bench runs of the patched copy (RUNS="..." picks some) |
-| `make sat-function`, `make sat-mutants` | the function sign-off of the patched copy (lock, design, bench, coverage) and its mutants |
-| `make sat-synth` | synthesis of the patched copy with the base's settings |
-| `make sat-eco-logic`, `make sat-eco` | the ECO's logic mapped on its own, and the ECO on the final top of release 1.0.1 to GDS (variant sat) |
-| `make sat-xreset` | the four-state reset simulation of the patched RTL |
-| `make untouched-slack` | worst setup (SS) and hold (FF) of the endpoints that the saturation ECO leaves, against release 1.0.1's run, with `untouched-slack-bad` |
 
 The test command is `make test`; CI runs `.ci/run`, which runs the parts of
 `make ci` side by side.
