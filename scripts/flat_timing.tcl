@@ -161,6 +161,12 @@ if { $scan_en_run ne "0" } {
   if { $scan_en_run ne "keep_case" } {
     unset_case_analysis $port
   }
+  # The SDC times scan_en against clk alone, and its hold from clk to ring_clk
+  # is false. The same budget against ring_clk times its hold at the ring_clk
+  # flops and clock gates too.
+  set budget [expr { 0.2 * [get_property [get_clocks ring_clk] period] }]
+  set_input_delay -clock ring_clk -max $budget -add_delay $port
+  set_input_delay -clock ring_clk -min 0 -add_delay $port
   set enable_pins [get_pins -hierarchical -filter "lib_pin_name == SE" *]
   set reached [dict create]
   set other {}
