@@ -110,20 +110,25 @@ step_start is a request. The block records it in every cycle in which its
 internal reset is deasserted, from the first cycle in which rst_n is high. A
 request starts one step as soon as the step start condition holds. A
 step_start that arrives while a request is pending is merged with it (one
-step) and sets STATUS.START_MERGED. A step_start during a step is pending for
-the next step. step_done is high for exactly one cycle at the end of each
+step) and sets STATUS.START_MERGED. A step_start that the port register holds
+in the cycle s in which a pending request starts a step is merged with that
+request and sets START_MERGED. A step_start during a step is pending for the
+next step. step_done is high for exactly one cycle at the end of each
 step, N^2 + 2N + 28 cycles after the step_start that started it when the
 block was idle and ready. A step abandoned by rst_n gives no step_done.
 
 Reset at the ports
 ~~~~~~~~~~~~~~~~~~
 
-- While rst_n is low and in the cycle after it rises, src_ready, volt_valid
-  and step_done are low. src_ready can first be high in the second cycle
-  after rst_n rises, so the earliest source word is taken then.
-- While ring_rst_n is low and in the cycle after it rises, ring_out_strobe is
-  low and ring words are dropped. The first word taken is one that arrives in
-  the second cycle after ring_rst_n rises.
+- src_ready, volt_valid and step_done are low from the cycle after the first
+  clk edge that samples rst_n low through the cycle after it rises. A source
+  word taken in the cycle in which rst_n is first low is discarded with the
+  buffer. src_ready can first be high in the second cycle after rst_n rises,
+  so the earliest source word is taken then.
+- A ring word that arrives in a cycle with ring_rst_n low is dropped, and
+  ring_out_strobe is low from the cycle after the first ring_clk edge that
+  samples ring_rst_n low through the cycle after it rises. The first word
+  taken is one that arrives in the second cycle after ring_rst_n rises.
 - Reads on the ring are refused for a few cycles more after either reset, as
   given in Reads after a reset.
 
@@ -172,7 +177,9 @@ the ring side is not cleared by either reset. The accepted write enters the
 crossing in the cycle after its data word, once the strobe has fallen, so that
 a burst of more than three words can still be dropped. A write refused because the crossing
 is full sets STATUS.OVERFLOW. A write refused for a reset does not. The host
-repeats every write whose packet returns without ACCEPTED.
+repeats every write whose packet returns without ACCEPTED. It repeats a
+refused write together with every write that it sent after it, in their
+order.
 
 The target of a read accepts it only while its mirror is valid, which is
 never while the ring side sees rst_n (Reads after a reset). The rule holds for
@@ -182,17 +189,23 @@ refused read passes its data word unchanged and leaves OVERFLOW as it was.
 
 A burst with the strobe high for fewer or more than three cycles is not a
 packet. Nothing in it is applied and its words are forwarded, with the header
-changed as decided at its first word.
+changed as decided at its first word, and the third word of an accepted read
+is replaced as in a packet.
 
 Register map
 ------------
 
 Addresses are 16 bits. A write applies between steps in the clk domain, in
 the order in which the writes were accepted. Reads of clk registers return the
-mirror, at most 6 ring_clk cycles old when each synchronizer resolves in two
-cycles. A synchronizer that resolves one cycle late makes the mirror older than
-that (seen with the testbench's randomly delayed synchronizers, whose mirror
-age run fails; the figure for that case is not derived).
+mirror, at most 6 ring_clk cycles older than the ring_clk edge that takes the
+read's data word, or 7 with one late resolution on each synchronizer of the
+handshake. A copy toggles the request, the clk side loads the next snapshot
+2 to 3 clk cycles later (4 with a late resolution), within the same ring_clk
+cycle, and the ring side copies that snapshot at the third ring_clk edge after
+the copy that requested it (the fourth with a late resolution). A read still
+takes the older copy at the edge of the next one, so its value can be two
+round trips less 2 clk cycles old, and one late resolution on the acknowledge
+lengthens one of the two round trips by a ring_clk cycle.
 Nor is the mirror ever newer than its copies allow. The clk side loads the
 snapshot at an edge after the one that changes a register, and the ring side
 copies it into every clk register's mirror at one edge, the third ring_clk
@@ -223,7 +236,8 @@ change.
      - CONVERTER
      - RW
      - 0x0000
-     - bits [3:0] converter node. A write of N or more is ignored.
+     - bits [3:0] converter node. A write whose bits [3:0] are N or more is
+       ignored.
    * - 0x0003
      - NODES
      - R
@@ -400,116 +414,6 @@ up to 10 ns after the clk edge that first samples rst_n low (15 ns with a late
 resolution). The clk side loads no snapshot from that edge on and clears it
 only from the 20th clk edge after it, when the ring side sees the reset, so
 such a read returns a snapshot from before the reset.
-
-Where requests meet).
-
-Saturation record
-~~~~~~~~~~~~~~~~~
-
-A clear written during a step waits in the crossing and is applied after
-step_done, so it erases the bits that the step set. For a complete record the
-host uses HOLD:
-
-1. write CONTROL with HOLD set;
-2. read CONTROL until HOLD reads 1;
-3. read SAT_HARMONIC, and STATUS if SAT is wanted;
-4. write the bits read back to SAT_HARMONIC, or write STATUS with bit 0 set to
-   clear SAT and all twelve bits;
-5. write CONTROL with HOLD clear.
-
-The sequence is complete because of the cycle counts below, which we derived
-from the RTL and the step timing. Let d be the clk cycle in which step_done is
-high.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Event
-   * - d
-     - sat_flag of the step's last add (the injection at t = N^2 + 2N + 19),
-       the last operation of the step that can saturate
-   * - d + 1
-     - busy low, so a write waiting in the crossing is popped; the registered
-       flag is high
-   * - d + 2
-     - the bit of that flag reads 1; the popped write (HOLD) is applied at the
-       end of this cycle
-   * - d + 3
-     - SAT and HOLD read 1; the earliest snapshot that shows HOLD = 1 is
-       loaded at the end of this cycle
-
-A write is popped only while no step runs, so HOLD is applied at the end of
-cycle d + 2 of the last step before it, or later. Each snapshot that shows
-HOLD = 1 therefore already holds every bit of the steps before it, with one
-cycle to spare, and SAT, with none. No step starts in the cycle in which a
-write is applied, nor while HOLD is set, so no bit can be set between the read
-in step 3 and the clear in step 4, and the sequence loses no bit.
-
-Before it sets HOLD again, the host reads CONTROL until HOLD reads 0. The
-mirror can be 6 ring_clk cycles old, so soon after a release it can still
-show the HOLD of the previous sequence, while a step that started after the
-release is running.
-
-Reads after a reset
-~~~~~~~~~~~~~~~~~~~
-
-rst_n clears the snapshot to the registers' reset values once the ring side
-sees the reset. The ring node keeps a flag that marks its mirror valid. ring_rst_n clears the flag, and so does
-every cycle in which the ring side sees rst_n. The mirror's first copy after
-the reset sets it again, and reads are refused until then. Writes follow
-their own rule (Configuration ring).
-
-The first copy after ring_rst_n comes from a snapshot loaded after the reset.
-The first copy after rst_n holds the registers' reset values, or a snapshot
-loaded after the reset. From then on, reads follow the mirror's usual age. The
-longest refusal after each reset, for the clocks of the specification, is
-derived from the synchronizers and the request and acknowledge handshake:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset alone
-     - Reads accepted from
-     - With one late synchronizer resolution
-   * - ring_rst_n
-     - ring_clk cycle 5, counting the first cycle with ring_rst_n high as
-       cycle 0 (words are taken from cycle 2)
-     - cycle 6 (30 ns)
-   * - rst_n
-     - 15.9 ns after the clk edge that first samples rst_n high (one clk
-       cycle and three ring_clk cycles)
-     - 20.9 ns
-
-After ring_rst_n, the ring reset image falls at the end of cycle 1. The clk
-side's synchronizer stops showing it within two clk cycles (three with a late
-resolution). The snapshot is loaded and the acknowledge toggles at the end of
-the next clk cycle, at most 3.8 ns after the image fell, so before the end of
-cycle 2. The ring side's synchronizer shows the acknowledge in cycle 3, and
-the copy is taken at the end of cycle 4. A late resolution on the ring side
-adds one cycle.
-
-After rst_n, the clk reset image falls one clk cycle after the first edge
-that samples rst_n high. The ring side's synchronizer stops showing the reset
-at its second ring_clk edge after that, and the copy is taken at the next
-edge. If the ring side is waiting for a new snapshot, the clk side loads it in
-the first cycle out of reset, and its acknowledge passes the same kind of
-synchronizer in parallel. When both resets are asserted, each figure counts
-from the end of its own reset, and the later one applies.
-
-At the start of rst_n there is a narrow window in which reads are still
-accepted. The snapshot is cleared at the clk edge one cycle after the edge
-that first samples rst_n low (call it edge e). The ring side starts to refuse
-reads only from its second ring_clk edge after e (the third with a late
-resolution), up to 10 ns (15 ns) later. A read whose header arrives before
-then is accepted, and its data word takes the mirror as it stands two cycles
-later. The mirror then holds either a copy from before the reset, or a copy
-taken at the first or second ring_clk edge after e (or the third), which
-holds the reset values.
-If a copy edge falls within the setup and hold window of e, each bit of the
-copy can hold its old value or its reset value, so one read can return a mix
-of the two. The testbench must accept any of these for a read whose header
-arrives in the window.
 
 Where requests meet
 -------------------
