@@ -110,9 +110,12 @@ proc eco_round {round hold_margin} {
 
   # The slew margin keeps repaired nets clear of the limit once they are
   # rerouted.
+  # Flat timing of both levels reads about 6 ps less setup than sign-off on
+  # the input port paths into the top's clock gate enables, so the setup
+  # repair leaves 15 ps, and hold buffers may not take it back.
   repair_design -slew_margin 20 -verbose
-  repair_timing -setup -setup_margin 5 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -setup -setup_margin 15 -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
 
   # CHANGED CELLS
   set moving {}
