@@ -88,6 +88,79 @@ proc net_pins {} {
 # TIMING BEFORE
 report_corners
 
+# CLOCK GATE ENABLES
+# repair_timing leaves clock gating checks alone, so on the worst path into a
+# clock gate enable with less than the margin at SS each driving cell is
+# sized up one drive step, and kept only where the path gains.
+proc path_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc size_gate_enables {margin} {
+  set block [ord::get_db_block]
+  set pattern {^(.+?)x([0-9]+)(f?)_ASAP7_75t_([RLS])$}
+  set drives [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $pattern [$master getName] -> function drive flavor vt]} {
+        dict lappend drives "$function $vt" [list $drive $master]
+      }
+    }
+  }
+  set resized 0
+  foreach pin [get_pins -hierarchical */ENA] {
+    set slack [path_slack $pin]
+    if {$slack eq "" || $slack >= $margin} {
+      continue
+    }
+    set start $slack
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+      set driver [get_property $point pin]
+      if {[get_property $driver direction] ne "output" || [sta::is_clock $driver]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set name [[$inst getMaster] getName]
+      if {[string match {ICG*} $name] || [string match {SDF*} $name] || [string match {DFF*} $name]
+          || ![regexp $pattern $name -> function drive flavor vt]} {
+        continue
+      }
+      set larger ""
+      foreach candidate [lsort -integer -index 0 [dict get $drives "$function $vt"]] {
+        set candidate_name [[lindex $candidate 1] getName]
+        set excluded 0
+        foreach dont_use $::env(DONT_USE_CELLS) {
+          if {[string match $dont_use $candidate_name]} {
+            set excluded 1
+          }
+        }
+        if {[lindex $candidate 0] > $drive && !$excluded} {
+          set larger [lindex $candidate 1]
+          break
+        }
+      }
+      if {$larger eq ""} {
+        continue
+      }
+      set before [path_slack $pin]
+      set master [$inst getMaster]
+      $inst swapMaster $larger
+      if {[path_slack $pin] <= $before} {
+        $inst swapMaster $master
+      } else {
+        incr resized
+      }
+    }
+    utl::info FLW 965 [format "%s: %.2f ps to %.2f ps at SS." [get_full_name $pin] $start [path_slack $pin]]
+  }
+  utl::info FLW 966 "$resized cells on clock gate enable paths sized up."
+}
+
 # ROUTING SETUP
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -116,6 +189,7 @@ proc eco_round {round hold_margin} {
   repair_design -slew_margin 20 -verbose
   repair_timing -setup -setup_margin 15 -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
+  size_gate_enables 15
 
   # CHANGED CELLS
   set moving {}
