@@ -408,11 +408,28 @@ define_process_corner -ext_model_index 0 X
 # round with 10 ps, two endpoints came out of routing 14.5 and 18.0 ps short,
 # which the second round sees extracted.
 set ::hold_guard 2.0
+# A hold buffer's new nets are seen through estimates in the round that adds
+# it, so a clock gate enable can come out of routing under its margin (the
+# ECO of commit 0898feb left volt_ready's at +0.55 ps). The second round then
+# sizes its drivers on the extracted parasitics.
+proc gate_enable_shortfalls {margin} {
+  set count 0
+  foreach pin [get_pins -hierarchical */ENA] {
+    set slack [path_slack $pin]
+    if {$slack ne "" && $slack < $margin} {
+      incr count
+    }
+  }
+  return $count
+}
+
 eco_round 1 10
-if {[misses] > 0} {
+set shortfalls [gate_enable_shortfalls 15]
+utl::info FLW 967 "$shortfalls clock gate enables under 15 ps of setup at SS after round 1."
+if {[misses] > 0 || $shortfalls > 0} {
   eco_round 2 10
 }
-utl::info FLW 968 "[misses] slew, setup or hold misses after the ECO."
+utl::info FLW 968 "[misses] slew, setup or hold misses after the ECO, [gate_enable_shortfalls 15] clock gate enables under 15 ps of setup at SS."
 
 # FILL AND RESULT
 filler_placement $::env(FILL_CELLS)
