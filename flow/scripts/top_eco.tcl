@@ -175,6 +175,11 @@ proc eco_round {round hold_margin} {
   set block [ord::get_db_block]
   set places_before [cell_places]
   set pins_before [net_pins]
+
+  # Sized here, while the timing still reads the extracted SPEF. Once the
+  # incremental global route starts, the repairs read estimates, and the
+  # second round of commit b3a55f8 found nothing to size at +0.55 ps.
+  size_gate_enables 15
   global_route -start_incremental
 
   # Long wires round the tiles first, which repair_design leaves (see
@@ -189,7 +194,6 @@ proc eco_round {round hold_margin} {
   repair_design -slew_margin 20 -verbose
   repair_timing -setup -setup_margin 15 -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -verbose
-  size_gate_enables 15
 
   # CHANGED CELLS
   set moving {}
