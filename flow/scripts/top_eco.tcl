@@ -427,11 +427,20 @@ proc gate_enable_shortfalls {margin} {
   return $count
 }
 
+# A round moves the clock arrivals, and with them the register at which the
+# SDC sets the port budgets, so a hold that a round met can fall short after
+# it (src_data[70] at -0.82 ps at FF after round 2 on commit cc5d5a7). A
+# third round is allowed for that.
 eco_round 1 10
-set shortfalls [gate_enable_shortfalls 15]
-utl::info FLW 967 "$shortfalls clock gate enables under 15 ps of setup at SS after round 1."
-if {[misses] > 0 || $shortfalls > 0} {
-  eco_round 2 10
+set round 1
+while {$round < 3} {
+  set shortfalls [gate_enable_shortfalls 15]
+  utl::info FLW 967 "$shortfalls clock gate enables under 15 ps of setup at SS after round $round."
+  if {[misses] == 0 && $shortfalls == 0} {
+    break
+  }
+  incr round
+  eco_round $round 10
 }
 utl::info FLW 968 "[misses] slew, setup or hold misses after the ECO, [gate_enable_shortfalls 15] clock gate enables under 15 ps of setup at SS."
 
