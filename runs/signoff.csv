@@ -19,21 +19,21 @@ saola_dps,bench_nodes,8
 saola_dps,bench_steady_end_ns,12670
 saola_dps,bench_steady_start_ns,11826
 saola_dps,bench_step_cycles,108
-saola_dps,cell_area_um2,6878.29
+saola_dps,cell_area_um2,6933.15
 saola_dps,core_area_um2,147769
 saola_dps,die_area_um2,148516
-saola_dps,excepted_endpoints,468
+saola_dps,excepted_endpoints,516
 saola_dps,exceptions,5
-saola_dps,hold_slack_ns,-0.00064
+saola_dps,hold_slack_ns,0.009638
 saola_dps,max_delays_ns,10.943
 saola_dps,period_ns,0.943
-saola_dps,power_mw,129.449
-saola_dps,setup_slack_ns,0.021781
+saola_dps,power_mw,129.7
+saola_dps,setup_slack_ns,0.029206
 saola_dps,step_cycle_margin,20
 saola_dps,subsystem_nodes,8
-saola_dps,synth_cells,30246
-saola_dps,timed_endpoints,45296
-saola_dps,wire_length_um,518783
+saola_dps,synth_cells,30541
+saola_dps,timed_endpoints,45516
+saola_dps,wire_length_um,522138
 saola_dps_sat,bench_nodes,8
 saola_dps_sat,bench_steady_end_ns,12670
 saola_dps_sat,bench_steady_start_ns,11826
