@@ -167,14 +167,14 @@ scan-en-timing:
 	$(foreach corner,slow fast,FLAT_SCAN_EN=1 $(call flat_run,scan_en,$(FLAT_TILE_SPEF),shift,$(corner))) \
 	exit $$status
 
-# With the SDC's case analysis left on scan_en no enable is timed, which is
+# With the SDC's case analysis left on scan_en no SE pin is reached, which is
 # how sign-off sees it, so the check must fail.
 scan-en-timing-bad:
 	@mkdir -p $(REPORT_OUT)
 	@status=0; \
 	FLAT_SCAN_EN=keep_case $(call flat_run,scan_en_bad,$(FLAT_TILE_SPEF),shift,fast) \
 	if [ $$status -eq 0 ]; then echo "scan-en-timing passed with scan_en held by case analysis"; exit 1; fi
-	grep -q '^FAIL scan_en_timed' $(REPORT_OUT)/flat_scan_en_bad_shift_fast.log
+	grep -q '^FAIL scan_en_reach' $(REPORT_OUT)/flat_scan_en_bad_shift_fast.log
 	@echo "scan-en-timing failed with scan_en held by case analysis, as it must"
 
 # ALL REPORTS
