@@ -13,16 +13,12 @@ saola-dps specification.
 Figures name the run they come from. The run records are kept in the
 repository's runs folder and are cited by title. The pin and supply tables
 come from the rebuilt top (the Top closure record), whose outline and pins
-the ECO keeps. The clock, port-arrival, scan, drop and power figures come
-from the signed-off databases of make signoff of commit c80f0e3 (Top
-closure, last section) and from make handoff on them. Release 1.0.1 rebuilt
-those databases the same from an empty build folder (Release runs, 1.0.1),
-and its make handoff gives the figures of the top's timing models, clock
-tree paths and abstract. Release 1.1 changed the top by an ECO (Release 1.1
-below). Its clock, clock tree path and scan figures come from make signoff
-of commit fb5b292 and make handoff at commit 223f182 on those databases,
-and the sections that give them say so. Pins, supplies, outline and the
-tile are unchanged.
+the ECO keeps. The top is now built anew from the RTL of release 1.1 with
+the delayed rst_n clear (After release 1.1 below). Its clock, clock tree
+path, scan, drop and power figures come from make signoff of commit c701778
+and make handoff at commit c701778 on those databases, and the sections
+that give them say so. Figures of releases 1.0.1 and 1.1 are named as such.
+The tile is unchanged.
 
 Release 1.1
 -----------
@@ -46,6 +42,20 @@ outline, supplies and the tile are those of release 1.0.1. The change adds
 and those of the tile are the views of release 1.0.1, byte for byte. The
 clock tree path moved by at most 4.9 ps (Clocks), and the timing, power and
 drop figures of release 1.1 are in the README's Release 1.1 table.
+
+After release 1.1
+-----------------
+
+rst_n now clears the crossing's read pointer, the mirror snapshot and the
+acknowledge only from the 20th clk edge after the edge that first samples it
+low, once the ring side sees the reset. Pops and snapshot loads still stop
+at once. A read accepted at the start of rst_n returns a snapshot from before
+the reset, and a write header there is never refused as full with the
+crossing empty (saola-dps interface, Release 1.1). The minimum rst_n stays
+32 clk cycles, and the times from which reads are accepted after each reset
+are unchanged. The top is built anew from this RTL by the flow of release
+1.0.1, so its placement, clock tree and wires are new. Pins, pin order,
+outline, supplies and the tile are those of release 1.1.
 
 Hand-off views
 --------------
@@ -463,16 +473,15 @@ the chip's grid, its bumps or its package.
        the routed tile)
    * - saola_dps, with each tile's 8.79 mW
      - 2%
-     - 1.41%
-     - 1.38%
-     - sign-off of the top in make signoff of commit c80f0e3 (Top closure,
-       last section)
+     - 1.48%
+     - 1.39%
+     - sign-off of the top in make signoff of commit c701778 (1.41% and
+       1.38% in make signoff of commit c80f0e3)
 
 Both rails are within the top's share, and with the tile's own drop within
-the 3% (1.41% + 0.93% at most). The worst VDD point is a clock buffer in the
-horizontal band (clk_pad_349 at 136.6, 210.3 um), and the worst VSS point a
-clock buffer at the north end of the vertical band beside tile 8 (190.6,
-383.4 um).
+the 3% (1.48% + 0.93% at most). The worst VDD point is a clock gate of the
+top (clk_gate_120 at 189.6, 293.5 um), and the worst VSS point a clock
+buffer at (188.1, 330.5 um) (make signoff of commit c701778).
 
 Clocks
 ------
@@ -504,11 +513,11 @@ in two-flop synchronizers or in data that one of them qualifies. They are
 bounded to one clk period with the clock latencies left out, and their hold
 checks are false paths. The chip needs no relation between the two clocks.
 
-The top's clock tree was measured on the final database of release 1.1
-(make clock-report in make signoff of commit fb5b292) with its extracted
-SPEF. Insertion is the arrival of the rising edge at a register's clock pin,
-midway between early and late. Release 1.0.1 read 592.8 to 638.0 ps for clk
-and 183.2 to 196.0 ps for ring_clk at SS.
+The top's clock tree was measured on the final database built after release
+1.1 (make clock-report in make signoff of commit c701778) with its
+extracted SPEF. Insertion is the arrival of the rising edge at a register's
+clock pin, midway between early and late. Release 1.1 read 592.9 to 638.0 ps
+for clk and 185.0 to 198.2 ps for ring_clk at SS.
 
 .. list-table::
    :header-rows: 1
@@ -518,13 +527,13 @@ and 183.2 to 196.0 ps for ring_clk at SS.
      - skew, all / port-path registers (ps)
      - ring_clk insertion (ps)
    * - SS
-     - 592.9 to 638.0, mean 618.1
-     - 45.0 / 33.5
-     - 185.0 to 198.2
+     - 573.9 to 633.0, mean 611.1
+     - 59.0 / 39.7
+     - 186.4 to 199.6
    * - FF
-     - 361.7 to 390.0, mean 375.8
-     - 28.3 / 24.2
-     - 105.3 to 115.2
+     - 349.1 to 388.5, mean 371.5
+     - 39.4 / 31.1
+     - 105.9 to 116.0
 
 The chip balances saola_dps by the clock tree path of its Liberty files.
 That path runs from the clock port to the registers that the ports are
@@ -546,43 +555,42 @@ with the clock ports driven by their BUFx4 as in sign-off.
      - ring_clk rise (ps)
      - ring_clk fall (ps)
    * - SS
-     - 547.3 to 690.6
-     - 602.4 to 752.9
-     - 172.3 to 203.3
-     - 192.1 to 224.2
+     - 537.5 to 675.1
+     - 592.7 to 746.8
+     - 173.4 to 204.8
+     - 193.1 to 225.9
    * - TT
-     - 416.4 to 523.3
-     - 442.4 to 554.6
-     - 124.5 to 146.8
-     - 133.1 to 156.2
+     - 408.8 to 513.1
+     - 434.4 to 544.1
+     - 125.3 to 148.4
+     - 133.8 to 157.6
    * - FF
-     - 340.4 to 429.2
-     - 352.1 to 448.1
-     - 98.4 to 116.3
-     - 101.4 to 119.8
+     - 333.7 to 423.2
+     - 345.3 to 441.5
+     - 98.9 to 117.6
+     - 101.8 to 121.0
 
-These are the values of make handoff at commit 223f182 on the
-databases of make signoff of commit fb5b292 (release 1.1). clk reaches 3,247
-port-path registers, twelve of them tile clock pins, and ring_clk 82, as in
-release 1.0.1. The clk values are release 1.0.1's, since the ECO kept the
-clock tree's wires; ring_clk's late rise at SS is 2.5 ps later (200.8 ps in
-release 1.0.1), since its leaves now carry 13 more flops. The load check compares each value in both files of each
+These are the values of make handoff at commit c701778 on the databases
+of make signoff of commit c701778. clk reaches 3,247 port-path registers,
+twelve of them tile clock pins, and ring_clk 82, as in release 1.1. The
+clock tree is new, so every value moved: release 1.1 gave clk 547.3 to
+690.6 ps and ring_clk 172.3 to 203.3 ps (rise at SS). The load check compares each value in both files of each
 corner with the clock report's port_insertion line of that corner and fails
 beyond 0.1 ps. On the release 1.0 Liberty (371.3 to 415.6 ps rise at SS) it
 fails, as it must (``make handoff-check-bad-clock``).
 
 The hand-off SDC gives the same arrivals at one reference register for each
-corner: at SS in func, clk reaches it 579.0 ps early and 657.1 ps late, and
-at FF 352.3 ps early and 399.3 ps late (make handoff at commit 223f182;
-578.3 / 657.5 ps and 352.1 / 399.3 ps in release 1.0.1). The reference is
-the register nearest the mean arrival, so it can change with the ECO. A neighbour's
+corner: at SS in func, clk reaches it 572.5 ps early and 649.6 ps late, and
+at FF 348.0 ps early and 394.9 ps late (make handoff at commit c701778;
+579.0 / 657.1 ps and 352.3 / 399.3 ps in release 1.1). The reference is
+the register nearest the mean arrival, so it can change with each build. A neighbour's
 register clocked earlier than ours gains the difference in setup on our
 inputs and loses it in hold, and on our outputs it loses the difference in
-setup. Our own port-path registers spread over 33.5 ps at SS, as in release
-1.0.1. Sign-off timed each port path with its own register's
+setup. Our own port-path registers spread over 39.7 ps at SS (33.5 ps in
+release 1.1). Sign-off timed each port path with its own register's
 arrival, so that spread is covered inside the block, and its clocks check
-passed with a port skew of 19.3 ps (make signoff of commit fb5b292; 19.5 ps
-in make signoff of commit c80f0e3).
+passed with a port skew of 21.9 ps (make signoff of commit c701778;
+19.3 ps in release 1.1).
 
 Port budgets
 ------------
@@ -738,33 +746,53 @@ scan_out[15:0] (saola-dps specification, Scan).
      - 4,310 each
    * - 12 to 14
      - clk
-     - 3,370, 3,096 and 3,222 (9,688 in all)
+     - 3,244, 3,240 and 3,222 (9,706 in all)
    * - 15
      - ring_clk
      - 695
 
 A chain never mixes clocks, so there are no lockup latches. scan_en is 1 in
 shift and 0 in functional operation, and also enables every clock gate. In
-shift the tester runs clk and ring_clk at 10 ns, and scan_en, scan_in and
-scan_out are timed at 2 ns from the clock edge. scan_en reaches every scan
-flop through a chain of repeaters of about 2.5 ns at SS (Top placement with
-scan and the RTL timing fixes, measured at placement), so it must settle
-that long before the capture edge. There is no test mode beyond scan_en. A
+shift the tester runs clk and ring_clk at 10 ns, and scan_in and scan_out are
+timed at 2 ns from the clock edge. Sign-off holds scan_en at its value in
+each mode, so it times no path from it. make scan-en-timing times scan_en
+flat on the final netlists and SPEF of both levels in shift, with 2 ns from
+the clock edge at the port against clk and against ring_clk, to all
+64,395 SE pins of the scan flops and clock gates (make signoff of commit
+c701778):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest arrival at an SE pin, from the clock edge, in the top / in a tile
+     - Worst setup slack
+     - Worst hold slack
+   * - SS
+     - 5,122.9 / 5,474.3 ps
+     - +4,963.9 ps
+     - +64.3 ps
+   * - FF
+     - 4,079.1 / 4,315.0 ps
+     - +5,966.1 ps
+     - +21.7 ps
+
+The latest arrivals include the port's 2 ns, so scan_en settles at every SE
+pin within 3.5 ns (3,474 ps into tile 9, 3,123 ps in the top) of the port at SS, and the tester must change it no later
+than 2 ns after a clock edge. There is no test mode beyond scan_en. A
 capture cycle is functional operation with scan_en at 0, which the
 functional timing covers at any period of 943 ps or longer. The scan shift
 simulation passed every pattern through every chain of the signed-off top and
 tile (make scan-shift-top and make scan-shift-tile in make signoff of commit
-c80f0e3, and on the databases of release 1.1 in make signoff of commit
-fb5b292, with the lengths above).
+c701778, with the lengths above).
 
 Power
 -----
 
 At the workload with clk at 943 ps, sign-off read 8.79 mW for one tile (Tile
-clock tree and routing, Sign-off of the routed tile) and 129.4 mW for the
-block, of which 23.9 mW in the top's own cells (129.45 mW in make signoff
-of commit c80f0e3; 129.51 mW for release 1.1 in make signoff of commit
-fb5b292). That is 185 mA a rail at 0.7 V.
+clock tree and routing, Sign-off of the routed tile) and 129.70 mW for the
+block, of which 24.18 mW in the top's own cells (make signoff of commit
+c701778; 129.51 mW for release 1.1 in make signoff of commit fb5b292). That is 185 mA a rail at 0.7 V.
 
 We analysed static IR drop only. There was no dynamic IR drop or simultaneous
 switching analysis, no electromigration or current density check, no crosstalk
@@ -778,6 +806,13 @@ compares them with the LEF's supply pins and reports them.
 
 Open items
 ----------
+
+Both levels of the top built after release 1.1 are signed off (SIGNOFF PASS
+at dps_tile, 29 checks, and at saola_dps, 30 checks, in make signoff of
+commit c701778): setup +29.2 ps at SS, hold +9.6 ps at FF, worst slew
+286.5 ps, drop 1.48% VDD and 1.39% VSS, 129.70 mW at the workload. Release
+runs were not made on these databases, and the views of make handoff at
+commit c701778 are written from them.
 
 Both levels of release 1.1 are signed off (SIGNOFF PASS at dps_tile and at
 saola_dps_sat in make signoff of commit fb5b292, and in the release runs,
@@ -801,10 +836,9 @@ Release 1.1 leaves these open:
   (u_broadcast/sat_first[11] to u_cfg_regs/sat_harmonic[11]); it does not
   reach a port.
 - A read accepted in the first ring_clk cycles of rst_n can return a mix of
-  values from before and after the reset (design review, EW1).
-- The mirror's age of 6 ring_clk cycles assumes synchronizers that resolve
-  in two cycles; with one late resolution it is longer, and that figure is
-  not derived.
+  values from before and after the reset (design review, EW1), and a write
+  there can be refused as full with the crossing empty (EW3). Both are
+  fixed after release 1.1.
 
 The views of release 1.0.1 leave these open:
 
@@ -816,5 +850,5 @@ The views of release 1.0.1 leave these open:
   at step_done at SS.
 - A chip flow on OpenROAD must create the OVERLAP layer itself before it
   reads the abstract, as the load check does.
-- scan_en reaches every scan flop through a chain of repeaters of about
-  2.5 ns at SS, which fits the 10 ns shift period but is no tree.
+- scan_en reaches every scan flop through a chain of repeaters, not a
+  tree; its arrivals are given in Scan.

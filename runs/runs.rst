@@ -368,3 +368,13 @@ after the clock tree are not known until the stages that give them have run.
      - 0 in the router
      - -
      - sat_eco
+   * - make signoff of commit c701778: the top built anew with the delayed rst_n clear, ECO in three rounds with clock gate enables sized
+     - saola_dps
+     - signed off (SIGNOFF PASS, 30 checks; tile 29)
+     - +29.2 (sign-off)
+     - 0.0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 on 304 windows
+     - -
+     - top_rebuild

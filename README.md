@@ -16,29 +16,30 @@ are in runs/.
 
 ## Status
 
-Release 1.1 (the register SAT_HARMONIC and the mirror's reads after a reset,
-as a functional ECO on the top of release 1.0.1) is signed off as rebuilt
-with its new cells placed clear of the release's wires: SIGNOFF PASS
-saola_dps_sat (30 checks) and dps_tile (29 checks) in one `make signoff` of
-commit fb5b292, every own check of make signoff passing on the same
-databases, make handoff passing on them, and `signoff run --release`
-passing at both levels (Release 1.1 below gives the commits). The ECO holds
-every signal net that it does not route as fixed metal. Sign-off's frozen
-check counts 505 nets rerouted: the 460 whose pins the change touched, and
-45 held nets: 35 whose M2 wires ran over (31) or within 0.05 um of (4)
-the M2 shapes of 13 new flops that
-found no clear place within 5 um of their logic, and 10 left in faults
-with routed wires after the router's second round. The ER4 target,
-that only touched nets are rerouted, is thus met but for those 45 (722 in
-the build before, see Release 1.1 below). Untouched paths keep their slack
-to within 2 ps (0.36 ps of setup at SS gained, 1.02 ps of hold at FF lost;
-make untouched-slack passes). The worst hold at FF is +3.8 ps, on a new
-path into SAT_HARMONIC. The two earlier builds of release 1.1 (make signoff
-of commit 2e04ef8, which routed every signal net again and lost 7.6 ps of
-untouched setup, and of commit c2db229, which rerouted 722 nets) are
-replaced; their records stay in runs/sat_eco.rst and runs/release.rst. The
-table that follows gives the figures of release 1.0.1, on which release 1.1
-was built; Release 1.1 gives both side by side.
+The top is built anew from the RTL of release 1.1 with one fix: rst_n
+clears the crossing's read pointer, the mirror snapshot and the acknowledge
+only from its 20th clk edge, once the ring side sees the reset, which ends
+a write refused as full with the crossing empty at the start of rst_n and a
+mixed read there (design review, EW1 and EW3). The RTL of release 1.1 is now
+rtl/ and tb/ themselves, and the top goes through the flow of release 1.0.1
+from synthesis; the tile does not change. Both levels are signed off on it: one `make signoff
+SIGNOFF_TOP_ARGS=--record` of commit c701778 gave SIGNOFF PASS dps_tile
+(29 checks) and SIGNOFF PASS saola_dps (30 checks), with every own check passing and every `-bad` target failing as it must
+but one: make signoff ended "failed: scan-en-timing-bad", because that
+target looked for the wrong FAIL line, while the check did fail on its bad
+input (scan_en_reach: 0 SE pins reached). The target is corrected and was
+run again on its own, and `make handoff` on
+those databases passed (After release 1.1 below). Release runs were not made
+on them.
+
+The sign-off command times no path from scan_en, because the SDC holds it by
+case analysis in both modes. `make scan-en-timing` times it flat on the
+final databases of both levels in shift, with the case lifted, from its
+2,000 ps port budget to all 64,395 SE pins of the scan flops and clock
+gates: every pin timed, setup +4,963.9 ps at SS and hold +21.7 ps at FF, and the latest arrival 5,474.3 ps after the clock edge at SS (3,474 ps from the port, at a tile's coefficient flop) in make signoff of commit c701778.
+
+The table that follows gives the figures of release 1.0.1. Release 1.1 and
+the build after it give theirs in their own sections below.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
 of commit 807f7f5 from an empty build folder, in a clean clone: both levels
@@ -195,8 +196,10 @@ Open:
   the same in the release build.
 - The horizontal band stays at 32 um: with 20 um the top's global route left
   4,244 gcells overflowing even with the shifting voltage buffer.
-- scan_en reaches every scan flop of the top through a chain of repeaters of
-  about 2.5 ns at SS, which fits the 10 ns shift period but is no tree.
+- scan_en reaches every scan flop of the top through a chain of repeaters,
+  not a tree. Sign-off times no path from it (case analysis in both modes);
+  make scan-en-timing times it flat in shift on the final databases, and
+  its figures are in After release 1.1.
 - The surviving mutant (tile_mac_valid[11] stuck at 1) is proved to change no
   output in two parts, of which the MAC part merges equal field registers and
   the step from the MAC's write port to the tile's outputs is argued, not
@@ -433,11 +436,77 @@ What is open in release 1.1:
   checkout at the path that built it.
 - The mirror's stated age (6 ring_clk cycles) does not hold when a
   synchronizer resolves one cycle late, which a run of the bench with
-  randomly delayed synchronizers showed (a build outside the flow); its
-  figure for that case is not derived. This is in release 1.0.1 as well.
+  randomly delayed synchronizers showed (a build outside the flow). The
+  specification now gives 7 ring_clk cycles for one late resolution on each
+  synchronizer of the handshake (Status mirror). The bench's mirror_age run
+  still fails in a build with randomly delayed synchronizers (seed 1: a read
+  of 0x0002 45.0 ns after the data word of a write to it returns the old
+  value). That run counts from a write's data word, and its failure was not
+  traced against the derived figure; it is not in make bench-sync.
 - EW1: a read accepted in the first ring_clk cycles of rst_n can return a
-  mix of values from before and after the reset.
+  mix of values from before and after the reset. Fixed in the build after
+  release 1.1, with EW3 (a write refused as full with the crossing empty at
+  the start of rst_n).
 - The open items of release 1.0.1 stay (What is closed and what is open).
+
+## After release 1.1
+
+The top is built anew from rtl/, which now holds the RTL of release 1.1
+with the delayed rst_n clear (runs/top_rebuild.rst). The saturation ECO and
+its scripts are no longer part of the build or CI: eco/ (the patches and
+eco.mk), flow/scripts/sat_eco*, scripts/untouched_slack.py and
+signoff/saola_dps_sat.toml stay in the tree as release 1.1 used them, and
+they run at commit 0e63ce9, whose rtl/ and tb/ are those of release 1.0.1.
+
+One `make signoff SIGNOFF_TOP_ARGS=--record` of commit c701778 on a
+build folder that the same session had filled from empty signed off both
+levels: SIGNOFF PASS dps_tile (29 checks) and saola_dps (30 checks), and
+every own check passed, `make scan-en-timing` among them. make signoff still
+ended "failed: scan-en-timing-bad": that target looked for a FAIL line that
+the check does not print when no SE pin is reached, although the check did
+fail on its bad input as it must. The target is corrected (runs/top_rebuild.rst). `make handoff` of
+commit c701778 on those databases wrote every view and passed its checks.
+The ECO on the routed top now sizes the drivers of clock gate enables under
+15 ps of setup, which repair_timing leaves alone, and allows a third round
+(runs/top_rebuild.rst).
+
+| Figure | Release 1.1 | After release 1.1 | Run |
+| --- | --- | --- | --- |
+| Setup, worst (SS) | +21.9 ps | +29.2 ps, scan_in[8] into tile 8 | sign-off runs: make signoff of commits fb5b292 and c701778 |
+| Hold, worst (FF) | +3.8 ps | +9.6 ps, src_data[94] to the source buffer | same runs |
+| Slew, worst (SS) | 279.8 ps | 286.5 ps | same runs |
+| Static IR drop | 1.41% VDD, 1.38% VSS | 1.48% VDD, 1.39% VSS | same runs |
+| Power, workload at 943 ps | 129.51 mW | 129.70 mW (24.18 mW the top's own cells) | same runs |
+| Cells | 30,478 synthesized, 39,522 placed | 30,541 synthesized, 39,582 placed | same runs |
+| DRC | 0 on 304 of 1,520 windows | 0 on 304 of 1,520 windows (214,243 markers in 16 stock rule classes) | same runs |
+| Clock tree, own report (SS) | clk 592.9 to 638.0 ps (skew 45.0 ps), ring_clk 185.0 to 198.2 ps | clk 573.9 to 633.0 ps (skew 59.0 ps, 39.7 ps over port-path registers), ring_clk 186.4 to 199.6 ps | make clock-report in the same make signoff runs |
+| Port skew (sign-off, SS) | 19.3 ps | 21.9 ps | sign-off runs |
+| Liberty clock tree path, clk rise (SS) | 547.3 to 690.6 ps | 537.5 to 675.1 ps | make handoff at commits 223f182 and c701778 |
+| Flat timing of both levels | +1.1 ps setup (SS), +3.8 ps hold (FF) | +1.1 ps setup (SS), +4.6 ps hold (FF) | make flat-timing in the same make signoff runs |
+| scan_en in shift, flat | not timed | setup +4,963.9 ps (SS), hold +21.7 ps (FF), latest arrival 5,474.3 ps from the clock edge with the 2,000 ps budget | make scan-en-timing in make signoff of commit c701778 |
+| Scan chains of the top | 12 to 14: 3,370, 3,096, 3,222; 15: 695 | 12 to 14: 3,244, 3,240, 3,222; 15: 695; every chain shifts | make scan-shift-top in the same make signoff runs |
+| Mutants caught, top | 100%, 95% of control | 100%, 95% of control | sign-off runs |
+
+![saola_dps built anew after release 1.1, the ECO result of make signoff of commit c701778, drawn by flow/scripts/top_image.tcl](doc/images/saola_dps_rebuild.png)
+
+What is open after release 1.1:
+
+- Release runs (`signoff run --release`) were not made on these databases.
+- The ECO's sizing of clock gate enable drivers is the project's own step;
+  repair_timing leaves clock gating checks alone, and without the sizing the
+  top came out at +0.9 ps of setup in sign-off and -4.7 ps in flat timing
+  (runs/top_rebuild.rst).
+- scan_en reaches the scan flops through a chain of repeaters, not a tree,
+  and arrives up to 5,474.3 ps after the clock edge at SS with its 2,000 ps
+  budget, so the tester must keep its change within 2 ns of a clock edge and
+  let it settle 3.5 ns more.
+- The bench's mirror_age run fails in a build with randomly delayed
+  synchronizers (Release 1.1 below).
+- The pending 'tool:' row about the frozen figures concerns the saturation
+  ECO's configuration, which the build no longer uses.
+- Stage keys hold the checkout's absolute path (the tile's settings), so a
+  build folder is reused only from a checkout at the path that built it;
+  this build was made from /work/main.
 
 ## Tools
 
