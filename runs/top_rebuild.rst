@@ -138,7 +138,9 @@ Every -bad target failed as it must, but make signoff ended "make signoff
 failed: scan-en-timing-bad": with the case analysis kept, the check failed
 on scan_en_reach ("0 SE pins reached of 64395") and scan_en_setup, while the
 target looked for a FAIL line of scan_en_timed, which read "0 of 0" untimed.
-The target now looks for scan_en_reach and was run again on its own::
+The target now looks for scan_en_reach, and run again on its own at
+commit f4e6820 it printed "scan-en-timing failed with scan_en held by case
+analysis, as it must". The run's own lines::
 
     SIGNOFF PASS saola_dps: 30 passed; not applicable: antenna, rebuilt, faults, record
     hold/func/FF   0.009638 ns (at least 0), src_data[94] to u_src_buffer/g_word[7].value[94]$_DFF_P_/D
