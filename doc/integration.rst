@@ -696,13 +696,15 @@ Reset, configuration and steps
 
 Resets are synchronous and active low. rst_n must be held low for at least 32
 clk cycles and ring_rst_n for at least 8 ring_clk cycles, alone or together,
-with both clocks running (saola-dps specification, Configuration crossing and
-reset lengths). Each reset is registered at its port. While rst_n is low and
-in the cycle after it rises, src_ready, volt_valid and step_done are low, and
-the first source word can be taken in the second cycle after rst_n rises.
-ring_out_strobe behaves alike for ring_rst_n (saola-dps interface, Reset at
-the ports). A reset of either domain alone empties the configuration
-crossing on both sides. The coefficient stores survive rst_n.
+with both clocks running and the ring_clk period between one and 5.3 clk
+periods (saola-dps specification, Clocks, resets and modes, and Configuration
+crossing and reset lengths). Each reset is registered at its port. From the
+cycle after the first clk edge that samples rst_n low through the cycle after
+it rises, src_ready, volt_valid and step_done are low, and the first source
+word can be taken in the second cycle after rst_n rises. ring_out_strobe
+behaves alike for ring_rst_n and ring_clk (saola-dps interface, Reset at the
+ports). A reset of either domain alone empties the configuration crossing on
+both sides. The coefficient stores survive rst_n.
 
 The configuration is loaded over the ring, a daisy chain on ring_clk. A packet
 is exactly three words with the strobe high (header, address and data), and

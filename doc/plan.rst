@@ -444,8 +444,9 @@ The modes are func (scan_en = 0) and shift (scan_en = 1, both clocks at
 10 ns). A scan chain never mixes clocks, so no lockup latch is needed.
 
 The function holds with clk at 943 ps or slower and ring_clk at 5 ns or
-slower. The reset lengths and the mirror's age are given for the rated
-periods.
+slower. The resets behave as specified only with the ring_clk period between
+one and 5.3 clk periods, and their lengths and the mirror's age are given for
+the rated periods.
 
 Resets are synchronous and active low. rst_n serves clk and ring_rst_n serves
 ring_clk. Each is registered at its port, and the logic behind it sees the
@@ -934,67 +935,41 @@ Change after release: saturation status per harmonic
 ----------------------------------------------------
 
 STATUS.SAT tells the host that some tile saturated, but not which. The chip's
-firmware rescales the coefficients of the harmonic that saturated, so release
-1.1 adds SAT_HARMONIC (0x0004), one sticky bit a tile, set from the same
+firmware rescales the coefficients of the harmonic that saturated, so
+SAT_HARMONIC (0x0004) holds one sticky bit a tile, set from the same
 registered flag that sets SAT and one cycle ahead of it. A STATUS write that
 clears SAT also clears all twelve bits, and leaves them where SAT's own set
-wins over it. The same release corrects the
-mirror's reads after a reset of one domain, for every clk register: rst_n
-clears the snapshot, and the ring node refuses reads until the mirror's first
-copy after either reset. The interface notes specify both, with the host's
-sequence for a complete record (saola-dps interface, Status bits, Saturation
-record and Reads after a reset). The tile does not change. The change was
-reviewed like the plan, and the design review lists its findings (ER1 to ER5)
-and two more found while the interface was written: EW2 is fixed in the
-patch, EW1 stays.
-
-The new logic is small: 12 sticky flops and 12 snapshot flops on clk, 12
-mirror flops and the mirror's valid flag on ring_clk, the write decode and one
-more entry in the ring node's read multiplexer. We estimated about 150 cells.
-The ECO also puts a gate before each of the 71 snapshot flops of release
-1.0.1 for its reset, and its mapped logic came to 278 cells (make
-sat-eco-logic).
+wins over it. The mirror's reads after a reset of one domain are defined for
+every clk register: the snapshot is cleared once the ring side sees rst_n
+(Configuration crossing and reset lengths), and the ring node refuses reads
+until the mirror's first copy after either reset. The interface notes specify
+both, with the host's sequence for a complete record (saola-dps interface,
+Status bits, Saturation record and Reads after a reset). The design review
+lists the change's findings, ER1 to ER5 and EW1 to EW3; EW1 to EW3 are fixed
+in the RTL.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The change is made as an ECO on the final routed top of release 1.0.1, so
-that the release's closure stands.
-
-- The frozen RTL and scripts stay as they are, and make still builds the
-  databases of release 1.0.1 from them. The RTL change is a patch that make
-  applies to a copy (make eco-copy). The patched copy is synthesized with the
-  base's settings (make sat-synth).
-- The ECO script (make sat-eco) reads the top of release 1.0.1 and leaves
-  every cell of the release where it is. Only fill cells give way to the new
-  cells, which go into free sites beside the logic they join, with two sites
-  of fill kept on each side. Pins, pin order and outline are unchanged.
-- The cells of the release are kept from repair, so repair adds buffers and
-  resizes nothing in place, and it works only on the nets that the change
-  touches.
-- The new flops' clock pins join existing leaf nets of their own domain. The
-  new flops are scanned and stitched into the nearest top chain of their
-  clock (chains 12 to 14 for clk, chain 15 for ring_clk).
-- Routing keeps every existing wire and routes only the nets that the change
-  touches. The base's whole-top reroute is not used, because it would turn the
-  release into a new closure of the top.
-- The top's hand-off views are written again from the ECO's database. The
-  tile's are those of release 1.0.1.
+SAT_HARMONIC, its snapshot and mirror, and the refusal of reads after a reset
+are part of the RTL: 12 sticky flops and 12 snapshot flops on clk, 12 mirror
+flops and the mirror's valid flag on ring_clk, the write decode and one more
+entry in the ring node's read multiplexer. The tile does not change. The top
+is built from the RTL by the same flow as the rest of the design, and the new
+flops enter the top's scan chains of their clock like any other flop.
 
 Checks
 ~~~~~~
 
-- The ECO has its own sign-off configuration with the locked limits and a
-  frozen table against the final top of release 1.0.1 (placement, pins, pin
-  order, outline). Its run records the cells added, moved and resized and the
-  nets rerouted, and equivalence proves the ECO's netlist against the
-  synthesis of the patched copy.
-- The bench of the patched copy runs every run of release 1.0.1 unchanged,
-  and adds sat_harmonic (SAT_HARMONIC against the model's saturation per
-  harmonic in each step), sat_clear (per-bit clear, the STATUS clear, set and
-  clear in one cycle), hold_sequence (the saturation record with a saturation
-  in the last step) and reset_core_read and reset_ring_read (every clk
-  register read in the first cycle after each reset alone ends).
-- The own checks of release 1.0.1 run on the ECO's databases: scan shift
-  through every chain at its new length, the clock report with the new
-  sinks, flat timing, and the four-state reset simulation of the patched copy.
+- The top signs off with its own configuration and the locked limits.
+- The bench adds sat_harmonic (SAT_HARMONIC against the model's saturation
+  per harmonic in each step), sat_clear (per-bit clear, the STATUS clear, set
+  and clear in one cycle), hold_sequence (the saturation record with a
+  saturation in the last step), reset_core_read and reset_ring_read (every clk
+  register read in the first cycle after each reset alone ends) and
+  mirror_age (the mirror's smallest and largest age). The delayed-synchronizer
+  bench adds reset_pointer_race (the read pointer and the snapshot under
+  rst_n with a late synchronizer).
+- The own checks run on the top's databases: scan shift through every chain,
+  the clock report, flat timing, scan_en timing in shift and the four-state
+  reset simulation.

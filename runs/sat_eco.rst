@@ -8,6 +8,20 @@ make applies to a copy in build/eco/src. The frozen RTL, bench and flow
 scripts are those of release 1.0.1, and make builds the base's databases
 from them as before.
 
+The method: the ECO reads the final routed top of release 1.0.1 and leaves
+every cell of the release where it is, so that the release's closure stands.
+Only fill gives way to the new cells. The release's cells are kept from
+repair, so repair adds buffers, resizes nothing in place and works only on
+the nets that the change touches. Routing keeps the release's wires and
+routes the touched nets; the base's whole-top reroute is not used. Pins, pin
+order and outline stay, and the top's hand-off views are written again from
+the ECO's database, the tile's being those of release 1.0.1. The ECO's own
+sign-off configuration (signoff/saola_dps_sat.toml) holds the locked limits
+and a frozen table against the final top of release 1.0.1 (placement, pins,
+pin order, outline), and equivalence proves the ECO's netlist against the
+synthesis of the patched copy. The own checks of release 1.0.1 run on the
+ECO's databases.
+
 Logic
 -----
 

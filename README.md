@@ -38,8 +38,9 @@ final databases of both levels in shift, with the case lifted, from its
 2,000 ps port budget to all 64,395 SE pins of the scan flops and clock
 gates: every pin timed, setup +4,963.9 ps at SS and hold +21.7 ps at FF, and the latest arrival 5,474.3 ps after the clock edge at SS (3,474 ps from the port, at a tile's coefficient flop) in make signoff of commit c701778.
 
-The table that follows gives the figures of release 1.0.1. Release 1.1 and
-the build after it give theirs in their own sections below.
+The table that follows gives the figures of the top built after release
+1.1, the one that is handed over, and of the tile it is built on. The
+releases give theirs in their own sections below.
 
 Both levels of release 1.0.1 are signed off. Release 1.0.1 was built by one `make signoff`
 of commit 807f7f5 from an empty build folder, in a clean clone: both levels
@@ -50,9 +51,10 @@ Both levels came out with the same final DEF, netlist and GDS as the
 databases that make signoff of commit c80f0e3 signed off for release 1.0, and
 with the same sign-off figures (see Release 1.0.1).
 
-The RTL of both levels is complete at N = 8 and frozen at commit f734247,
-with one change since from a sign-off report (design review, LR2). The
-testbench passes with coverage and mutants in CI.
+The RTL of both levels is complete at N = 8 and frozen at commit f734247.
+The changes since are entered in the design review: one from a sign-off
+report (LR2), release 1.1's saturation status (findings ER1 to ER5 and
+EW2) and the delayed rst_n clear (EW1, EW3). The testbench passes with coverage and mutants in CI.
 
 The tile's sign-off passes on the ECO result of its routed database, with
 setup +1.1 ps, hold +6.4 ps, worst slew 299.5 ps and a drop of 0.93%
@@ -78,30 +80,30 @@ its own run's power.
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
-| Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | signoff function run, commit a5a309c; top sign-off run, commit 630c0d6 |
+| Cycles a step at the accepted N | at most 16N = 128 | 108 (N^2 + 2N + 28) | tile and top sign-off runs in make signoff of commit c701778 (function) |
 | Subsystem size N | 5 to 8 | 8 | runs/trial_synthesis.rst |
-| Tile cells | about 27,000 | 25,257 synthesized, 25,843 routed with the ECO | runs/trial_synthesis.rst, tile sign-off run, commit 9ae2c92 |
-| Top cells | about 14,000 (corrected to about 27,000) | 30,246 synthesized; 39,238 placed in the signed-off top, tiles aside | top sign-off run in make signoff of commits c80f0e3 and 807f7f5 (size and placement checks) |
-| Top global route | no overflow | 0 after 12 rounds, 17.2% usage; setup +3.1 ps, hold +10.0 ps after its repair | make signoff of commit aade384 (runs/top_closure.rst) |
-| Top detailed route | no violation | 0 after seven passes, router uncapped (45 min on ten threads, 17.3 GB) | same run |
-| Top timing before its ECO, extracted | met | setup +22.7 ps at SS, hold -5.4 ps, ten pins over the slew limit at SS, read by the ECO with the SDC after the SPEF | ECO of commit d9aa429 on that routed top |
-| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup, +6.4 ps hold; top +21.5 ps setup (SS), +9.8 ps hold (FF), +16.6 ps at TT, +21.9 ps at SS | tile and top sign-off runs in make signoff of commits c80f0e3 and 807f7f5 (runs/top_closure.rst) |
-| Slew | at most 320 ps | tile 299.5 ps worst; top 279.8 ps worst (SS) | same runs |
+| Tile cells | about 27,000 | 25,257 synthesized, 25,843 placed with the ECO | tile sign-off run in make signoff of commit c701778 (size, placement) |
+| Top cells | about 14,000 (corrected to about 27,000) | 30,541 synthesized; 39,582 placed in the signed-off top, tiles aside | top sign-off run in make signoff of commit c701778 (size, placement) |
+| Top global route | no overflow | 0 after 12 extra rounds, 17.27% usage; setup +0.6 ps after its setup repair, hold +10.0 ps after its hold repair | the routed top that make signoff of commit c701778 kept (runs/top_rebuild.rst), its global route log |
+| Top detailed route | no violation | 0 after seven passes (11,452 in the first), 19 min 46 s on ten threads, 17.1 GB | same routed top, its detailed route log |
+| Top timing before its ECO, extracted | met | setup -0.96 ps at SS, hold -11.0 ps at FF, four pins over the slew limit at SS, read by the ECO with the SDC after the SPEF | the top's ECO in make signoff of commit c701778 |
+| Setup and hold at SS, TT and FF, routed, func and shift | met | tile +1.1 ps setup (SS), +6.4 ps hold (FF); top +29.2 ps setup (SS), +9.6 ps hold (FF), +16.9 ps hold at TT, +25.3 ps at SS | tile and top sign-off runs in make signoff of commit c701778 |
+| Slew | at most 320 ps | tile 299.5 ps worst; top 286.5 ps worst (SS) | same runs |
 | DRC and LVS | clean | both levels: 0 router violations, routing check clean, drc 0 beyond the classes that stock blocks break (the top on 304 of 1,520 windows), lvs passes | same runs |
-| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 45.2 ps, port skew 19.5 ps, worst pin 46.4 ps | same runs (signoff clocks) |
-| Top clock tree, own report | reported | clk insertion 592.8 to 638.0 ps at SS (361.7 to 390.0 at FF), skew 45.2 ps, 33.5 ps among 3,235 port-path registers, port-path insertion 547.3 to 690.6 ps at SS with the tiles' registers; ring_clk skew 12.9 ps; worst clock pin 50.2 ps at SS, 46.4 ps at TT | make clock-report in make signoff of commits c80f0e3 and 807f7f5 |
-| Top timing model against the block at every port | at most 1 ps optimistic | equal to the block's worst slack in every port group, 0 to 8.0 ps pessimistic elsewhere, every corner and mode; clock tree path equal to the port-path insertion to 0.1 ps | make handoff of release 1.0.1 (commit 39bdae0) |
-| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.41% VDD, 1.38% VSS with every tile at its own run's power | tile and top sign-off runs in make signoff of commits c80f0e3 and 807f7f5 |
-| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.5 mW with the twelve tiles (23.9 mW its own cells) | same runs |
-| Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commits c80f0e3 and 807f7f5 |
+| Clock tree, routed | clock pins at most 60 ps at TT | tile skew 47.2 ps, worst pin 48.1 ps; top skew 59.0 ps, port skew 21.9 ps, worst pin 47.9 ps | same runs (signoff clocks) |
+| Top clock tree, own report | reported | clk insertion 573.9 to 633.0 ps at SS (349.1 to 388.5 at FF), skew 59.0 ps, 39.7 ps among 3,235 port-path registers, port-path insertion 537.5 to 675.1 ps at SS with the tiles' registers; ring_clk skew 13.2 ps; worst clock pin 54.0 ps at SS, 47.9 ps at TT | make clock-report in make signoff of commit c701778 |
+| Top timing model against the block at every port | at most 1 ps optimistic | equal to the block's worst slack in every port group but the streams' setup at SS (model 35.5 ps, block 37.6 ps in func; 2.2 ps under in shift), 0 to 8.1 ps pessimistic elsewhere, every corner and mode; clock tree path equal to the port-path insertion to 0.1 ps | make handoff of commit c701778 on the same databases |
+| Static IR drop | tile 1%, top 2% | tile 0.87% VDD, 0.93% VSS; top 1.48% VDD, 1.39% VSS with every tile at its own run's power | tile and top sign-off runs in make signoff of commit c701778 |
+| Power at 943 ps, workload run | reported | tile 8.79 mW; top 129.70 mW with the twelve tiles (24.18 mW its own cells) | same runs |
+| Tile utilization | 58% | 58.48% at floorplan | make tile-floorplan-check in make signoff of commit c701778 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um; bands 19.872 (vertical) and 31.860 um (horizontal) | make top-floorplan-check in make signoff of commit c701778 |
 | Die outline | derived | L of 379.350 x 391.500 um, notch from (200.016, 212.220), 116,365 um^2 | same check |
-| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commits c80f0e3 and 807f7f5 |
+| SLVT share | at most 35% at each level | tile 20.7% routed; top 0% | make cell-count in make signoff of commit c701778 |
 | Register file share of tile cell area | at most 40% | 28.3% routed | same check |
-| Flat timing of both levels' netlists and SPEF | met | setup +1.1 ps at SS, hold +6.2 ps at FF, func and shift | make flat-timing in make signoff of commits c80f0e3 and 807f7f5 |
-| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,664 clk and 682 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commits c80f0e3 and 807f7f5 |
-| Line and branch coverage | 90% | top 100% lines, 99.5% branches; tile 100%, 98.0% | top and tile sign-off runs |
-| Mutants caught | 26 of 30, 14 of 20 | top 100%, 95% of control; tile 90%, 75% | top and tile sign-off runs |
+| Flat timing of both levels' netlists and SPEF | met | setup +1.1 ps at SS, hold +4.6 ps at FF, func and shift | make flat-timing in make signoff of commit c701778 |
+| Scan shift through every chain | passes | tile 4 chains; top 16 chains: 12 through the tiles (4,310 flops each) and 4 through the top's 9,706 clk and 695 ring_clk flops | make scan-shift-tile, scan-shift-top in make signoff of commit c701778 |
+| Line and branch coverage | 90% | top 100% lines, 99.5% branches; tile 100%, 98.0% | top and tile sign-off runs in make signoff of commit c701778 |
+| Mutants caught | 26 of 30, 14 of 20 | top 100%, 95% of control; tile 90%, 75% | top and tile sign-off runs in make signoff of commit c701778 |
 
 Every figure above comes from runs on this machine with the commits named; the
 runs/ records give the tools' own lines.
@@ -277,7 +279,7 @@ What changed in the views:
 
 What did not change: the RTL (frozen at commit f734247), the constraints,
 the tile's LEF and Liberty, the netlists, the SDC files, the SPEF beyond its
-date line, and the sign-off figures in the table above.
+date line, and the sign-off figures.
 
 Release 1.0.1 is made from one `make signoff` of commit 807f7f5 from an
 empty build folder, then `make handoff` and `signoff run
